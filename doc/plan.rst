@@ -1,0 +1,305 @@
+hist_engine plan
+================
+
+``hist_engine`` is the literal-statistics histogram engine of one compression
+pipe. It takes 32 literal bytes a cycle from the match finder, passes them
+unchanged to the east at a fixed latency, counts every byte value per block,
+and at each block end delivers the 256-entry histogram and its Shannon cost to
+the table builder. The block is built in ASAP7 for 1.0 GHz at the SS corner
+(0.63 V, 100 C) as four copies of one hardened partition, ``hist_partition``,
+and a top level that holds the merge adder, two histogram banks, the cost unit,
+the register file and the thermal and supply sensor. The ports, registers and
+their cycle behaviour are specified in the interface note; this note covers how
+the block is built. Figures marked (est.) are estimates from cell and macro
+sizes and are replaced by measured ones in ``runs/``.
+
+Data flow
+---------
+
+- The 256-bit beat is split by byte. Partition p takes bits 64p+63:64p and its
+  lane l counts byte 8p+l.
+- Each partition also carries its 64-bit slice from its west edge to its east
+  edge. The east stream is the four slices side by side, so the wide stream
+  never crosses the top level's band and never passes the sensor.
+- After the last beat of a block the top starts a merge in all four partitions.
+  Each partition reads and clears its eight lane memories, one word a cycle,
+  and sends the sums to the top. The top adds the four partitions and writes the
+  block histogram into one of two banks.
+- The cost unit reads the bank first, then the histogram stream reads it as
+  ``hist_ready`` allows. The bank is then free for the block after next.
+
+Pass-through pipe
+-----------------
+
+The pipe has three stages (A at the west edge, B, C at the east edge) and a
+three-entry buffer at the east end whose head register drives
+``lit_out_data``. All stages advance on one enable, ``enable_q``, which is
+``lit_out_ready`` registered twice (``ready_q`` at the east edge, then
+``enable_q``). ``lit_in_ready`` is ``enable_q`` ANDed with the block-open bit and
+the core reset synchroniser, so a beat is accepted exactly in the cycles in
+which stage A loads. When nothing is accepted with ``enable_q`` high, stage A
+loads an invalid beat. The block state never stops the pipe, so the latency is
+four cycles at every point of a block, including its end.
+
+The buffer needs three entries. A push needs ``enable_q`` and a pop needs
+``lit_out_ready``, and ``enable_q`` in cycle k equals ``lit_out_ready`` in cycle
+k-2. Summing pushes minus pops over any stretch in which the buffer stays
+occupied gives at most ``ready(a-2) + ready(a-1) - ready(b-1) - ready(b)``
+on top of the starting occupancy, and a stretch starts from at most one entry,
+so the occupancy never exceeds three.
+
+Each partition holds its own copy of ``ready_q``, ``enable_q`` and the buffer
+control, fed by the same ports, and the top holds the same logic for the valid
+bit alone. The copies are reset together apart from the two reset registers in
+front of the partitions, and no beat is accepted until at least 64 cycles after
+reset, so they agree whenever a valid beat is in the pipe.
+
+Lane
+----
+
+Each of the 32 lanes owns a ``fakeregfile_64x64`` (1R1W, 8.36 x 28.0 um,
+218 ps clock to read data, 50 ps setup and hold, typical view only). Word w
+holds the 16-bit counters of symbols 4w to 4w+3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work
+   * - L0
+     - West-edge register of byte and count bit (``lit_in_valid`` and
+       ``lit_in_ready`` and the block's ``count_en``), loaded every cycle, so a
+       beat held in a stall is counted once.
+   * - L1
+     - Read address sym[7:2] to the lane memory. Compare the word address
+       with the one that L2 writes at the same edge.
+   * - L2
+     - Take the read data, or the forward register on a match. Select field
+       sym[1:0], add one, write {4{count}} at sym[7:2] with that field's mask.
+       Keep the whole merged word in the forward register.
+
+The only hazard is a read in L1 of the word that L2 writes at the same edge.
+The macro's read-during-write result is never used. One forward register is
+enough because a write two or more cycles earlier has landed before the read
+edge. The loop from the macro's read data through the forward mux, field select
+and increment to its write port is the partition's critical path:
+218 ps x 1.1 (typical-view derate) = 240 ps, about 60 ps of muxes, 120 ps of
+increment, 40 ps of wire, 55 ps of setup and 30 ps of uncertainty, about
+545 ps of 1,000 (est.).
+
+``BLOCK_BEATS`` is at most 65535 and a lane sees one byte a beat, so no 16-bit
+counter can overflow.
+
+Merge
+-----
+
+- On ``merge_start`` each partition waits for its lanes' last write, then reads
+  word a (0 to 63) of all eight lane memories in one cycle and clears it with a
+  full-mask write of zeros one cycle later, so no word is read at the edge at
+  which it is written.
+- A pipelined adder chain along the lanes (0 to 3 and 7 to 4, meeting at the
+  merge pins about 20 um east of the partition's centre) gives four 19-bit sums
+  a cycle, 64 words in all. It sits behind a clock gate that is open only
+  during a merge and in reset.
+- The top registers the four merge buses, adds them into four 21-bit counts,
+  writes word a of the bank and sums the counts into the block total N
+  (21 bits), which is kept with the bank.
+- A bank is four ``fakeram7_64x28`` (single port, 14.63 x 6.0 um). SRAM j holds
+  the symbols with sym[1:0] = j, bits 27:21 written as zero. Block n goes into
+  bank n mod 2.
+
+Block-end stall, counted from the cycle c of the last beat: the lanes drain in
+three cycles, the 64 reads start about cycle c+5, the last clear is written
+about cycle c+69, and ``lit_in_ready`` rises about cycle c+71, about 70 cycles
+against the specification's 80.
+
+Cost
+----
+
+The cost formula is given in the interface note. The unit reads
+``COST_LANES`` counts a cycle (planned 2, accepted 1 to 4). Each lane finds the
+leading one, looks up the 64-entry table ``hist_log_table`` (generated by
+``model/gen_log_table.py``), forms c L(c) in a pipelined 21 x 17 multiplier and
+adds it into a 44-bit accumulator. After the counts, N L(N) is formed by the
+same datapath and the difference, shifted right by six, is written to
+``COST``. The largest sum, N L(N) with N = 2,097,120, is below 2^38, so 44
+bits leave margin and the 32-bit result cannot overflow. The pass takes
+256 / ``COST_LANES`` cycles (128 at 2) plus its pipeline, against the
+specification's 512. The unit sits behind a clock gate that is open only during
+a pass and in reset.
+
+``COST_LANES`` is set after the first synthesis of the top to bring the top
+nearest its 15,000-cell estimate.
+
+Histogram banks
+---------------
+
+A bank has one reader at a time: the cost pass first, never stalled, then the
+histogram stream. A bank is free once both are done or disabled for the block.
+Block n's bank is next written by block n+2's merge, so a merge waits for its
+bank only when ``hist_ready`` has been held low for about two block lengths.
+That is the only case in which the 80-cycle bound does not hold.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 22 22 20
+
+   * - Clock
+     - Port
+     - ``func``
+     - ``shift``
+     - Relation
+   * - ``core_clk``
+     - ``core_clk``
+     - 1.0 ns
+     - 5.0 ns
+     -
+   * - ``sensor_clk``
+     - ``sensor_clk``
+     - 20.0 ns
+     - 5.0 ns
+     - asynchronous
+
+Mode ``func`` holds ``scan_en`` at 0 and mode ``shift`` holds it at 1. Both
+use 30 ps of setup and 8 ps of hold uncertainty, 5% derates early and late,
+and 10% on the macros that have only a typical view.
+
+- Each domain has a reset synchroniser (two flops with asynchronous clear).
+  ASAP7's scan flops have no asynchronous reset, so every other flop resets
+  synchronously from the synchroniser's output.
+- The top drives the partitions' ``core_rst_n`` from a register, and each
+  partition registers it once more.
+- Every clock gate is held open while its domain's reset is asserted, so the
+  registers behind it are reset too.
+- The minimum reset lengths and what each reset does alone are given in the
+  interface note. The core minimum of 64 cycles is set by three ``sensor_clk``
+  cycles (60 ns), during which an interrupted trim request is seen to fall in
+  the sensor domain before the core may start a new transfer.
+
+Clock-domain crossings
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Crossing
+     - Scheme
+   * - ``sensor_en`` and trim, core to sensor
+     - Four-phase request and acknowledge. A write, or the end of either
+       reset, sets a pending flag. With the handshake idle and a transfer
+       pending, the core copies the values into a transfer register and raises
+       the request. The synchronised request loads the sensor-side register.
+       The transfer register has no reset and changes only when the handshake
+       is idle, so an interrupted transfer completes with its own values or
+       not at all.
+   * - reading, sensor to core
+     - Sensor-side holding register and a toggle. The synchronised toggle
+       loads ``SENSOR_READING``.
+   * - alarm, sensor to core
+     - Two-flop synchroniser into ``ALARM``.
+   * - sensor domain up, sensor to core
+     - Two-flop synchroniser of the sensor reset synchroniser's output. It
+       qualifies readings and the alarm and marks a transfer pending when the
+       sensor domain leaves reset.
+   * - ``core_rst_n``, ``sensor_rst_n``
+     - One reset synchroniser for each domain.
+
+The sensor domain captures ``reading`` and ``alarm`` on the rising edge of
+``sensor_clk`` and drives ``enable`` and ``trim`` from falling-edge registers.
+With outputs valid 3 ns after the macro's clock and inputs needing 4 ns of setup
+and 1 ns of hold, that leaves about 6 ns of setup and 9 ns of hold margin at the
+macro on a 20 ns period. The alarm is registered once and leaves on
+``sensor_alarm`` within its 8 ns budget.
+
+In ``shift`` the macro's clock pin is stopped by a clock gate whose enable is
+the inverse of ``scan_en``, and ``sensor_alarm`` is forced low. The macro's
+4 ns setup and 1 ns hold and the alarm's 8 ns budget cannot be met on a 5 ns
+clock, and are constant by case analysis there.
+
+Sensor macro
+------------
+
+``pm_sensor`` is known only by its figures: 10 x 14 um, signal pins on M4 on
+its south edge, VDD and VSS on M5, 0.15 mA. We write its abstract (LEF with
+M1 to M6 obstructed), its timing model (Liberty at SS, TT and FF, no power) and
+its simulation model. It is placed in the top within 30 um of the block's
+centre, keeps a 4 um halo free of cells, and no signal routes over it on M1 to
+M6.
+
+ASAP7 is a FinFET process, so a macro with transistors can be mirrored but
+never turned by 90 degrees. The sensor is placed at R0, which with its halo
+needs 18 um of width and 22 um of height in the top's band.
+
+Partitions and floorplan
+------------------------
+
+The partition is eight lane tiles west to east. Each tile is its lane memory at
+R0 with the lane logic in the gap to its west, facing the memory's pins, so the
+read-modify-write loop stays inside the tile. The pass-through runs along the
+partition on M5 and M6 over the memories. Partition signals use M1 to M6.
+Power is M1 rails, M2 followpins, M5 straps over the memory power pins and M6
+straps that are the partition's supply pins.
+
+The block, north to south: a 2 um margin for the north port buffers, P0 (R0),
+a channel, P1 (R0), the top band, P2 (MX), a channel, P3 (MX). P1 and P2 face
+the band with their south edges. The merge buses of P0 and P3 and every north
+pin reach the band on M7 over P1 and P2, which use nothing above M6. Margins of
+1.5 um on the west and east hold the stream port buffers. Channels between
+partitions are plain (no cells) and at most 12 um wide.
+
+West to east the band holds the stream control under ``lit_in_valid`` and
+``lit_in_ready``, the register file under the register port, the cost unit,
+the sensor with its halo, the sensor-domain logic, the merge adder about 20 um
+east of the centre where the four buses land, the eight bank memories, and the
+histogram output and ``lit_out_valid`` at the east end. The bank read bus to
+the cost unit passes the sensor in the rows beside its halo. Keeping the sensor
+and the adder about 40 um apart keeps the merge buses off the sensor. Each side
+of the sensor is held to 54% utilisation on its own.
+
+Top signals use M1 to M7. M8 and M9 carry only power: M7 straps join M8 to the
+partitions' M6 pins and the block's supply pins are M9 straps.
+
+Sizes (est., to be replaced at RTL freeze by the measured outline):
+
+- Partition: 19,000 cells at about 0.11 um2 is 2,100 um2, plus 1,873 um2 of
+  SRAM, so 7,360 um2 at 54%, about 227 x 32.4 um.
+- Band: the top's cells and macros (2,492 um2) at 54% over 227 um give about
+  21 um, and the sensor at R0 with its halo needs 22 um, so the band is set by
+  the sensor to at least 22 um plus rows.
+- Block: about 230 x 160 um, close to 3:2.
+
+Static IR drop is shared out as 1.5% in the top, which covers the sensor's
+pins, and 1.0% in each partition. Power (est.): 32 x 1.2 mW plus 8 x 0.6 mW of
+SRAM and the sensor's 0.105 mW is 43 mW of macros, about 100 mW with logic,
+140 mA at 0.7 V.
+
+Clock tree
+----------
+
+- ``core_clk`` enters at the middle of the north edge and drops on M7 to a root
+  in the band. The top tree drives the four partition clock pins, the top's
+  registers and the bank memories, and serves each partition pin early by the
+  insertion delay that the partition's timing view gives.
+- In a partition the memory clock pins hang on a tap ahead of the register
+  leaves, so that they see the clock about 40 ps early. That covers the
+  macro's 50 ps input hold against the lane registers without chains of hold
+  buffers, and costs nothing on the read-modify-write loop, which starts and
+  ends on one macro clock.
+- ``sensor_clk`` enters on the north edge above the sensor and has its own
+  small tree.
+
+Flow
+----
+
+Our own Yosys and OpenROAD Tcl, one script per stage (synthesis, scan swap,
+floorplan and macros, power grid, placement and chain stitching, clock tree,
+repair, global route, detailed route, fill, ECO, GDS, timing views), each
+writing a database that the next reads, driven by make. The partition is built
+first and its views are written one corner per session, then the top. Scan
+flops are swapped and chains stitched by our own odb script, because the
+tool's scan insertion fails on ASAP7.
