@@ -155,8 +155,10 @@ drops, duplicates or reorders a beat, and ``lit_out_data`` equals the accepted
 The pass-through pipe advances on one enable, which is ``lit_out_ready``
 delayed by two registers. While ``lit_out_ready`` is high, a beat accepted in
 cycle t is offered on ``lit_out_valid`` in cycle t+4, so the latency is four
-cycles and does not change at block ends or merges. If ``lit_out_ready`` is low
-for n cycles, every beat inside the pipe leaves exactly n cycles later. A
+cycles and does not change at block ends or merges. A stall delays a beat by
+at most the number of cycles in which ``lit_out_ready`` was low from two cycles
+before its acceptance until it leaves, and with ``lit_out_ready`` high
+throughout the latency is exactly four again. A
 three-entry buffer at the east end holds the beats that are in flight while a
 stall travels back to the west edge.
 
@@ -242,7 +244,8 @@ the register contents of cycle q+1 on ``reg_rdata`` in cycle q+2.
 
 ``reg_req`` still high in the cycle after the ack starts a new request, which
 is acknowledged two cycles later, so back-to-back accesses take three cycles
-each. Unmapped addresses read zero, ignore writes and are acknowledged.
+each. Unmapped addresses, including every address that is not a multiple of
+four, read zero, ignore writes and are acknowledged.
 No request is taken while core reset is asserted, and a request that is in
 flight when reset is asserted is dropped without an ack. Requests meeting on
 one register are served in order, so no two can collide.
@@ -269,8 +272,9 @@ Registers
      - BLOCK_BEATS
      - RW
      - 512
-     - Bits 15:0, block length in beats. A write below 512 stores 512.
-       Applies from the next block.
+     - Bits 15:0, block length in beats. Bits 31:16 of a write are ignored,
+       and a value below 512 in bits 15:0 is stored as 512. Applies from the
+       next block.
    * - 0x08
      - SENSOR_TRIM
      - RW
@@ -350,13 +354,16 @@ STATUS bits:
      - The cost unit is reading a bank.
    * - 7
      - hist_stream
-     - The histogram stream is reading a bank.
+     - The histogram stream owns a bank, including while ``hist_ready`` holds
+       it.
    * - 8
      - sensor_transfer
      - A trim or enable transfer is pending or running.
    * - 9
      - sensor_up
-     - The sensor domain is out of reset, as seen by the core.
+     - The sensor domain is out of reset, as seen by the core. In the first
+       cycle after it rises, bit 8 can still read 0 before the resend is
+       marked pending.
 
 Sensor
 ------

@@ -1,0 +1,53 @@
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The bank SRAM has a typical view only, and the sensor's three views carry the
+# same figures, so both count as typical-only.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram7_64x28 */pm_sensor}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_64x28 */pm_sensor}]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set sensor [at_mean_arrival sensor_clk]
+
+# West stream
+set_input_delay {*}$core -max 400 [get_ports {lit_in_valid lit_in_data[*]}]
+set_input_delay {*}$core -min 0 [get_ports {lit_in_valid lit_in_data[*]}]
+set_output_delay {*}$core -max 400 [get_ports lit_in_ready]
+set_output_delay {*}$core -min 0 [get_ports lit_in_ready]
+
+# East stream and histogram
+set_input_delay {*}$core -max 450 [get_ports {lit_out_ready hist_ready}]
+set_input_delay {*}$core -min 0 [get_ports {lit_out_ready hist_ready}]
+set_output_delay {*}$core -max 450 [get_ports {lit_out_valid lit_out_data[*] hist_valid hist_data[*]}]
+set_output_delay {*}$core -min 0 [get_ports {lit_out_valid lit_out_data[*] hist_valid hist_data[*]}]
+
+# Register port
+set_input_delay {*}$core -max 550 [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set_input_delay {*}$core -min 0 [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set_output_delay {*}$core -max 550 [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay {*}$core -min 0 [get_ports {reg_ack reg_rdata[*]}]
+
+# Scan, on the north edge beside the register port and with its budget. Chains
+# 0 to 9 shift on core_clk, chain 10 on sensor_clk.
+set_input_delay {*}$core -max 550 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
+set_output_delay {*}$core -max 550 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
+set_input_delay {*}$sensor -max 550 [get_ports {scan_in[10]}]
+set_input_delay {*}$sensor -min 0 [get_ports {scan_in[10]}]
+set_output_delay {*}$sensor -max 550 [get_ports {scan_out[10]}]
+set_output_delay {*}$sensor -min 0 [get_ports {scan_out[10]}]
+
+# Asynchronous resets: a clock only for check_setup, as each is bounded by a
+# maximum delay with no hold check.
+set_input_delay {*}$core 0 [get_ports core_rst_n]
+set_input_delay {*}$sensor 0 [get_ports sensor_rst_n]

@@ -1,0 +1,14 @@
+# CLOCKS
+create_clock -name core_clk -period 1000 [get_ports core_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# MODE
+# Functional mode holds the scan enable low, so every scan flop takes its D input.
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] hist_partition.common.sdc]

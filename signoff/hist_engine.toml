@@ -1,0 +1,130 @@
+include = "signoff/hist_engine.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/hist_engine/1_synth.v"
+odb = "build/hist_engine/6_final.odb"
+gds = "build/hist_engine/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/hist_engine.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hist_engine.shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "hist_partition"
+lef = "build/hist_partition/hist_partition.lef"
+gds = "build/hist_partition/6_final.gds"
+lib = { slow = "build/hist_partition/hist_partition_slow.lib", typical = "build/hist_partition/hist_partition_typical.lib", fast = "build/hist_partition/hist_partition_fast.lib" }
+
+# Kit SRAMs with our own models, since the kit's have other pins or none.
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["views/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["views/fakeram7_64x28.sv"]
+
+# The sensor is a black box with no layout of its own.
+[[macro]]
+name = "pm_sensor"
+lef = "views/pm_sensor.lef"
+lib = { slow = "views/pm_sensor_slow.lib", typical = "views/pm_sensor_typical.lib", fast = "views/pm_sensor_fast.lib" }
+model = ["views/pm_sensor.sv"]
+
+# PORT BUDGETS
+# The specification's budgets bind the functional mode. Shift mode keeps the
+# same delays at the functional ports, and the scan ports have the register
+# port's budget in both modes, as they sit beside it on the north edge.
+[[timing.port]]
+name = "lit_in_*"
+modes = ["shift"]
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = "lit_out_*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "hist_*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "scan_in"
+input_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "scan_out"
+output_ns = [0.0, 0.55]
+
+# CROSSINGS
+# Registers go by their flop names in the netlist. The sensor reset synchroniser's
+# output flop takes the name of the top's sensor_reset_n net.
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+reason = "asserts asynchronously at the pin and is released through the core reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["sensor_rst_n"]
+reason = "asserts asynchronously at the pin and is released through the sensor reset synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sensor_interface.request_q_reg"]
+reason = "four-phase transfer request into the sensor domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sensor_interface.acknowledge_q_reg"]
+reason = "transfer acknowledge back into the core domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sensor_interface.toggle_q_reg"]
+reason = "reading flag, which changes once for each reading"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sensor_interface.alarm_q_reg"]
+reason = "alarm level into ALARM"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["sensor_reset_n_reg"]
+reason = "sensor domain out of reset, which the core needs before it takes readings and the alarm"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sensor_interface.transfer_q*_reg"]
+reason = "loaded only at a launch, before the request rises, and held until the acknowledge is seen; the synchronised request loads the sensor side from it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sensor_interface.reading_hold_q*_reg"]
+reason = "loaded with each reading in the cycle the flag changes, and held for at least one sensor period; the synchronised flag loads SENSOR_READING from it"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched after synthesis"
