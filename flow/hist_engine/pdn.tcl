@@ -1,0 +1,103 @@
+source flow/load.tcl
+source flow/hist_engine/top_common.tcl
+load_design $level_dir/3_floorplan.odb
+set block [ord::get_db_block]
+set die_width [um [[$block getDieArea] dx]]
+set die_height [um [[$block getDieArea] dy]]
+set partitions [instances_of hist_partition]
+
+# UPPER LAYER RESISTANCE
+# The kit gives M8 and M9 no resistance, which stops every drop analysis (PSM-0021). The extraction rules' values
+# are set here and kept in the database for the later stages.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# Rails reach the M7 straps through M5 and M6 straps wherever the top has rows: the band, the north margin and the
+# side margins. M8 and M9 carry only power, and the M9 straps are the block's supply pins.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
+# One pair in each side margin, where the rows stop at the partitions.
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -offset 0.6 -number_of_straps 2 \
+  -pitch [expr {$die_width - 1.2 - 0.312}]
+
+# M6 straps are cut by the partitions, so they are laid in the band and in the north margin only.
+set band_bottom [um [[[$block findInst [lindex $partitions 2]] getBBox] yMax]]
+set band_top [um [[[$block findInst [lindex $partitions 1]] getBBox] yMin]]
+set margin_bottom [um [[[$block findInst [lindex $partitions 0]] getBBox] yMax]]
+set m6_pitch 5.4
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset [expr {$band_bottom + 1.0}] \
+  -number_of_straps [expr {int(($band_top - $band_bottom - 1.0) / $m6_pitch)}]
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch \
+  -offset [expr {($margin_bottom + $die_height) / 2 - 0.336}] -number_of_straps 1
+
+set m7_pitch $::env(PDN_M7_PITCH_UM)
+set m7_width 0.544
+add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch $m7_pitch -spacing [expr {$m7_pitch / 2 - $m7_width}] \
+  -offset [expr {$m7_pitch / 4}]
+
+# M8 pairs are set so that one VDD and one VSS strap cross the sensor, which they feed through its own M7 straps.
+set sensor [$block findInst [lindex [instances_of pm_sensor] 0]]
+set sensor_centre_y [um [expr {([[$sensor getBBox] yMin] + [[$sensor getBBox] yMax]) / 2}]]
+set upper_pitch $::env(PDN_UPPER_PITCH_UM)
+set upper_width 1.6
+set m8_offset [expr {fmod($sensor_centre_y - $upper_pitch / 4 - $upper_width / 2, $upper_pitch)}]
+add_pdn_stripe -grid top -layer M8 -width $upper_width -pitch $upper_pitch -spacing [expr {$upper_pitch / 2 - $upper_width}] \
+  -offset $m8_offset
+add_pdn_stripe -grid top -layer M9 -width $upper_width -pitch $upper_pitch -spacing [expr {$upper_pitch / 2 - $upper_width}] \
+  -offset [expr {$upper_pitch / 4}]
+
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# Default V6 and V8 arrays break the deck's spacing between cuts.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# PARTITIONS
+# The partitions' supply pins are M6 straps.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells hist_partition -grid_over_boundary
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# BANK SRAMS
+# Supply pins are M4 bars across the SRAM, crossed by the core grid's M5 straps.
+define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeram7_64x28 -grid_over_boundary
+add_pdn_connect -grid banks -layers {M4 M5}
+
+# SENSOR
+# The sensor's M5 supply pins run north to south, and its M6 obstruction leaves a slot over each one. Its own M7
+# straps lie over the pins, drop through the slots and meet the core M8 straps.
+define_pdn_grid -name sensor -voltage_domains CORE -macro -cells pm_sensor -grid_over_boundary -halo {0 0 0 0}
+add_pdn_stripe -grid sensor -layer M7 -width 0.288 -pitch 3.264 -spacing 1.344 -offset 0.732 -starts_with GROUND
+add_pdn_connect -grid sensor -layers {M5 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid sensor -layers {M7 M8}
+
+pdngen
+
+# BLOCK SUPPLY PINS
+# pdngen also makes pin shapes of every strap and rail end on the die edge, so all but the M9 straps are removed.
+foreach net {VDD VSS} {
+  foreach bpin [[$block findBTerm $net] getBPins] {
+    set edge_boxes {}
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] ne "M9"} {
+        lappend edge_boxes $box
+      }
+    }
+    foreach box $edge_boxes {
+      odb::dbBox_destroy $box
+    }
+  }
+}
+
+write_db $level_dir/4_pdn.odb

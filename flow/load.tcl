@@ -1,0 +1,69 @@
+set_thread_count $::env(THREADS)
+set level_dir $::env(LEVEL_DIR)
+file mkdir $level_dir/reports
+
+# LIBERTY
+# One corner per session unless CORNERS names several. The SRAM views are
+# typical only and stand for every corner. The kit's SIMPLE libraries carry
+# timing groups on output pins, which OpenSTA ignores with a warning each.
+suppress_message STA 1212
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "SS"}]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach corner $corners {
+  foreach lib [concat $::env(KIT_LIBS_$corner) $::env(MACRO_LIBS)] {
+    if {[llength $corners] > 1} {
+      read_liberty -corner $corner $lib
+    } else {
+      read_liberty $lib
+    }
+  }
+}
+
+# DESIGN
+# A netlist is read with the kit's and the macros' LEFs, a checkpoint as it is.
+proc load_design {path} {
+  if {[file extension $path] eq ".odb"} {
+    read_db $path
+  } else {
+    read_lef $::env(KIT_TECH_LEF)
+    foreach lef [concat $::env(KIT_LEFS) $::env(MACRO_LEFS)] {
+      read_lef $lef
+    }
+    read_verilog $path
+    link_design $::env(SYNTH_TOP)
+  }
+  set_dont_use $::env(KIT_DONT_USE)
+}
+
+# WIRE PARASITICS
+# The kit's per-layer values, with clock wires estimated on M5, where the
+# tree will run, rather than the kit's average of 51 ohm/um.
+proc set_wire_parasitics {} {
+  source $::env(KIT_RC_TCL)
+  set_wire_rc -clock -layer $::env(TIMING_CLOCK_LAYER)
+}
+
+# CONSTRAINTS
+# An SDC name that matches nothing is an error here, never a warning.
+proc read_constraints {sdc} {
+  tee -variable messages [list read_sdc $sdc]
+  set unmatched [regexp -all -line -inline {^\[WARNING STA-\d+\] .*(?:not found|no valid objects).*$} $messages]
+  if {[llength $unmatched]} {
+    error "$sdc names objects that do not exist:\n[join $unmatched \n]"
+  }
+
+  # OpenSTA disables an ICG's rising arc from CLK to GCLK once its SE is held
+  # at 1, so in shift mode the registers behind the gate would go unclocked
+  # and untimed. In the flow's own sessions SE is set to 0 at the gate, which
+  # passes the clock through the same arcs, and the warning that this differs
+  # from the propagated value is silenced. Sign-off reads the SDC as written.
+  foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] {
+    set test_enable [get_pins [get_full_name $gate]/SE]
+    if {[sta::pin_sim_logic_value $test_enable] eq "1"} {
+      suppress_message STA 1521
+      set_case_analysis 0 $test_enable
+    }
+  }
+}
