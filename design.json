@@ -70,7 +70,8 @@
       "+test=registers +seed=3",
       "+test=core_reset +seed=4",
       "+test=core_reset +seed=6",
-      "+test=sensor +seed=5"
+      "+test=sensor +seed=5",
+      "+test=enables +seed=7"
     ]
   },
   "spec": "doc/plan.rst",

@@ -23,43 +23,24 @@
     "sync": true
   },
   "bench": {
-    "top": "hist_engine_tb",
+    "top": "hist_partition_tb",
     "files": [
-      "rtl/hist_bank.sv",
-      "rtl/hist_bank_mux.sv",
-      "rtl/hist_bank_ram.sv",
-      "rtl/hist_block_control.sv",
-      "rtl/hist_carry_save.sv",
-      "rtl/hist_cost_lane.sv",
-      "rtl/hist_cost_unit.sv",
-      "rtl/hist_engine.sv",
-      "rtl/hist_hist_output.sv",
-      "rtl/hist_log_table.sv",
-      "rtl/hist_merge_adder.sv",
-      "rtl/hist_register_file.sv",
-      "rtl/hist_reset_sync.sv",
-      "rtl/hist_sensor_interface.sv",
-      "rtl/hist_sensor_macro.sv",
-      "rtl/hist_stream_control.sv",
-      "rtl/hist_sync.sv",
-      "tb/pm_sensor_stimulus.sv",
-      "tb/hist_engine_tb.sv"
+      "tb/hist_partition_tb.sv"
     ],
     "inc": [],
     "data": [],
-    "seconds": 20,
-    "instance": "dut.u_partition_0",
+    "seconds": 5,
     "plusargs": [
       "+test=workload",
       "+test=forwarding",
-      "+test=long",
-      "+test=stalls +seed=1",
-      "+test=stalls +seed=2",
-      "+test=bank_wait",
-      "+test=registers +seed=3",
-      "+test=core_reset +seed=4",
-      "+test=core_reset +seed=6",
-      "+test=sensor +seed=5"
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=repeats",
+      "+test=counters +turn=0",
+      "+test=counters +turn=2",
+      "+test=resets +seed=3",
+      "+test=resets +seed=4",
+      "+test=stalls +seed=5"
     ]
   },
   "spec": "doc/plan.rst",

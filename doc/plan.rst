@@ -94,10 +94,12 @@ counter can overflow.
 Merge
 -----
 
-- On ``merge_start`` each partition waits for its lanes' last write, then reads
-  word a (0 to 63) of all eight lane memories in one cycle and clears it with a
-  full-mask write of zeros one cycle later, so no word is read at the edge at
-  which it is written.
+- On ``merge_start`` each partition waits for its lanes' last write, then
+  reads word a (0 to 63) of its lane memories and clears it with a full-mask
+  write of zeros one cycle after the read, so no word is read at the edge at
+  which it is written. The lanes read in three groups a cycle apart (lanes
+  0, 1, 6 and 7, then 2 and 5, then 3 and 4), in step with the adder chain,
+  so that no lane has to hold its read data.
 - A pipelined adder chain along the lanes (0 to 3 and 7 to 4, meeting at the
   merge pins about 20 um east of the partition's centre) gives four 19-bit sums
   a cycle, 64 words in all. It sits behind a clock gate that is open only
@@ -113,6 +115,106 @@ Block-end stall, counted from the cycle c of the last beat: the lanes drain in
 three cycles, the 64 reads start about cycle c+5, the last clear is written
 about cycle c+69, and ``lit_in_ready`` rises about cycle c+71, about 70 cycles
 against the specification's 80.
+
+Partition interface
+-------------------
+
+The four partitions are identical and see only these ports. Inputs marked
+"top register" come straight from a register of the top level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 6 18 52
+
+   * - Port
+     - Dir
+     - Width
+     - Side
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     - south, middle
+     - Core clock.
+   * - ``core_rst_n``
+     - in
+     - 1
+     - south
+     - Synchronous reset, active low, top register. The partition registers
+       it once more and resets from that copy.
+   * - ``lit_in_data``
+     - in
+     - 64
+     - west
+     - The partition's slice of the beat. Lane l counts bits 8l+7:8l.
+   * - ``lit_in_valid``
+     - in
+     - 1
+     - south, west end
+     - The block port.
+   * - ``lit_in_ready``
+     - in
+     - 1
+     - south, west end
+     - The block's ``lit_in_ready``.
+   * - ``lit_count_en``
+     - in
+     - 1
+     - south, west end
+     - Top register. Its value in a cycle is the ``count_en`` of a beat
+       accepted in that cycle.
+   * - ``lit_out_ready``
+     - in
+     - 1
+     - south, east end
+     - The block port.
+   * - ``lit_out_data``
+     - out
+     - 64
+     - east
+     - Head of the slice's east buffer.
+   * - ``merge_start``
+     - in
+     - 1
+     - south, merge pins
+     - One-cycle pulse, top register.
+   * - ``merge_busy``
+     - out
+     - 1
+     - south, merge pins
+     - Register, 1 in reset.
+   * - ``merge_valid``
+     - out
+     - 1
+     - south, merge pins
+     - Register, 0 in reset.
+   * - ``merge_data``
+     - out
+     - 76
+     - south, merge pins
+     - Register. Sum j of word a (symbol 4a+j over the eight lanes, 19 bits)
+       in bits 19j+18:19j.
+   * - ``scan_en``, ``scan_in[1:0]``, ``scan_out[1:0]``
+     - in, out
+     - 1, 2, 2
+     - south
+     - Scan shift. ``scan_out`` is low until the chains are stitched.
+
+Partition timing, with ``merge_start`` high in cycle s:
+
+- ``merge_start`` may be given in any cycle after the cycle of the block's last
+  accepted beat. The partition itself waits for its lanes' last write.
+- ``merge_valid`` is high in cycles s+8 to s+71, exactly 64 cycles, word 0
+  first, and ``merge_data`` holds the sums of word a in cycle s+8+a.
+- ``merge_busy`` is high from s+1 to s+69 and low from s+70. When it is low
+  every word of every lane memory is zero and the lanes count again.
+- After reset the lane memories are cleared by the same sweep. ``merge_busy``
+  is high throughout and falls 70 cycles after ``core_rst_n`` rises at the
+  partition's pin, and ``merge_valid`` stays low.
+- The east stream follows the rules of the block's literal stream: latency
+  four with ``lit_out_ready`` high, every beat in order, and
+  ``lit_out_data`` equal to the accepted slice while the matching valid bit
+  (kept by the top) is high.
 
 Cost
 ----

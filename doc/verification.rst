@@ -1,9 +1,11 @@
 Verification
 ============
 
-``hist_engine`` is verified at its ports by one self-checking testbench,
+``hist_engine`` is verified at its ports by a self-checking testbench,
 ``tb/hist_engine_tb.sv``, written from the interface note and not from the RTL.
-The bench instantiates the block once as ``dut`` with its default
+The hardened partition has a bench of its own, ``tb/hist_partition_tb.sv``,
+written from the plan's Partition interface section (see Partition testbench
+below). The top bench instantiates the block once as ``dut`` with its default
 ``COST_LANES``, drives the west stream, the two east sinks, the register port
 and both resets, and feeds the ``pm_sensor`` simulation model through the
 package ``pm_sensor_stimulus``. A Python model, ``model/hist_model.py``, gives
@@ -65,7 +67,8 @@ clock, and ``sensor_clk`` runs at 20 ns with its edges off the core edges.
 Sign-off runs ``+test=workload``, ``+test=forwarding``, ``+test=long``,
 ``+test=stalls +seed=1``, ``+test=stalls +seed=2``, ``+test=bank_wait``,
 ``+test=registers +seed=3``, ``+test=core_reset +seed=4``,
-``+test=core_reset +seed=6`` and ``+test=sensor +seed=5``.
+``+test=core_reset +seed=6``, ``+test=sensor +seed=5`` and
+``+test=enables +seed=7``.
 
 .. list-table::
    :header-rows: 1
@@ -93,9 +96,13 @@ Sign-off runs ``+test=workload``, ``+test=forwarding``, ``+test=long``,
      - A one-symbol block of 65,535 beats (every lane counter at 65,535,
        cost 0) with ``BLOCK_BEATS`` written back to 512 during it, then a
        one-symbol 512-beat block, then ``BLOCK_BEATS`` writes of 0, 100 and
-       511 that read back 512.
+       511 that read back 512. Then two blocks of 65,535 beats in which
+       lane k sends A three times and B twice, A and B in different words
+       and every lane on its own symbols, the second block with both fields
+       moved by two. A reaches 39,321 through the SRAM read and the forward
+       register alike.
      - R5
-     - 66,800
+     - 198,200
    * - ``stalls``
      - Twelve blocks of 512 to 700 beats with random ``lit_in_valid``,
        ``lit_out_ready`` (with bursts of up to 24 low cycles) and
@@ -125,6 +132,14 @@ Sign-off runs ``+test=workload``, ``+test=forwarding``, ``+test=long``,
        stay high through each core reset. Two seeds.
      - R9
      - 35,000 to 36,000
+   * - ``enables``
+     - Eight blocks whose ``cost_en`` and ``hist_en`` change from block to
+       block (``cost_en`` 1, 0, 0, 1, 1, 1, 0, 0 and ``hist_en`` 1, 1, 0, 0, 0,
+       1, 1, 0), so each bank holds all four pairs. ``COST``, ``COST_BLOCK``
+       and the histogram stream are checked after each block. Then nine
+       back-to-back blocks with ``CTRL`` written during the block before.
+     - R5
+     - 11,900
    * - ``sensor``
      - ``sensor_clk`` starts late with both resets applied; 25 groups of
        back-to-back trim and enable writes at shifting phases; the sticky and
@@ -142,8 +157,8 @@ written, and once ``STATUS`` shows the transfer idle the last written values
 must be at the pins. After a core reset the reset values of ``CTRL.sensor_en``
 and ``SENSOR_TRIM`` must arrive.
 
-The ten runs together take about 5 s in Verilator on one thread, the
-``sensor`` run about 3 s of it.
+The eleven runs together take about 13 s in Verilator on one thread under
+sign-off, the ``long`` and ``sensor`` runs about 5 s each.
 
 Figures
 -------
@@ -181,7 +196,7 @@ Directed cases and the model
 ----------------------------
 
 ``tests/cases/forwarding.txt`` and ``tests/cases/long.txt`` hold the
-stimulus of the two directed runs in the model's text format (``write``,
+stimulus of the two directed runs of the top bench in the model's text format (``write``,
 ``beat``, ``repeat`` and ``pattern`` lines, a beat as a 256-bit hex number).
 The model prints one ``CASE`` line per block in the format that the bench
 prints from the observed histogram stream and ``COST``, so the two compare
@@ -192,6 +207,197 @@ with ``diff``::
 ``python3 model/hist_model.py --self-test`` checks the model against results
 known by hand: a one-symbol block costs 0, and two symbols of count c cost
 f(2c) - 2f(c) = 8192c over 64, that is 128c, since L(2c) = L(c) + 4096.
+
+Partition testbench
+-------------------
+
+The partition bench instantiates ``hist_partition`` once as ``dut`` and plays
+the top. It keeps its own copy of ``ready_q`` and ``enable_q`` and drives
+``lit_in_ready`` high only when that copy and its block-open bit are high. A
+block closes after its last beat, ``merge_start`` follows one to twelve cycles
+later, and ``lit_in_ready`` opens again in the first cycle in which
+``merge_busy`` is low, which is the earliest cycle that the interface allows.
+``lit_count_en`` is random in every cycle, so beats that are accepted but not
+counted are mixed with counted ones. For a reset the bench lowers
+``lit_in_ready`` and holds ``merge_start`` low from the cycle before
+``core_rst_n`` falls. The checks run in every cycle from the second cycle of
+the first reset, since the partition registers ``core_rst_n`` once before
+using it. Inputs change and outputs are sampled three quarters of a period
+after the rising edge, so an output that moves on the falling edge is seen.
+With s the cycle of ``merge_start``, r the first cycle of
+``core_rst_n`` low and R the first cycle in which it is high again:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Port
+     - Check
+   * - ``merge_valid``
+     - High in s+8 to s+71 and low in every other cycle, including r+2 to
+       R+69. A reset cancels the words due from r+2, and the words of r and
+       r+1 are still checked.
+   * - ``merge_data``
+     - In cycle s+8+a, the sums over the eight lanes of symbols 4a to 4a+3,
+       counted by the bench from the beats accepted with ``lit_count_en`` high
+       since the last merge or reset. Each merge starts from zero, so a word
+       left over by a merge or by the clear after reset shows in the next one.
+   * - ``merge_busy``
+     - High in s+1 to s+69 and low from s+70. High from r+2 to R+69 and low
+       from R+70.
+   * - ``lit_out_data``
+     - Equal to the oldest beat in flight whenever the bench's copy of the
+       top's valid bits (stages A to C and the three-entry buffer, advanced as
+       the plan describes) has a beat at the head, with a latency of exactly 4
+       when ``lit_out_ready`` stays high.
+
+The ``scan_out`` pins are not checked, since the stitched netlist drives them
+from its chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 63 15
+
+   * - Run
+     - Work
+     - Cycles
+   * - ``workload``
+     - Eight 512-beat blocks at a beat a cycle, merges one cycle after each
+       block. Gives the partition's activity for power.
+     - 4,800
+   * - ``forwarding``
+     - Short blocks for each field rotation of every lane: one symbol back to
+       back, two symbols of one word alternating, A and B of different words
+       alternating, A, A, B, the four fields of one word in turn, and A, A,
+       B, A, A', C. The same with idle cycles between beats, blocks with
+       ``lit_count_en`` at 50% and 0%, one symbol in every lane, merges one
+       to eight cycles after the last beat, and blocks of 0, 1 and 2 beats.
+     - 10,900
+   * - ``random``
+     - Forty blocks of 0 to 700 beats, random generators, ``lit_in_valid``,
+       ``lit_count_en``, merge gaps and ``lit_out_ready`` with bursts low.
+       Seeds 1 and 2.
+     - 29,000 to 34,400
+   * - ``repeats``
+     - A block of 65,535 beats in which each lane repeats one symbol of a
+       shared word, its field moving from lane to lane, then 65,535 beats of
+       one symbol in every lane (merge sums of 524,280).
+     - 131,500
+   * - ``counters``
+     - Two blocks of 65,535 beats in which each lane sends A A A B A A' B A'
+       A, with A' in A's word and B in another. A reaches 36,409 and passes
+       every way through the lane: read from the SRAM after B, taken from the
+       forward register after A, carried in the forward register while A' is
+       counted, and read as the other field of A' just before A. The field of
+       A turns by one from block to block, and ``+turn=0`` and ``+turn=2``
+       together cover all four, so every counter bit of every field of every
+       lane is seen set on each way.
+     - 131,500
+   * - ``resets``
+     - Six resets in mid-traffic, one reset at each of 19 points of a merge
+       (``core_rst_n`` falling from s+2 to s+74, past its last word), and four
+       pairs of resets with the second during the clear after the first.
+       Every reset is followed by a block whose first beat is offered in the
+       first open cycle. Seeds 3 and 4.
+     - 15,900
+   * - ``stalls``
+     - Twenty-four blocks with ``lit_out_ready`` low every second or third
+       cycle, then random with bursts of up to 24 low cycles.
+     - 24,400
+
+The ten runs take about 5 s together in Verilator under sign-off. The top
+bench is not run at this level, since it would add its own 13 s without
+catching anything more in the partition.
+
+Mutants
+-------
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic at
+each level, and the bars are 26 and 14 caught. With the benches above:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Level
+     - All modules
+     - Control logic
+   * - ``hist_partition``
+     - 26 of 30
+     - 17 of 20
+   * - ``hist_engine``
+     - 29 of 30
+     - 18 of 20
+
+Before the partition bench, the partition level ran the top bench and caught
+23 of 30. The three it now catches are a lane's read data bit 14 stuck at 0
+on the SRAM path (caught by ``counters``), a forward register bit of field 3
+stuck at 0 (``repeats`` and ``counters``), and ``merge_valid`` without its
+reset (``resets``, which sees it high in r+2 of a reset during the merge's
+words).
+
+The survivors below change no output that the interface defines, so no test
+can catch them. Two other draws (``--seed 2`` and ``--seed 3``) leave three
+and two survivors at the partition. One is the chain enable again. The others
+are lane and merge registers without their own reset (``l1_count_q``,
+``l2_write_q``, ``l2_count_q``, ``valid_1_q``) whose neighbours are reset, so
+they only start an unused SRAM read or move SRAM pins while no write is made,
+or would show only after a reset of one cycle, far below the 64-cycle
+minimum.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 50
+
+   * - Level
+     - Mutant
+     - Why no port shows it
+   * - partition
+     - ``hist_lane.sv:35``, a bit of ``l1_word_q`` inverted (lanes 3 and 7)
+     - The register feeds the read address, the write address one stage
+       later, the forward compare (both sides inverted) and the merge read.
+       Every access of that lane's SRAM moves to the same other word, so every
+       read returns what it would have.
+   * - partition
+     - ``hist_lane.sv:142``, ``l1_clear_q`` stuck at 1 in the read enable
+       (lanes 0 and 1)
+     - The SRAM reads in every cycle. A count or a clear reads anyway, and
+       the adder chain takes each merge word one cycle after its read, so the
+       extra reads reach only ``merge_data`` while ``merge_valid`` is low,
+       where it is not defined.
+   * - partition
+     - ``hist_lane.sv:67``, bit 0 of the reset value of ``l2_select_q``
+       (lane 5)
+     - In reset the write enable and the count bit are low, so the wrong
+       field only changes the SRAM's write data while no write is made, and
+       the first cycle after reset reloads the register.
+   * - partition
+     - ``hist_pass_slice.sv:17``, ``ready_q`` and ``enable_q`` without reset
+     - The stage valid bits and the buffer count still reset, so only the
+       data of empty stages moves, which is not defined at the port. The two
+       registers follow ``lit_out_ready`` again two cycles after the release,
+       and no beat is accepted until ``merge_busy`` falls 70 cycles later.
+   * - partition, top (``u_partition_2``)
+     - ``hist_merge_control.sv:101``, the reset term of the chain clock
+       enable stuck at 0
+     - The adder chain has no reset and is flushed by the merge's own reads
+       before word 0, so the closed gate in reset only changes ``merge_data``
+       while ``merge_valid`` is low.
+   * - top (``u_partition_2``)
+     - ``hist_merge_control.sv:84``, reset value of ``merge_valid`` at 1
+     - The top takes a merge word only when all four partitions show
+       ``merge_valid``, and the mutant is in one copy only, so no top port
+       sees it. The partition bench catches it at its own level.
+   * - top
+     - ``hist_block_control.sv:180``, bank 1's ``cost_en`` and ``hist_en``
+       also stored at a merge into bank 0
+     - Bank 1's stored settings are used at the end of its merge and at the
+       end of its cost pass, within about 230 cycles of its ``merge_start``
+       (the cost pass takes at most 149 cycles after the merge). The next
+       merge into bank 0 starts after a block of at least 512 beats, more
+       than 580 cycles later, and the next merge into bank 1 stores new
+       settings first. The ``enables`` run alternates both bits over
+       consecutive blocks and confirms that the outputs do not change.
 
 Not covered
 -----------
@@ -205,3 +411,5 @@ Not covered
 - ``sensor_clk`` runs at one period and one phase offset, so the sweep covers
   every core cycle of a transfer but not every sub-cycle phase.
 - ``STATUS`` is checked at the points listed above, not in every cycle.
+- ``merge_data`` is not checked while ``merge_valid`` is low, and the
+  partition bench does not apply resets shorter than 64 cycles.

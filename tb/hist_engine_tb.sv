@@ -34,6 +34,7 @@ module hist_engine_tb;
   localparam int GEN_APART  = 7;
   localparam int GEN_TWO    = 8;
   localparam int GEN_RAMP   = 9;
+  localparam int GEN_SPREAD = 10;
 
   // CLOCKS
   real  period_ns = 1.0;
@@ -218,6 +219,17 @@ module hist_engine_tb;
     endcase
   endfunction
 
+  // Lane k repeats A three times and then B twice, each in its own word. A returns after B,
+  // so it is read from the SRAM as well as from the forward register, and reaches 39,321 in
+  // a block of 65,535 beats. The turn moves both fields by that many places.
+  function automatic logic [7:0] spread_symbol(input int lane, input int index, input int turn);
+    int word = (7 * lane + 3) % 64;
+    int field = (lane + turn) % 4;
+    if ((index % 5) < 3)
+      return 8'(4 * word + field);
+    return 8'(4 * ((word + 32) % 64) + (field + 1) % 4);
+  endfunction
+
   // Symbol s appears 64 + s times for s up to 63, so every log table entry is used once.
   function automatic logic [7:0] ramp_symbol(input int position);
     int start = 0;
@@ -238,6 +250,7 @@ module hist_engine_tb;
       GEN_ONE:    beat = {32{symbol[7:0]}};
       GEN_TWO:    beat = {32{(index % 2) == 0 ? 8'h7e : 8'h41}};
       GEN_RAMP:   for (int k = 0; k < 32; k++) beat[8*k +: 8] = ramp_symbol(32 * index + k);
+      GEN_SPREAD: for (int k = 0; k < 32; k++) beat[8*k +: 8] = spread_symbol(k, index, symbol);
       default:    for (int k = 0; k < 32; k++) beat[8*k +: 8] = pattern_symbol(generator, k, index);
     endcase
     return beat;
@@ -1195,6 +1208,44 @@ module hist_engine_tb;
     expect_reg(ADDR_BLOCK_BEATS, 65535, "BLOCK_BEATS after writing 65535");
     write_reg(ADDR_BLOCK_BEATS, 512);
     expect_reg(ADDR_BLOCK_BEATS, 512, "BLOCK_BEATS after writing 512");
+
+    // Two symbols in every lane, the second block on the other two fields
+    write_reg(ADDR_BLOCK_BEATS, 65535);
+    send(GEN_SPREAD, 65535, 0);
+    send(GEN_SPREAD, 65535, 2);
+    wait_in_block(3, 100, 80000);
+    write_reg(ADDR_BLOCK_BEATS, 512);
+    drain(80000);
+    if (block_total[3] != 65535 * 32 || block_total[4] != 65535 * 32)
+      error($sformatf("blocks of 65535 beats with two symbols a lane count %0d and %0d", block_total[3], block_total[4]));
+    if (!cost_read.exists(3) || !cost_read.exists(4) || cost_read[3] != block_cost[3] || cost_read[4] != block_cost[4])
+      error("the cost of a block of 65535 beats with two symbols a lane was not read back");
+  endtask
+
+  // cost_en and hist_en change from block to block, and each bank holds all four pairs.
+  task automatic run_enables();
+    logic [3:0] settings[8] = '{4'h7, 4'h5, 4'h1, 4'h3, 4'h3, 4'h7, 4'h5, 4'h1};
+    start_run();
+    poll_enable = 1'b1;
+    hist_ready_percent = 60;
+
+    // One block at a time, each checked when it has drained
+    foreach (settings[i]) begin
+      write_reg(ADDR_CTRL, {28'h0, settings[i]});
+      send((i % 2) != 0 ? GEN_SKEWED : GEN_TEXT, 512);
+      drain();
+    end
+
+    // Back to back, each setting written during the block before
+    send(GEN_RANDOM, 1000000, 0, 95);
+    foreach (settings[i]) begin
+      wait_in_block(blocks_ended, $urandom_range(300, 20));
+      write_reg(ADDR_CTRL, {28'h0, settings[7 - i]});
+      wait_in_block(blocks_ended + 1, 1);
+    end
+    complete_block();
+    drain();
+    write_reg(ADDR_CTRL, 32'h7);
   endtask
 
   task automatic run_stalls();
@@ -1615,10 +1666,11 @@ module hist_engine_tb;
     case (test_name)
       "workload":   watchdog_cycles = 20000;
       "forwarding": watchdog_cycles = 30000;
-      "long":       watchdog_cycles = 100000;
+      "long":       watchdog_cycles = 240000;
       "stalls":     watchdog_cycles = 80000;
       "bank_wait":  watchdog_cycles = 20000;
       "registers":  watchdog_cycles = 60000;
+      "enables":    watchdog_cycles = 40000;
       "core_reset": watchdog_cycles = 60000;
       "sensor":     watchdog_cycles = 600000;
       default: begin
@@ -1633,6 +1685,7 @@ module hist_engine_tb;
       "stalls":     run_stalls();
       "bank_wait":  run_bank_wait();
       "registers":  run_registers();
+      "enables":    run_enables();
       "core_reset": run_core_reset();
       "sensor":     run_sensor();
       default: ;
