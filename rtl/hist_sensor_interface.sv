@@ -52,7 +52,12 @@ module hist_sensor_interface (
 
   // No launch in reset: the sensor side may still see an interrupted request,
   // and the transfer register must hold until that request has fallen there.
-  assign launch = core_reset_n & pending_q & ~request_q & ~acknowledge_sync;
+  // The acknowledge counts only while the sensor domain is up, because it is
+  // unknown until sensor_clk has run through its reset.
+  logic acknowledge_seen;
+
+  assign acknowledge_seen = acknowledge_sync & up_sync;
+  assign launch = core_reset_n & pending_q & ~request_q & ~acknowledge_seen;
 
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
@@ -62,7 +67,7 @@ module hist_sensor_interface (
     end else begin
       up_delay_q <= up_sync;
       pending_q <= sensor_write | (up_sync & ~up_delay_q) | (pending_q & ~launch);
-      request_q <= launch | (request_q & ~acknowledge_sync);
+      request_q <= launch | (request_q & ~acknowledge_seen);
     end
   end
 

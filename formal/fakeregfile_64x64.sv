@@ -1,0 +1,29 @@
+// Formal model of the lane SRAM macro with undefined read-during-write data.
+module fakeregfile_64x64 (
+  input  logic        rclk,
+  input  logic        ren_in,
+  input  logic [5:0]  raddr_in,
+  output logic [63:0] rdata_out,
+  input  logic        wclk,
+  input  logic        wen_in,
+  input  logic [5:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in
+);
+
+  logic [63:0] memory [0:63];
+  (* anyseq *) logic [63:0] collision_data;   // read of the word written at the same edge
+
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= (wen_in && waddr_in == raddr_in) ? collision_data : memory[raddr_in];
+    end
+  end
+
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+endmodule
