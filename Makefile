@@ -128,8 +128,70 @@ $(1)-openroad:
 	$$($(1).run) $(OPENROAD) -exit -no_init -threads $(THREADS) $$(SCRIPT)
 
 $(1)-clean:
-	rm -rf $(BUILD_DIR)/$(1)/[0-9]_* $(BUILD_DIR)/$(1)/logs $(BUILD_DIR)/$(1)/reports
+	rm -rf $(BUILD_DIR)/$(1)/[0-9]_* $(BUILD_DIR)/$(1)/$(1).lef $(BUILD_DIR)/$(1)/$(1)_*.lib $(BUILD_DIR)/$(1)/logs $(BUILD_DIR)/$(1)/reports
 endef
+
+# flow_level_back NAME: the stages of one level after placement, from the
+# clock tree to the final database, its GDS and its hand-off views. Each stage
+# reads the checkpoint of the one before, so a changed script or setting
+# reruns that stage and those after it.
+define flow_level_back
+
+$$(foreach stage,REPAIR CTS ROUTE FILL ECO GDS VIEWS,$$(call write_settings,$(BUILD_DIR)/$(1)/settings/$$(stage),$$(call stage_text,$(1),$$(stage))))
+$(1).repair = $$($(1).run) CORNERS='$$(strip $$($(1)_REPAIR_CORNERS))'
+$(1).openroad = $(OPENROAD) -exit -no_init -threads $(THREADS)
+
+$(BUILD_DIR)/$(1)/6_1_cts.odb: flow/cts.tcl flow/load.tcl flow/report.tcl $(BUILD_DIR)/$(1)/5_3_detail_place.odb $$($(1)_TIMING_SDCS) \
+    $(BUILD_DIR)/$(1)/settings/CTS $(BUILD_DIR)/$(1)/settings/REPAIR $(BUILD_DIR)/$(1)/settings/TIMING
+	$$(call run_tool,$(BUILD_DIR)/$(1)/logs/6_1_cts.log,$$($(1).repair) $$($(1).openroad) flow/cts.tcl)
+
+$(BUILD_DIR)/$(1)/6_2_global_route.odb: flow/global_route.tcl flow/load.tcl flow/report.tcl $(BUILD_DIR)/$(1)/6_1_cts.odb $$($(1)_TIMING_SDCS) \
+    $(BUILD_DIR)/$(1)/settings/ROUTE $(BUILD_DIR)/$(1)/settings/REPAIR
+	$$(call run_tool,$(BUILD_DIR)/$(1)/logs/6_2_global_route.log,$$($(1).repair) $$($(1).openroad) flow/global_route.tcl)
+
+$(BUILD_DIR)/$(1)/6_3_detail_route.odb: flow/detail_route.tcl flow/load.tcl $(BUILD_DIR)/$(1)/6_2_global_route.odb $(BUILD_DIR)/$(1)/settings/ROUTE
+	$$(call run_tool,$(BUILD_DIR)/$(1)/logs/6_3_detail_route.log,$$($(1).run) $$($(1).openroad) flow/detail_route.tcl)
+
+$(BUILD_DIR)/$(1)/6_4_fill.odb: flow/fill.tcl flow/load.tcl $(BUILD_DIR)/$(1)/6_3_detail_route.odb $(BUILD_DIR)/$(1)/settings/FILL
+	$$(call run_tool,$(BUILD_DIR)/$(1)/logs/6_4_fill.log,$$($(1).run) $$($(1).openroad) flow/fill.tcl)
+
+# Extraction runs in a session of its own, since it rewrites the wires in
+# memory and a router after it would see them broken.
+$(BUILD_DIR)/$(1)/%.spef: flow/extract.tcl flow/load.tcl flow/report.tcl $(BUILD_DIR)/$(1)/%.odb $$($(1)_TIMING_SDCS) $(BUILD_DIR)/$(1)/settings/ECO
+	$$(call run_tool,$(BUILD_DIR)/$(1)/logs/$$*_extract.log,$$($(1).repair) EXTRACT_NAME=$$* $$($(1).openroad) flow/extract.tcl)
+
+$(BUILD_DIR)/$(1)/6_final.odb $(BUILD_DIR)/$(1)/6_final.v $(BUILD_DIR)/$(1)/6_final.def &: \
+    flow/eco.tcl flow/load.tcl flow/report.tcl $(BUILD_DIR)/$(1)/6_4_fill.odb $(BUILD_DIR)/$(1)/6_4_fill.spef $$($(1)_TIMING_SDCS) \
+    $(BUILD_DIR)/$(1)/settings/ECO $(BUILD_DIR)/$(1)/settings/REPAIR $(BUILD_DIR)/$(1)/settings/ROUTE $(BUILD_DIR)/$(1)/settings/FILL
+	$$(call run_tool,$(BUILD_DIR)/$(1)/logs/6_5_eco.log,$$($(1).repair) $$($(1).openroad) flow/eco.tcl)
+
+$(BUILD_DIR)/$(1)/6_final.gds: flow/gds.py $(BUILD_DIR)/$(1)/6_final.def $(BUILD_DIR)/$(1)/settings/GDS
+	$$(call run_tool,$(BUILD_DIR)/$(1)/logs/6_6_gds.log,$$($(1).run) $(KLAYOUT) -zz -r flow/gds.py)
+
+$(BUILD_DIR)/$(1)/$(1).lef: flow/abstract.tcl flow/load.tcl $(BUILD_DIR)/$(1)/6_final.odb $(BUILD_DIR)/$(1)/settings/VIEWS
+	$$(call run_tool,$(BUILD_DIR)/$(1)/logs/7_abstract.log,$$($(1).run) $$($(1).openroad) flow/abstract.tcl)
+
+$(BUILD_DIR)/$(1)/$(1)_%.lib: flow/timing_model.tcl flow/load.tcl $(BUILD_DIR)/$(1)/6_final.odb $(BUILD_DIR)/$(1)/6_final.spef \
+    $$($(1)_VIEWS_SDC) $(BUILD_DIR)/$(1)/settings/VIEWS
+	$$(call run_tool,$(BUILD_DIR)/$(1)/logs/7_timing_$$*.log,$$($(1).run) CORNERS=$$(VIEW_CORNER_$$*) VIEW=$$* $$($(1).openroad) flow/timing_model.tcl)
+
+.PHONY: $(1)-cts $(1)-global-route $(1)-route $(1)-fill $(1)-eco $(1)-gds $(1)-views $(1)-final
+$(1)-cts: $(BUILD_DIR)/$(1)/6_1_cts.odb
+$(1)-global-route: $(BUILD_DIR)/$(1)/6_2_global_route.odb
+$(1)-route: $(BUILD_DIR)/$(1)/6_3_detail_route.odb
+$(1)-fill: $(BUILD_DIR)/$(1)/6_4_fill.odb
+$(1)-eco: $(BUILD_DIR)/$(1)/6_final.odb $(BUILD_DIR)/$(1)/6_final.spef
+$(1)-gds: $(BUILD_DIR)/$(1)/6_final.gds
+$(1)-views: $(BUILD_DIR)/$(1)/$(1).lef $(foreach view,$(VIEWS),$(BUILD_DIR)/$(1)/$(1)_$(view).lib)
+$(1)-final: $(1)-eco $(1)-gds $(1)-views
+endef
+
+# Hand-off timing views by role, each written with one corner loaded.
+VIEWS := slow typical fast
+VIEW_CORNER_slow := SS
+VIEW_CORNER_typical := TT
+VIEW_CORNER_fast := FF
+KLAYOUT ?= klayout
 
 include flow/hist_partition.mk
 -include flow/hist_engine/hist_engine.mk
@@ -142,3 +204,17 @@ global-place: $(LEVEL)-global-place
 place: $(LEVEL)-place
 clean: $(LEVEL)-clean
 ci-flow: hist_partition-ci-flow
+
+# PROOF AND CHECKS
+include formal/formal.mk
+
+.PHONY: ci
+ci:
+	THREADS=$(THREADS) bash checks/ci_suite.sh
+
+# SIGN-OFF
+# Every level from RTL to GDS, the sign-off command at each level, and the
+# own checks. It takes hours and runs outside CI.
+.PHONY: signoff
+signoff:
+	THREADS=$(THREADS) bash checks/signoff_all.sh

@@ -74,7 +74,8 @@ instances = list(block.getInsts())
 partitions = sorted((i for i in instances if i.getMaster().getName() == "hist_partition"), key=lambda i: i.getName())
 banks = [i for i in instances if i.getMaster().getName() == "fakeram7_64x28"]
 sensors = [i for i in instances if i.getMaster().getName() == "pm_sensor"]
-cells = [i for i in instances if not i.getMaster().isBlock()]
+# Fill cells hold no logic and, in a routed database, cover every free site.
+cells = [i for i in instances if not i.getMaster().isBlock() and not i.getMaster().getName().startswith("FILLER")]
 
 record("macros found", f"{len(partitions)} partitions, {len(banks)} bank SRAMs, {len(sensors)} sensor",
        len(partitions) == 4 and len(banks) == 8 and len(sensors) == 1)
@@ -133,7 +134,7 @@ if partition_db_path:
     odb.read_db(partition_db, partition_db_path)
     partition_block = partition_db.getChip().getBlock()
     core = partition_block.getCoreArea()
-    used = sum(area(i.getBBox()) for i in partition_block.getInsts())
+    used = sum(area(i.getBBox()) for i in partition_block.getInsts() if not i.getMaster().getName().startswith("FILLER"))
     value = 100.0 * used / area(core)
     record("partition utilisation over its core", f"{value:.1f}% (limit {limit:.1f}%)", value <= limit)
 
@@ -241,6 +242,33 @@ routing_used = [name for name in used if name in LAYER_ORDER]
 highest = max(routing_used, key=rank) if routing_used else "none"
 record("partition's highest layer", f"{highest} (limit {partition_limits['top_layer']})",
        bool(routing_used) and rank(highest) <= rank(partition_limits["top_layer"]))
+
+# SIGNALS OVER THE SENSOR
+# In a routed database no signal wire or via may cross the sensor on M1 to M6.
+SENSOR_CLEAR_LAYERS = {"M1", "M2", "M3", "M4", "M5", "M6"}
+routed = [net for net in block.getNets() if net.getWire() is not None]
+if routed:
+    over = set()
+    for net in routed:
+        if net.getSigType() in ("POWER", "GROUND"):
+            continue
+        shapes = odb.dbWireShapeItr()
+        shape = odb.dbShape()
+        shapes.begin(net.getWire())
+        while shapes.next(shape):
+            if shape.isVia():
+                via = shape.getTechVia() or shape.getVia()
+                layers = {via.getBottomLayer().getName(), via.getTopLayer().getName()} if via else set()
+            else:
+                layers = {shape.getTechLayer().getName()}
+            if layers & SENSOR_CLEAR_LAYERS and overlap(box_um(shape), sensor_box) > 0:
+                over.add(net.getName())
+                break
+    record("signal nets over the sensor on M1 to M6", f"{len(over)} of {len(routed)} routed {' '.join(sorted(over)[:5])}".strip(),
+           not over)
+else:
+    expected = os.environ.get("CHECK_ROUTED") == "1"
+    record("signal nets over the sensor on M1 to M6", "no routed net in the database", not expected)
 
 # VERDICT
 failed = [item for item, _, passed in results if not passed]

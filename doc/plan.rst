@@ -366,14 +366,20 @@ of the sensor is held to 54% utilisation on its own.
 Top signals use M1 to M7. M8 and M9 carry only power: M7 straps join M8 to the
 partitions' M6 pins and the block's supply pins are M9 straps.
 
-Sizes (est., to be replaced at RTL freeze by the measured outline):
+Sizes, measured at the first synthesis and placement (the plan's estimates in
+brackets):
 
-- Partition: 19,000 cells at about 0.11 um2 is 2,100 um2, plus 1,873 um2 of
-  SRAM, so 7,360 um2 at 54%, about 227 x 32.4 um.
-- Band: the top's cells and macros (2,492 um2) at 54% over 227 um give about
-  21 um, and the sensor at R0 with its halo needs 22 um, so the band is set by
-  the sensor to at least 22 um plus rows.
-- Block: about 230 x 160 um, close to 3:2.
+- Partition: 9,944 cells (19,000 est.) of 1,440 um2, and 1,873 um2 of lane
+  memory. The die is as low as the 28.0 um lane memories allow, 29.16 um
+  (106 rows and a margin row at each edge), and 214.704 um wide at 54%.
+  A 32.4 um partition would have made the block 1.16:1.
+- Band: the top's 13,263 cells (1,957 um2) and the eight banks (702 um2). Its
+  height is the largest of three needs: the area at 54% over the width, the
+  sensor's 22 um at R0 with its halo plus rows for the bank read bus, and the
+  east side, which holds the banks and must stay at 54% on its own. The east
+  side sets it.
+- Block: 217.78 x 154.44 um, 1.41:1 (3:2 within 10%). Channels between
+  partitions are 3.24 um.
 
 Static IR drop is shared out as 1.5% in the top, which covers the sensor's
 pins, and 1.0% in each partition. Power (est.): 32 x 1.2 mW plus 8 x 0.6 mW of

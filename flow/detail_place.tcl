@@ -16,9 +16,15 @@ set_case_analysis 0 $scan_enable
 global_connect
 
 # LEGALISATION
-detailed_placement
+# A level may widen the legaliser's reach (x and y, in um) where global
+# placement leaves cells far from the nearest rows.
+set displacement {}
+if {[info exists ::env(PLACE_MAX_DISPLACEMENT_UM)] && $::env(PLACE_MAX_DISPLACEMENT_UM) ne ""} {
+  set displacement [list -max_displacement $::env(PLACE_MAX_DISPLACEMENT_UM)]
+}
+detailed_placement {*}$displacement
 optimize_mirroring
-detailed_placement
+detailed_placement {*}$displacement
 check_placement -verbose -report_file_name $level_dir/reports/5_3_check_placement.rpt
 write_db $level_dir/5_3_detail_place.odb
 

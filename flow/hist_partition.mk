@@ -88,16 +88,19 @@ hist_partition_FLOORPLAN_PIN_TRACKS := 3
 hist_partition_PDN_SCRIPT := flow/pdn_partition.tcl
 
 # M5 pairs every 5.4 um in the logic, so that no rail runs more than 2.7 um
-# from a strap. M6 pairs every 5.4 um, six across the partition's height, are
-# the supply pins that the top's M7 straps meet.
+# from a strap. M6 pairs every 4.86 um (18 rows), six across the partition's
+# height, are the supply pins that the top's M7 straps meet. At 5.4 um only
+# five fit in 29.16 um, the top rows lay 4.6 um from the last pair, and the
+# static drop there read 0.998% against the partition's 1.0%.
 hist_partition_PDN_M5_PITCH_UM := 5.4
-hist_partition_PDN_M6_PITCH_UM := 5.4
+hist_partition_PDN_M6_PITCH_UM := 4.86
 
 # PLACEMENT
 # Target density above the cells' share of the free rows (41%), so that each
 # lane's logic packs against its SRAM. At 0.62, 0.50 and 0.45 global routing
 # found no overflow, and the two lower densities needed 9% and 15% more wire.
 hist_partition_PLACE_DENSITY := 0.62
+hist_partition_PLACE_PORT_BUFFER := BUFx2_ASAP7_75t_R
 
 # TIMING
 # The first file is the functional mode, which drives placement and its report.
@@ -109,3 +112,66 @@ hist_partition_TIMING_CLOCK_LAYER := M5
 hist_partition_TIMING_REPORT_PINS := */wdata_in*
 
 $(eval $(call flow_level,hist_partition))
+
+# REPAIR
+# Timing repair after the tree, at global route and in the ECO sees setup at
+# SS and hold at FF in one session. The lane SRAM's typical view stands in at
+# both. A few ps of hold margin cover the difference between the flow's
+# parasitics and extraction, and hold reads a little worse in flat timing.
+hist_partition_REPAIR_CORNERS := SS FF
+hist_partition_REPAIR_SETUP_MARGIN_PS := 10
+hist_partition_REPAIR_HOLD_MARGIN_PS := 5
+
+# CLOCK TREE
+# An RVT tree, as are the flops. Clusters of up to 20 flops within 20 um, about
+# one lane tile's logic across.
+hist_partition_CTS_CLOCK_PORT := core_clk
+hist_partition_CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_R
+hist_partition_CTS_BUFFERS := BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
+hist_partition_CTS_CLUSTER_SIZE := 20
+hist_partition_CTS_CLUSTER_DIAMETER_UM := 20
+
+# The SRAM clock pins see the clock about 40 ps before the registers, which
+# covers the macro's 50 ps input hold against the lane registers. The two
+# pins load 50 fF, so each SRAM has a strong buffer of its own (about 60 ps
+# at SS). A branch buffer in each half drives four of them and joins the tree
+# within 60 um.
+hist_partition_CTS_EARLY_PINS := rclk wclk
+hist_partition_CTS_EARLY_PS := 40
+hist_partition_CTS_EARLY_BUFFER := BUFx16f_ASAP7_75t_R
+hist_partition_CTS_EARLY_BRANCH_BUFFER := BUFx12_ASAP7_75t_R
+hist_partition_CTS_EARLY_REACH_UM := 60
+
+# ROUTING
+# Signals on M1 to M6, the specification's layers for a partition, and the
+# clock tree on M4 to M6, around M5, whose resistance the tree was built for.
+# The stock adjustment keeps a quarter of every layer's tracks in reserve.
+hist_partition_ROUTE_SIGNAL_LAYERS := M1-M6
+hist_partition_ROUTE_CLOCK_LAYERS := M4-M6
+hist_partition_ROUTE_LAYER_ADJUSTMENT := 0.25
+hist_partition_ROUTE_THREADS := 6
+
+# FILL
+# Fill of each threshold voltage, so that every gap matches the implant of
+# the cells beside it.
+hist_partition_FILL_CELLS := $(foreach vt,$(KIT_VTS),FILLER_ASAP7_75t_$(call vt_tag,$(vt)) FILLERxp5_ASAP7_75t_$(call vt_tag,$(vt)))
+
+# ECO
+# Parasitics extracted with the kit's rules, which have one corner. Hold
+# misses left on the extracted layout get a buffer beside their endpoint.
+hist_partition_ECO_RCX_RULES := $(KIT_DIR)/rcx_patterns.rules
+hist_partition_ECO_HOLD_BUFFER := BUFx2_ASAP7_75t_R
+
+# GDS
+# Streamed with the kit's layer map and cell layouts. The lane SRAM has no
+# layout in the kit, so its cell stays empty, as in the kit's own flow.
+hist_partition_GDS_LAYER_TECH := $(KIT_DIR)/KLayout/asap7.lyt
+hist_partition_GDS_FILES := $(foreach vt,$(KIT_VTS),$(KIT_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+hist_partition_GDS_ALLOW_EMPTY := fakeregfile_.*
+
+# VIEWS
+# The functional constraints, read without their port drivers and derates:
+# the top applies its own to the views.
+hist_partition_VIEWS_SDC := constraints/hist_partition.func.sdc
+
+$(eval $(call flow_level_back,hist_partition))

@@ -7,12 +7,22 @@ file mkdir $level_dir/reports
 # typical only and stand for every corner. The kit's SIMPLE libraries carry
 # timing groups on output pins, which OpenSTA ignores with a warning each.
 suppress_message STA 1212
+
+# The kit's FF libraries carry some XOR and XNOR arcs that the SS ones lack.
+# With both corners in one session each such arc warns once, and the cell is
+# timed at FF by the arcs that the two share.
+suppress_message STA 1111
+
 set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "SS"}]
 if {[llength $corners] > 1} {
   define_corners {*}$corners
 }
+
+# A level whose macros have a view per corner names them in MACRO_LIBS_SS,
+# MACRO_LIBS_TT and MACRO_LIBS_FF.
 foreach corner $corners {
-  foreach lib [concat $::env(KIT_LIBS_$corner) $::env(MACRO_LIBS)] {
+  set macro_libs [expr {[info exists ::env(MACRO_LIBS_$corner)] ? $::env(MACRO_LIBS_$corner) : $::env(MACRO_LIBS)}]
+  foreach lib [concat $::env(KIT_LIBS_$corner) $macro_libs] {
     if {[llength $corners] > 1} {
       read_liberty -corner $corner $lib
     } else {

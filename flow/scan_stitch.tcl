@@ -114,14 +114,27 @@ proc remove_constant_driver {net} {
   }
 }
 
+# A port bit's name as a plain word for the cells and nets added beside it.
+# Brackets in a new name are taken for a bus index when parasitics are read.
+proc port_word {name} {
+  return [regsub -all {\W} $name _]
+}
+
 # STITCHING
 # SI takes the previous flop's QN, so the data inverts at every stage. A
-# buffer beside the last flop drives scan_out.
+# buffer beside the first flop takes scan_in, and one beside the last flop
+# drives scan_out, so that each scan port meets a buffer alone.
 set report [open $level_dir/reports/5_2_scan_chains.txt w]
 set order_file [open $level_dir/5_2_scan_chains.txt w]
 foreach {chain order} $chains {
   lassign $chain scan_in scan_out clock
   set net [[$block findBTerm $scan_in] getNet]
+  set buffer [odb::dbInst_create $block [$db findMaster $::env(SCAN_BUFFER)] [port_word $scan_in]_buffer]
+  [$buffer findITerm A] connect $net
+  set net [odb::dbNet_create $block [port_word $scan_in]_buffered]
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation {*}[[lindex $order 0] getLocation]
+  $buffer setPlacementStatus PLACED
   set length 0
   set previous [[$block findBTerm $scan_in] getBBox]
   set previous [list [$previous xMin] [$previous yMin]]
@@ -136,7 +149,7 @@ foreach {chain order} $chains {
   }
   set out_net [[$block findBTerm $scan_out] getNet]
   remove_constant_driver $out_net
-  set buffer [odb::dbInst_create $block [$db findMaster $::env(SCAN_BUFFER)] ${scan_out}_buffer]
+  set buffer [odb::dbInst_create $block [$db findMaster $::env(SCAN_BUFFER)] [port_word $scan_out]_buffer]
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $out_net
   $buffer setLocation {*}[[lindex $order end] getLocation]

@@ -30,6 +30,18 @@ if {![llength $::env(SYNTH_FILES)]} {
 read_slang {*}$slang_args {*}$::env(MACRO_MODELS) {*}$::env(SYNTH_FILES)
 hierarchy -check -top $top
 
+# slang copies the localparams of a black box's generate blocks onto its
+# instances, and OpenSTA rejects a netlist with parameters on a Liberty cell
+# (STA-0171). No macro takes a parameter, so all of them are removed.
+set macro_cells [tee -q -s result.string dump {*}[lmap name $::env(MACRO_NAMES) {string cat t: $name}]]
+set macro_parameters {}
+foreach {line name} [regexp -all -inline -line {^\s*parameter \\(\S+)} $macro_cells] {
+  lappend macro_parameters $name
+}
+foreach name [lsort -unique $macro_parameters] {
+  setparam -unset $name {*}[lmap macro $::env(MACRO_NAMES) {string cat t: $macro}]
+}
+
 # GENERIC SYNTHESIS
 # Registers that the RTL writes alike in several places, such as the count
 # flops of the eight lanes, stay apart: merged, one flop would drive the lane

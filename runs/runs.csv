@@ -1,3 +1,9 @@
 level,run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,notes
 hist_partition,01,f85cadb,detail_place,17.8,0,-6.9,0.0986,,6243,first synthesis 9944 cells; die 192.672 x 32.4 um at 54.9%; ideal clocks
 hist_engine,01,f85cadb,detail_place,15.6,0,-5.8,0.0999,,32979,first synthesis 13263 cells at COST_LANES 2; die 195.75 x 168.48 um; ideal clocks
+hist_partition,02,f85cadb,global_route,14.4,0,-1.4,0,,6243,118 rows 32.4 um die; repaired at global route; 81352 um of wire; SS hold -3.4 ps
+hist_partition,02,f85cadb,global_route,6.8,0,3.6,0,,6261,106 rows 29.16 um die (kept); block 217.8 x 154.4 um; 87406 um of wire
+hist_partition,03,f85cadb,cts,17.3,0,4.5,,,6261,placement estimate after repair; SRAM clocks 34 to 38 ps early; latency 212 to 285 ps; SLVT 0.7%
+hist_partition,04,f85cadb,eco,23.4,0,5.2,0,0,6261,own extraction; two repair rounds at global route; 4 ECO hold buffers; 10534 cells; SLVT 0.6%
+hist_partition,05,f85cadb,signoff,15.3,0,5.7,0,0,6261,sign-off extraction; all design checks pass; record open; IR 0.962% of 1.0% after M6 pitch 4.86 um
+hist_partition,06,f85cadb,scan_shift,,,,,,6261,both chains (860 and 861 flops) shift intact; swapped-link copy fails

@@ -189,11 +189,36 @@ foreach row [$block getRows] {
   }
 }
 
+# A row that touches a partition's north or south edge goes too. Its outer rail would lie on the edge, where the M5
+# straps end and no via reaches it, and the flow's own drop analysis read 61 mV on that rail under the band.
+foreach name $partitions {
+  set box [[$block findInst $name] getBBox]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {([$row_box yMin] == [$box yMax] || [$row_box yMax] == [$box yMin])
+        && [$row_box xMin] < [$box xMax] && [$row_box xMax] > [$box xMin]} {
+      odb::dbRow_destroy $row
+    }
+  }
+}
+
 tapcell -distance $::env(FLOORPLAN_TAP_DISTANCE_UM) -tapcell_master $::env(KIT_TAP_CELL) -endcap_master $::env(KIT_TAP_CELL) \
   -halo_width_x 0 -halo_width_y 0
 
+# MARGINS
+# The north and side margins hold the port buffers, which the clock tree step adds at the pins. Soft blockages keep
+# the global placer's logic in the band, so that no register sits 60 um from the logic that it serves. The
+# legaliser ignores them.
+set margin_top [um [[[$block findInst [lindex $partitions 0]] getBBox] yMax]]
+set partition_west [um [[[$block findInst [lindex $partitions 0]] getBBox] xMin]]
+set partition_east [um [[[$block findInst [lindex $partitions 0]] getBBox] xMax]]
+create_blockage -soft -region [list 0 $margin_top $die_width $die_height]
+create_blockage -soft -region [list 0 0 $partition_west $die_height]
+create_blockage -soft -region [list $partition_east 0 $die_width $die_height]
+
 # PINS
-# Stream data pins sit level with the partition pins that they feed, on the same layer.
+# Stream data pins sit level with the partition pins that they feed, on the same layer, and reach into the die
+# along it.
 foreach port {lit_in_data lit_out_data} {
   foreach bterm [$block getBTerms] {
     if {![string match "${port}\\\[*" [$bterm getName]]} {
@@ -212,7 +237,7 @@ foreach port {lit_in_data lit_out_data} {
     set layer [[$pin_box getTechLayer] getName]
     set y [expr {([um [[$iterm getBBox] yMin]] + [um [[$iterm getBBox] yMax]]) / 2}]
     set edge_x [expr {$port eq "lit_in_data" ? 0.0 : $die_width}]
-    place_pin -pin_name [$bterm getName] -layer $layer -location [list $edge_x $y] -pin_size {0.024 0.1} -force_to_die_boundary
+    place_pin -pin_name [$bterm getName] -layer $layer -location [list $edge_x $y] -pin_size {0.1 0.024} -force_to_die_boundary
   }
 }
 
@@ -231,5 +256,59 @@ set_io_pin_constraint -region "left:[expr {$band_bottom + 2}]-[expr {$band_top -
 set_io_pin_constraint -region "right:[expr {$band_bottom + 1}]-[expr {$band_top - 1}]" \
   -pin_names [get_ports {lit_out_valid lit_out_ready hist_*}]
 place_pins -hor_layers $::env(FLOORPLAN_PIN_LAYER_HORIZONTAL) -ver_layers $::env(FLOORPLAN_PIN_LAYER_VERTICAL) -min_distance 2 -min_distance_in_tracks
+
+# RESET SYNCHRONISERS
+# Each domain's synchroniser flops stand fixed in the band's top row under their reset pin. Left to the global
+# placer, they were drawn over the partitions toward the pins and legalised into the die's corners, 100 um from
+# the logic that they reset and from their clock tree.
+proc place_in_row {inst x y} {
+  set block [ord::get_db_block]
+  set width [[$inst getMaster] getWidth]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$y >= [$box yMin] && $y < [$box yMax]} {
+      lappend rows [list [expr {max(0, [$box xMin] - $x, $x - [$box xMax])}] $row]
+    }
+  }
+  foreach entry [lsort -integer -index 0 $rows] {
+    set row [lindex $entry 1]
+    set box [$row getBBox]
+    set step [[$row getSite] getWidth]
+    set start [expr {min(max($x, [$box xMin]), [$box xMax] - $width)}]
+    set left [expr {[$box xMin] + int(ceil(double($start - [$box xMin]) / $step)) * $step}]
+    for {} {$left + $width <= [$box xMax]} {incr left $step} {
+      set free 1
+      foreach other [$block getInsts] {
+        set other_box [$other getBBox]
+        if {[$other isPlaced] && $other ne $inst && [$other_box xMin] < $left + $width && [$other_box xMax] > $left
+            && [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        $inst setOrient [$row getOrient]
+        $inst setLocation $left [$box yMin]
+        $inst setPlacementStatus FIRM
+        return
+      }
+    }
+  }
+  error "no free site for [$inst getName] near ($x, $y)"
+}
+
+set top_row_y [expr {round(($band_top - 1.5 * [um [$site getHeight]]) * $dbu)}]
+foreach group $::env(FLOORPLAN_RESET_SYNCHRONISERS) {
+  set flops [lassign $group port]
+  lassign [[$block findBTerm $port] getFirstPinLocation] found x y
+  foreach name $flops {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "no synchroniser flop $name"
+    }
+    place_in_row $inst $x $top_row_y
+  }
+}
 
 write_db $level_dir/3_floorplan.odb

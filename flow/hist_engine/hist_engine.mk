@@ -1,25 +1,39 @@
 # MACROS
 # The partition is a hardened block. Synthesis keeps it as a black box, and
-# every later stage reads the abstract and the timing model written from the
-# partition's own placed database (VIEWS below). The bank SRAM has a typical
-# view only, which serves every corner with the derate that the constraints
-# put on it.
-hist_engine_VIEWS_DIR := $(BUILD_DIR)/hist_engine/views
+# every later stage reads its abstract and its timing model for each corner.
+# These are the partition's own final views once all four exist, and until
+# then views that we write from its placed database (PARTITION VIEWS below).
+# The bank SRAM has a typical view only, which serves every corner with the
+# derate that the constraints put on it.
+hist_engine_CORNER_ROLES := SS:slow TT:typical FF:fast
+corner_role = $(patsubst $(1):%,%,$(filter $(1):%,$(hist_engine_CORNER_ROLES)))
+
+hist_engine_FINAL_VIEWS := $(BUILD_DIR)/hist_partition/hist_partition.lef \
+  $(foreach role,slow typical fast,$(BUILD_DIR)/hist_partition/hist_partition_$(role).lib)
+ifeq ($(words $(wildcard $(hist_engine_FINAL_VIEWS))),4)
+hist_engine_VIEWS_DIR ?= $(BUILD_DIR)/hist_partition
+hist_engine_VIEWS_SOURCE ?= $(BUILD_DIR)/hist_partition/6_final.odb
+else
+hist_engine_VIEWS_DIR ?= $(BUILD_DIR)/hist_engine/views
 hist_engine_VIEWS_SOURCE ?= $(BUILD_DIR)/hist_partition/5_3_detail_place.odb
-hist_engine_VIEWS_CORNER := SS
+endif
 
 hist_engine_MACRO_NAMES := hist_partition fakeram7_64x28 pm_sensor
 hist_engine_MACRO_MODELS := views/fakeram7_64x28.sv tb/pm_sensor_stimulus.sv views/pm_sensor.sv $(hist_partition_MACRO_MODELS)
 hist_engine_MACRO_LEFS := $(hist_engine_VIEWS_DIR)/hist_partition.lef $(KIT_DIR)/lef/fakeram7_64x28.lef views/pm_sensor.lef
-hist_engine_MACRO_LIBS := $(hist_engine_VIEWS_DIR)/hist_partition_$(hist_engine_VIEWS_CORNER).lib \
-  $(KIT_LIB_DIR)/fakeram7_64x28.lib views/pm_sensor_slow.lib
+macro_libs = $(hist_engine_VIEWS_DIR)/hist_partition_$(call corner_role,$(1)).lib \
+  $(KIT_LIB_DIR)/fakeram7_64x28.lib views/pm_sensor_$(call corner_role,$(1)).lib
+hist_engine_MACRO_LIBS_SS := $(call macro_libs,SS)
+hist_engine_MACRO_LIBS_TT := $(call macro_libs,TT)
+hist_engine_MACRO_LIBS_FF := $(call macro_libs,FF)
+hist_engine_MACRO_LIBS := $(hist_engine_MACRO_LIBS_SS)
 
 # SYNTHESIS
 # COST_LANES stays at its default. The partition's RTL and its SRAM model are
 # read only to declare the black box, whose body must still elaborate, and the
 # sensor model needs the bench's stimulus package for the same reason.
 hist_engine_SYNTH_TOP := hist_engine
-hist_engine_SYNTH_FILES ?= $(filter-out $(hist_engine_MACRO_MODELS),$(shell jq -r '.files[]' designs/hist_engine.json))
+hist_engine_SYNTH_FILES ?= $(filter-out $(hist_engine_MACRO_MODELS),$(shell jq -r '.files[]' design.json))
 hist_engine_SYNTH_VTS := RVT LVT
 hist_engine_SYNTH_LIBS = $(call kit_libs,SS,$(hist_engine_SYNTH_VTS))
 hist_engine_SYNTH_FLOP_LIB = $(firstword $(filter %SEQ_$(firstword $(hist_engine_SYNTH_VTS))_SS_nldm_220123.lib,$(hist_engine_SYNTH_LIBS)))
@@ -73,6 +87,10 @@ hist_engine_FLOORPLAN_HIST_STRIP_UM := 5.4
 
 hist_engine_FLOORPLAN_TAP_DISTANCE_UM := 25
 
+# Reset synchronisers, each pair under its reset pin: the port, then the flops.
+hist_engine_FLOORPLAN_RESET_SYNCHRONISERS := {core_rst_n u_core_reset_sync.stage_q_reg core_reset_n_reg} \
+  {sensor_rst_n u_sensor_reset_sync.stage_q_reg sensor_reset_n_reg}
+
 # Pins. The register port lies over the register file at the west end of the
 # north edge. Stream data pins follow the partitions' own.
 hist_engine_FLOORPLAN_REGISTER_PINS_WEST_UM := 6
@@ -108,29 +126,161 @@ hist_engine_PLACE_MAX_DISPLACEMENT_UM := 30 45
 hist_engine_TIMING_SDCS := constraints/hist_engine.func.sdc constraints/hist_engine.shift.sdc
 hist_engine_TIMING_CLOCK_LAYER := M5
 
+# PORT BUFFERS
+# One at every port but the clocks, the specification's driver.
+hist_engine_CTS_PORT_BUFFER := BUFx4_ASAP7_75t_R
+
+# CLOCK TREE
+# RVT buffers, as in the partitions, in clusters of up to 20 registers within
+# 20 um. The bank SRAMs hang on the register tree about 40 ps before the
+# registers, at a net within a few microns of their clock pins.
+hist_engine_CTS_CLOCK_PORT := core_clk
+hist_engine_CTS_CLOCK_PORTS := core_clk sensor_clk
+hist_engine_CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_R
+hist_engine_CTS_BUFFERS := BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
+hist_engine_CTS_CLUSTER_SIZE := 20
+hist_engine_CTS_CLUSTER_DIAMETER_UM := 20
+hist_engine_CTS_BANK_MASTER := fakeram7_64x28
+hist_engine_CTS_BANK_PIN := clk
+hist_engine_CTS_EARLY_PS := 40
+hist_engine_CTS_EARLY_REACH_UM := 20
+
+# REPAIR
+hist_engine_REPAIR_CORNERS := SS FF
+hist_engine_REPAIR_SETUP_MARGIN_PS := 10
+hist_engine_REPAIR_HOLD_MARGIN_PS := 5
+hist_engine_REPAIR_MAX_WIRE_UM := 200
+
+# ROUTING
+# Signals and the clock tree reach M7, the only layer free over the
+# partitions. M1 serves only the cells' pins.
+hist_engine_ROUTE_SIGNAL_LAYERS := M2-M7
+hist_engine_ROUTE_CLOCK_LAYERS := M4-M7
+hist_engine_ROUTE_LAYER_ADJUSTMENT := 0.25
+hist_engine_ROUTE_CROSSING_LAYER := M7
+hist_engine_ROUTE_THREADS := 6
+
+# FILL
+# Fill of every threshold voltage, so that each gap takes the implant of the
+# cells beside it.
+hist_engine_FILL_CELLS := $(foreach vt,$(KIT_VTS),FILLER_ASAP7_75t_$(call vt_tag,$(vt)) FILLERxp5_ASAP7_75t_$(call vt_tag,$(vt)))
+
+# ECO
+# Parasitics extracted with the kit's rules, which have one corner. Hold
+# misses left on the extracted layout get a buffer beside their endpoint.
+hist_engine_ECO_RCX_RULES := $(KIT_DIR)/rcx_patterns.rules
+hist_engine_ECO_HOLD_BUFFER := BUFx2_ASAP7_75t_R
+
+# GDS
+# The kit's layer map and cell layouts, and the partition's own GDS. The bank
+# SRAM has no layout in the kit and the sensor none of its own, so their
+# cells stay empty, as does the lane SRAM inside the partition.
+hist_engine_GDS_LAYER_TECH := $(KIT_DIR)/KLayout/asap7.lyt
+hist_engine_GDS_FILES := $(foreach vt,$(KIT_VTS),$(KIT_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds) \
+  $(BUILD_DIR)/hist_partition/6_final.gds
+hist_engine_GDS_ALLOW_EMPTY := fakeram7_.*|fakeregfile_.*|pm_sensor
+
 $(eval $(call flow_level,hist_engine))
 
+# BACK END
+$(foreach stage,CTS REPAIR ROUTE FILL ECO GDS,$(call write_settings,$(BUILD_DIR)/hist_engine/settings/$(stage),$(call stage_text,hist_engine,$(stage))))
+hist_engine.repair = $(hist_engine.run) CORNERS='$(strip $(hist_engine_REPAIR_CORNERS))'
+hist_engine.openroad = $(OPENROAD) -exit -no_init -threads $(THREADS)
+
+$(BUILD_DIR)/hist_engine/6_1_cts.odb: flow/hist_engine/cts.tcl flow/hist_engine/top_common.tcl flow/load.tcl flow/report.tcl \
+    $(BUILD_DIR)/hist_engine/5_3_detail_place.odb $(hist_engine_TIMING_SDCS) \
+    $(BUILD_DIR)/hist_engine/settings/CTS $(BUILD_DIR)/hist_engine/settings/REPAIR $(BUILD_DIR)/hist_engine/settings/TIMING \
+    $(BUILD_DIR)/hist_engine/settings/ROUTE
+	$(call run_tool,$(BUILD_DIR)/hist_engine/logs/6_1_cts.log,$(hist_engine.repair) $(hist_engine.openroad) flow/hist_engine/cts.tcl)
+
+$(BUILD_DIR)/hist_engine/6_2_global_route.odb: flow/hist_engine/global_route.tcl flow/load.tcl flow/report.tcl \
+    $(BUILD_DIR)/hist_engine/6_1_cts.odb $(hist_engine_TIMING_SDCS) $(BUILD_DIR)/hist_engine/settings/ROUTE
+	$(call run_tool,$(BUILD_DIR)/hist_engine/logs/6_2_global_route.log,$(hist_engine.repair) $(hist_engine.openroad) flow/hist_engine/global_route.tcl)
+
+$(BUILD_DIR)/hist_engine/6_3_detail_route.odb: flow/detail_route.tcl flow/load.tcl \
+    $(BUILD_DIR)/hist_engine/6_2_global_route.odb $(BUILD_DIR)/hist_engine/settings/ROUTE
+	$(call run_tool,$(BUILD_DIR)/hist_engine/logs/6_3_detail_route.log,$(hist_engine.run) $(hist_engine.openroad) flow/detail_route.tcl)
+
+$(BUILD_DIR)/hist_engine/6_4_fill.odb: flow/fill.tcl flow/load.tcl $(BUILD_DIR)/hist_engine/6_3_detail_route.odb $(BUILD_DIR)/hist_engine/settings/FILL
+	$(call run_tool,$(BUILD_DIR)/hist_engine/logs/6_4_fill.log,$(hist_engine.run) $(hist_engine.openroad) flow/fill.tcl)
+
+# Extraction runs in a session of its own, since it rewrites the wires in
+# memory.
+$(BUILD_DIR)/hist_engine/%.spef: flow/extract.tcl flow/load.tcl flow/report.tcl $(BUILD_DIR)/hist_engine/%.odb $(hist_engine_TIMING_SDCS) \
+    $(BUILD_DIR)/hist_engine/settings/ECO
+	$(call run_tool,$(BUILD_DIR)/hist_engine/logs/$*_extract.log,$(hist_engine.repair) EXTRACT_NAME=$* $(hist_engine.openroad) flow/extract.tcl)
+
+$(BUILD_DIR)/hist_engine/6_final.odb $(BUILD_DIR)/hist_engine/6_final.def $(BUILD_DIR)/hist_engine/6_final.v &: \
+    flow/eco.tcl flow/load.tcl flow/report.tcl $(BUILD_DIR)/hist_engine/6_4_fill.odb $(BUILD_DIR)/hist_engine/6_4_fill.spef \
+    $(hist_engine_TIMING_SDCS) $(BUILD_DIR)/hist_engine/settings/ECO $(BUILD_DIR)/hist_engine/settings/REPAIR \
+    $(BUILD_DIR)/hist_engine/settings/ROUTE $(BUILD_DIR)/hist_engine/settings/FILL
+	$(call run_tool,$(BUILD_DIR)/hist_engine/logs/6_5_eco.log,$(hist_engine.repair) $(hist_engine.openroad) flow/eco.tcl)
+
+$(BUILD_DIR)/hist_engine/6_final.gds: flow/gds.py $(BUILD_DIR)/hist_engine/6_final.def $(BUILD_DIR)/hist_partition/6_final.gds \
+    $(BUILD_DIR)/hist_engine/settings/GDS
+	$(call run_tool,$(BUILD_DIR)/hist_engine/logs/6_6_gds.log,$(hist_engine.run) $(KLAYOUT) -zz -r flow/gds.py)
+
+.PHONY: hist_engine-cts hist_engine-global-route hist_engine-route hist_engine-fill hist_engine-eco hist_engine-gds
+hist_engine-cts: $(BUILD_DIR)/hist_engine/6_1_cts.odb
+hist_engine-global-route: $(BUILD_DIR)/hist_engine/6_2_global_route.odb
+hist_engine-route: $(BUILD_DIR)/hist_engine/6_3_detail_route.odb
+hist_engine-fill: $(BUILD_DIR)/hist_engine/6_4_fill.odb
+hist_engine-eco: $(BUILD_DIR)/hist_engine/6_final.odb $(BUILD_DIR)/hist_engine/6_final.spef
+hist_engine-gds: $(BUILD_DIR)/hist_engine/6_final.gds
+
 # PARTITION VIEWS
-# Written from the partition's database, the abstract once and the timing
-# model in one session per corner.
-$(hist_engine_VIEWS_DIR)/hist_partition.lef: flow/hist_engine/partition_abstract.tcl flow/load.tcl $(hist_engine_VIEWS_SOURCE)
+# Interim views, written from the partition's placed database: the abstract
+# once and the timing model in one session per corner.
+hist_engine_INTERIM_VIEWS := $(BUILD_DIR)/hist_engine/views
+$(hist_engine_INTERIM_VIEWS)/hist_partition.lef: flow/hist_engine/partition_abstract.tcl flow/load.tcl $(hist_engine_VIEWS_SOURCE)
 	@mkdir -p $(dir $@)
-	$(call run_tool,$(BUILD_DIR)/hist_engine/logs/views_abstract.log,$(hist_partition.run) VIEWS_DIR=$(hist_engine_VIEWS_DIR) VIEWS_SOURCE=$(hist_engine_VIEWS_SOURCE) $(OPENROAD) -exit -no_init -threads $(THREADS) flow/hist_engine/partition_abstract.tcl)
+	$(call run_tool,$(BUILD_DIR)/hist_engine/logs/views_abstract.log,$(hist_partition.run) VIEWS_DIR=$(hist_engine_INTERIM_VIEWS) VIEWS_SOURCE=$(hist_engine_VIEWS_SOURCE) $(OPENROAD) -exit -no_init -threads $(THREADS) flow/hist_engine/partition_abstract.tcl)
 
-$(hist_engine_VIEWS_DIR)/hist_partition_%.lib: flow/hist_engine/partition_timing_model.tcl flow/load.tcl $(hist_engine_VIEWS_SOURCE) $(hist_partition_TIMING_SDCS)
+$(hist_engine_INTERIM_VIEWS)/hist_partition_%.lib: flow/hist_engine/partition_timing_model.tcl flow/load.tcl $(hist_engine_VIEWS_SOURCE) $(hist_partition_TIMING_SDCS)
 	@mkdir -p $(dir $@)
-	$(call run_tool,$(BUILD_DIR)/hist_engine/logs/views_timing_$*.log,$(hist_partition.run) CORNERS=$* VIEWS_DIR=$(hist_engine_VIEWS_DIR) VIEWS_SOURCE=$(hist_engine_VIEWS_SOURCE) $(OPENROAD) -exit -no_init -threads $(THREADS) flow/hist_engine/partition_timing_model.tcl)
+	$(call run_tool,$(BUILD_DIR)/hist_engine/logs/views_timing_$*.log,$(hist_partition.run) CORNERS=$(patsubst %:$*,%,$(filter %:$*,$(hist_engine_CORNER_ROLES))) VIEWS_DIR=$(hist_engine_INTERIM_VIEWS) VIEWS_ROLE=$* VIEWS_SOURCE=$(hist_engine_VIEWS_SOURCE) $(OPENROAD) -exit -no_init -threads $(THREADS) flow/hist_engine/partition_timing_model.tcl)
 
-$(BUILD_DIR)/hist_engine/1_synth.v $(BUILD_DIR)/hist_engine/2_scan.odb: $(hist_engine_MACRO_LEFS) $(hist_engine_MACRO_LIBS)
+$(BUILD_DIR)/hist_engine/1_synth.v $(BUILD_DIR)/hist_engine/2_scan.odb: $(hist_engine_MACRO_LEFS) $(hist_engine_MACRO_LIBS_SS) $(hist_engine_MACRO_LIBS_FF)
 
 .PHONY: hist_engine-views hist_engine-floorplan-check hist_engine-image
-hist_engine-views: $(hist_engine_VIEWS_DIR)/hist_partition.lef $(foreach corner,$(KIT_CORNERS),$(hist_engine_VIEWS_DIR)/hist_partition_$(corner).lib)
+hist_engine-views: $(hist_engine_MACRO_LEFS) $(hist_engine_MACRO_LIBS_SS) $(hist_engine_MACRO_LIBS_TT) $(hist_engine_MACRO_LIBS_FF)
 
 # REPORTS
 hist_engine-floorplan-check: $(BUILD_DIR)/hist_engine/5_3_detail_place.odb checks/floorplan_check.py
 	$(hist_engine.run) CHECK_DB=$(BUILD_DIR)/hist_engine/5_3_detail_place.odb CHECK_PARTITION_DB=$(hist_engine_VIEWS_SOURCE) \
 	  $(OPENROAD) -exit -no_init -threads $(THREADS) -python checks/floorplan_check.py
 
-$(BUILD_DIR)/hist_engine/reports/layout.png: flow/hist_engine/layout_image.tcl $(BUILD_DIR)/hist_engine/5_3_detail_place.odb
-	$(call run_tool,$(BUILD_DIR)/hist_engine/logs/layout_image.log,$(hist_engine.run) IMAGE_DB=$(BUILD_DIR)/hist_engine/5_3_detail_place.odb IMAGE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -no_splash -gui flow/hist_engine/layout_image.tcl)
+# TARGET CHECKS
+# Each prints PASS or FAIL lines and exits non-zero on a miss. The drop check
+# reads the sign-off run's node voltages, so it follows that run.
+STA ?= sta
+hist_engine_FLAT_DIR := $(BUILD_DIR)/hist_engine/flat_timing
+hist_engine_SIGNOFF_DIR := $(BUILD_DIR)/signoff/hist_engine
+flat_libs = $(KIT_LIBS_$(1)) $(hist_partition_MACRO_LIBS) $(KIT_LIB_DIR)/fakeram7_64x28.lib views/pm_sensor_$(call corner_role,$(1)).lib
+
+.PHONY: hist_engine-final-floorplan-check hist_engine-flat-timing hist_engine-vt-check hist_engine-ir-check hist_engine-checks
+hist_engine-final-floorplan-check: $(BUILD_DIR)/hist_engine/6_final.odb checks/floorplan_check.py
+	$(hist_engine.run) CHECK_DB=$(BUILD_DIR)/hist_engine/6_final.odb CHECK_PARTITION_DB=$(BUILD_DIR)/hist_partition/6_final.odb CHECK_ROUTED=1 \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) -python checks/floorplan_check.py
+
+hist_engine-flat-timing: checks/flat_timing.tcl $(BUILD_DIR)/hist_engine/6_final.v $(BUILD_DIR)/hist_engine/6_final.spef \
+    $(BUILD_DIR)/hist_partition/6_final.v $(BUILD_DIR)/hist_partition/6_final.spef $(hist_engine_TIMING_SDCS)
+	env FLAT_OUT=$(hist_engine_FLAT_DIR) FLAT_LIBS_SS='$(call flat_libs,SS)' FLAT_LIBS_FF='$(call flat_libs,FF)' \
+	  FLAT_TOP_NETLIST=$(BUILD_DIR)/hist_engine/6_final.v FLAT_TOP_SPEF=$(BUILD_DIR)/hist_engine/6_final.spef \
+	  FLAT_PARTITION_NETLIST=$(BUILD_DIR)/hist_partition/6_final.v FLAT_PARTITION_SPEF=$(BUILD_DIR)/hist_partition/6_final.spef \
+	  $(STA) -no_init -no_splash -threads $(THREADS) -exit checks/flat_timing.tcl
+
+hist_engine-vt-check: checks/vt_share.py $(BUILD_DIR)/hist_engine/6_final.odb $(BUILD_DIR)/hist_partition/6_final.odb
+	$(OPENROAD) -exit -no_init -threads $(THREADS) -python checks/vt_share.py \
+	  hist_engine=$(BUILD_DIR)/hist_engine/6_final.odb hist_partition=$(BUILD_DIR)/hist_partition/6_final.odb
+
+hist_engine-ir-check: checks/sensor_ir.py $(BUILD_DIR)/hist_engine/6_final.odb
+	env CHECK_DB=$(BUILD_DIR)/hist_engine/6_final.odb CHECK_IR_DIR=$(hist_engine_SIGNOFF_DIR)/ir \
+	  CHECK_TYPICAL_LIB=$(firstword $(KIT_LIBS_TT)) \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) -python checks/sensor_ir.py
+
+hist_engine-checks: hist_engine-final-floorplan-check hist_engine-flat-timing hist_engine-vt-check hist_engine-ir-check
+
+$(BUILD_DIR)/hist_engine/reports/layout.png: flow/hist_engine/layout_image.tcl $(BUILD_DIR)/hist_engine/6_final.odb
+	$(call run_tool,$(BUILD_DIR)/hist_engine/logs/layout_image.log,$(hist_engine.run) IMAGE_DB=$(BUILD_DIR)/hist_engine/6_final.odb IMAGE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -no_splash -gui flow/hist_engine/layout_image.tcl)
 hist_engine-image: $(BUILD_DIR)/hist_engine/reports/layout.png

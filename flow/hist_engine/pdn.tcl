@@ -70,9 +70,12 @@ define_pdn_grid -name partitions -voltage_domains CORE -macro -cells hist_partit
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # BANK SRAMS
-# Supply pins are M4 bars across the SRAM, crossed by the core grid's M5 straps.
+# Supply pins are M4 bars across the SRAM. M5 pairs 3.6 um apart cross them, four to an SRAM, and meet the M6
+# straps above: the core grid's M5 alone left the banks' pins 22 mV down at SS.
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeram7_64x28 -grid_over_boundary
+add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 3.6 -offset 1.0
 add_pdn_connect -grid banks -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M5 M6}
 
 # SENSOR
 # The sensor's M5 supply pins run north to south, and its M6 obstruction leaves a slot over each one. Its own M7

@@ -1,0 +1,65 @@
+#!/usr/bin/env bash
+# Builds every level to GDS and runs the sign-off command and the own checks.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+THREADS="${THREADS:-8}"
+OUT=build/signoff_all
+mkdir -p "$OUT"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local key="$1"
+  shift
+  local log="$OUT/$key.log"
+  local start=$SECONDS
+  if "$@" >"$log" 2>&1; then
+    echo "PASS  $key ($((SECONDS - start)) s)"
+    passed=$((passed + 1))
+  else
+    echo "FAIL  $key ($((SECONDS - start)) s), see $log"
+    tail -15 "$log" | sed 's/^/      /'
+    failed=$((failed + 1))
+    failures+=("$key")
+  fi
+}
+
+# Only SIGNOFF PASS counts here.
+signoff_pass() {
+  signoff "$@" | tee /dev/stderr | tail -1 | grep -q "^SIGNOFF PASS"
+}
+
+partition_chains="scan_in[0] scan_out[0] core_clk;scan_in[1] scan_out[1] core_clk"
+top_chains="scan_in[8] scan_out[8] core_clk;scan_in[9] scan_out[9] core_clk;scan_in[10] scan_out[10] sensor_clk"
+
+# PARTITION
+step partition_build make hist_partition-final THREADS="$THREADS"
+step partition_signoff signoff_pass run signoff/hist_partition.toml -j "$THREADS" --out build/signoff/hist_partition
+step partition_scan_chains env CHECK_DB=build/hist_partition/6_final.odb CHECK_CHAINS="$partition_chains" \
+  openroad -exit -no_init -python checks/scan_check.py
+step partition_scan_shift bash checks/scan_shift.sh build/hist_partition/6_final.v \
+  build/hist_partition/5_2_scan_chains.txt build/hist_partition/scan_shift
+
+# TOP LEVEL
+step top_build make hist_engine-gds THREADS="$THREADS"
+step top_signoff signoff_pass run signoff/hist_engine.toml -j "$THREADS" --out build/signoff/hist_engine
+step top_scan_chains env CHECK_DB=build/hist_engine/6_final.odb CHECK_CHAINS="$top_chains" \
+  openroad -exit -no_init -python checks/scan_check.py
+step top_scan_shift bash checks/scan_shift.sh build/hist_engine/6_final.v \
+  build/hist_engine/5_2_scan_chains.txt build/hist_engine/scan_shift
+step top_checks make hist_engine-checks THREADS="$THREADS"
+
+# ACROSS LEVELS
+step scan_chain_length env CHECK_MAX_CHAIN_FLOPS=800 CHECK_DB=build/hist_partition/6_final.odb \
+  CHECK_CHAINS="$partition_chains" openroad -exit -no_init -python checks/scan_check.py
+step four_state make four-state
+step formal make formal
+
+echo
+if [ ${#failures[@]} -gt 0 ]; then
+  echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

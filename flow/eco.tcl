@@ -1,0 +1,136 @@
+source flow/load.tcl
+source flow/report.tcl
+load_design $level_dir/6_4_fill.odb
+set_wire_parasitics
+set ::clock_tree_built 1
+read_constraints [lindex $::env(TIMING_SDCS) 0]
+set_routing_layers -signal $::env(ROUTE_SIGNAL_LAYERS) -clock $::env(ROUTE_CLOCK_LAYERS)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# PARASITICS
+# Extracted from the filled layout in a session of its own.
+foreach corner [sta::scenes] {
+  read_spef -corner $corner $level_dir/6_4_fill.spef
+}
+report_stage 6_5_eco_before
+
+# NET SNAPSHOT
+# Each signal net's pins and where they stand, so that the nets that the
+# repair touches can be found and routed again.
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend names "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]"
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+remove_fillers
+global_route -start_incremental
+set before [net_pins]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# REPAIR
+# Slew, capacitance and fanout, then setup at SS by cell sizes and threshold
+# voltages alone. With extracted parasitics read, a net that the repair
+# splits loses them and reads as having no wire, so buffering would be judged
+# on a false figure. A level may cap the wire length at which repeaters go
+# in (REPAIR_MAX_WIRE_UM).
+set max_wire {}
+if {[info exists ::env(REPAIR_MAX_WIRE_UM)]} {
+  set max_wire [list -max_wire_length $::env(REPAIR_MAX_WIRE_UM)]
+}
+repair_design {*}$max_wire
+repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+
+# Hold, for the same reason, by one buffer beside each endpoint that falls
+# short of the margin at either corner, which repair_timing would leave early
+# (RSZ-0064).
+set added 0
+set endpoints {}
+foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $::env(REPAIR_HOLD_MARGIN_PS)] {
+  set pin [$path_end pin]
+  if {[get_full_name $pin] in $endpoints} {
+    continue
+  }
+  lappend endpoints [get_full_name $pin]
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  lassign [$inst getLocation] x y
+  set name [get_full_name $pin]
+  insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -load_pins [get_pins $name] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name eco_hold_$added -net_name eco_hold_net_$added
+  incr added
+}
+puts "ECO: $added hold buffers"
+
+# LEGALISATION
+# Cells that stand already are locked, so that only the new and the resized
+# ones move and the rest of the routing stays.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# REROUTE
+# Nets whose pins changed lose their wires and are routed again, globally
+# and then in detail.
+set after [net_pins]
+set changed {}
+dict for {name pins} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend changed $name
+  }
+}
+puts "ECO: [llength $changed] nets to route again"
+global_route -end_incremental -congestion_report_file $level_dir/reports/6_5_congestion.rpt
+if {[llength $changed]} {
+  set_thread_count $::env(ROUTE_THREADS)
+  detailed_route -output_drc $level_dir/reports/6_5_route_drc.rpt -verbose 1
+  check_antennas -report_file $level_dir/reports/6_5_antenna.rpt
+}
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose -report_file_name $level_dir/reports/6_5_check_placement.rpt
+
+# FINAL DATABASE
+# The netlist leaves out the cells that have no function: taps and fill.
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP}} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_db $level_dir/6_final.odb
+write_def $level_dir/6_final.def
+write_verilog -remove_cells $physical $level_dir/6_final.v

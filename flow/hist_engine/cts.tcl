@@ -1,0 +1,250 @@
+source flow/load.tcl
+source flow/report.tcl
+source flow/hist_engine/top_common.tcl
+load_design $level_dir/5_3_detail_place.odb
+set_wire_parasitics
+read_constraints [lindex $::env(TIMING_SDCS) 0]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clock_net [[$block findBTerm $::env(CTS_CLOCK_PORT)] getNet]
+
+# REPEATERS IN THE MARGINS
+# Timing-driven global placement buffers some long wires that cross a
+# partition, and legalisation moves those repeaters into the side or north
+# margins, so the router takes their wires around the partition. They are
+# removed here, and repair after the tree buffers only wires longer than the
+# block is high.
+set partition_box [[$block findInst [lindex [instances_of hist_partition] 0]] getBBox]
+set repeaters {}
+foreach inst [$block getInsts] {
+  lassign [$inst getLocation] x y
+  if {[string match BUF* [[$inst getMaster] getName]]
+      && ($x < [$partition_box xMin] || $x >= [$partition_box xMax] || $y >= [$partition_box yMax])} {
+    lappend repeaters [$inst getName]
+  }
+}
+if {[llength $repeaters]} {
+  remove_buffers {*}$repeaters
+}
+puts "[llength $repeaters] repeaters removed from the margins"
+
+# PORT BUFFERS
+# Every port but the clocks gets a buffer at its pin, which the legaliser
+# moves into the margin beside it. A port already served by a lone buffer,
+# such as a stitched scan output, keeps it. The buffers are made in the
+# database, since the tool's insert_buffer crashes on this netlist and its
+# buffer_ports skips inputs under case analysis, such as scan_en.
+proc lone_buffer {bterm} {
+  set iterms [[$bterm getNet] getITerms]
+  return [expr {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]}]
+}
+
+set buffer_master [[ord::get_db] findMaster $::env(CTS_PORT_BUFFER)]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {[$bterm getSigType] ne "SIGNAL" || $name in $::env(CTS_CLOCK_PORTS) || ![llength [$net getITerms]] || [lone_buffer $bterm]} {
+    continue
+  }
+  set base [string map {[ _ ] {}} $name]
+  set buffer [odb::dbInst_create $block $buffer_master ${base}_port_buffer]
+  set inner [odb::dbNet_create $block ${base}_port_inner]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      $iterm connect $inner
+    }
+  } else {
+    $bterm connect $inner
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $inner
+  lassign [$bterm getFirstPinLocation] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+global_connect
+detailed_placement
+
+# BANK SRAM CLOCK PINS
+# The bank SRAMs come off core_clk before the tree is built and are hung on
+# the register tree after it. Left on, the tree builder puts them on the
+# partitions' macro tree, which it balances apart from the registers.
+set bank_pins {}
+foreach name [instances_of $::env(CTS_BANK_MASTER)] {
+  set iterm [[$block findInst $name] findITerm $::env(CTS_BANK_PIN)]
+  if {[$iterm getNet] ne $clock_net} {
+    error "$name/$::env(CTS_BANK_PIN) is not on [$clock_net getName]"
+  }
+  $iterm disconnect
+  lappend bank_pins $iterm
+}
+
+# CLOCK TREES
+# core_clk and sensor_clk each get their own tree. The partitions' clock pins
+# form the macro tree of core_clk, which reaches each pin early by the
+# insertion delay that the partition's timing view gives for its own tree.
+clock_tree_synthesis \
+  -root_buf $::env(CTS_ROOT_BUFFER) \
+  -buf_list $::env(CTS_BUFFERS) \
+  -sink_clustering_enable \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER_UM) \
+  -repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# BANK TAPS
+# Each bank SRAM joins a leaf net of the register tree near its clock pin,
+# the one whose registers see the clock closest to their mean latency less the
+# early offset, which gives the SRAM's 50 ps input hold some room against the
+# bank registers. A branch net further up would be slowed, and every leaf
+# below it, by the wire to the SRAM.
+proc tree_nets {root} {
+  set nets [list $root]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
+        continue
+      }
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [$output getNet] ni $nets
+            && [[$output getMTerm] getName] eq "Y"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+proc iterm_pin {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+set latencies [register_latencies]
+set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+set target [expr {$mean - $::env(CTS_EARLY_PS)}]
+set reach [expr {round($::env(CTS_EARLY_REACH_UM) * $dbu)}]
+puts [format "register latency %.1f to %.1f ps, mean %.1f ps; bank SRAM target %.1f ps" \
+  [lindex $latencies 0] [lindex $latencies end] $mean $target]
+
+# Register clock pins of the ungated core_clk tree, with their place and
+# arrival. The tree is followed through buffers only, never past the cost
+# unit's clock gate.
+set taps {}
+foreach net [tree_nets $clock_net] {
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [regexp {^(DFF|SDF)} [$master getName]]} {
+      lappend taps [list $net {*}[lrange [$iterm getAvgXY] 1 2] [get_property [iterm_pin $iterm] arrival_max_rise]]
+    }
+  }
+}
+
+foreach iterm $bank_pins {
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_cost inf
+  foreach tap $taps {
+    lassign $tap net tap_x tap_y arrival
+    if {abs($tap_x - $x) + abs($tap_y - $y) > $reach} {
+      continue
+    }
+    set cost [expr {abs($arrival - $target)}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best $net
+    }
+  }
+  if {$best eq ""} {
+    error "no core_clk tree net within reach of [[$iterm getInst] getName]"
+  }
+  $iterm connect $best
+}
+estimate_parasitics -placement
+
+# LEGALISATION
+detailed_placement
+check_placement -verbose
+
+# CONSTRAINTS AFTER THE TREE
+# Port budgets count from the registers' mean clock arrival, which the
+# constraints find once the tree is built.
+set ::clock_tree_built 1
+read_constraints [lindex $::env(TIMING_SDCS) 0]
+estimate_parasitics -placement
+report_stage 6_1_cts_before_repair
+
+# TIMING REPAIR
+# At SS and FF together. The scan enable is left free during repair, so that
+# the shift paths into the scan inputs get their hold buffers too, and is set
+# back to the functional value after it. SLVT cells are open to repair alone.
+# Repeaters go only on wires longer than the block is high: a shorter wire
+# that crosses a partition runs on M7 unbuffered, and a repeater placed over a
+# partition would be legalised into a side margin, which sends the wire
+# around the partition.
+set scan_enable [get_ports $::env(SCAN_ENABLE)]
+unset_case_analysis $scan_enable
+repair_design -max_wire_length $::env(REPAIR_MAX_WIRE_UM)
+repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN_PS) -repair_tns 100
+repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN_PS)
+set_case_analysis 0 $scan_enable
+detailed_placement
+optimize_mirroring
+
+# REPAIR ON ROUTED WIRES
+# The same repair on parasitics from a global route, as the placement
+# estimate misses the wires that cross the partitions on M7. The route is
+# dropped afterwards: the global route stage routes the repaired design anew
+# in its own session, since a second route in one session fails.
+set_routing_layers -signal $::env(ROUTE_SIGNAL_LAYERS) -clock $::env(ROUTE_CLOCK_LAYERS)
+set_global_routing_layer_adjustment $::env(ROUTE_SIGNAL_LAYERS) $::env(ROUTE_LAYER_ADJUSTMENT)
+set_global_routing_layer_adjustment $::env(ROUTE_CROSSING_LAYER) 0
+global_route -use_cugr -allow_congestion
+estimate_parasitics -global_routing
+report_stage 6_1_cts_routed_before_repair
+unset_case_analysis $scan_enable
+repair_design -max_wire_length $::env(REPAIR_MAX_WIRE_UM)
+repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN_PS) -repair_tns 100
+repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN_PS)
+set_case_analysis 0 $scan_enable
+detailed_placement
+check_placement -verbose -report_file_name $level_dir/reports/6_1_check_placement.rpt
+global_connect
+
+estimate_parasitics -placement
+report_stage 6_1_cts
+write_db $level_dir/6_1_cts.odb
+
+# CLOCK REPORT
+# The root buffer of each tree, the arrival at each bank SRAM against the
+# registers' mean, and each partition clock pin with the insertion delay of
+# its timing view, whose sum should meet that mean.
+set latencies [register_latencies]
+set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+set channel [open $level_dir/reports/6_1_clock.txt w]
+puts $channel [format "registers: latency %.1f to %.1f ps, mean %.1f ps" [lindex $latencies 0] [lindex $latencies end] $mean]
+foreach port $::env(CTS_CLOCK_PORTS) {
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    puts $channel [format "%-12s root %-32s %-24s at (%.1f, %.1f) um" $port [[$iterm getInst] getName] \
+      [[[$iterm getInst] getMaster] getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+}
+foreach iterm $bank_pins {
+  set arrival [get_property [iterm_pin $iterm] arrival_max_rise]
+  puts $channel [format "%-44s %-28s %7.1f ps, %5.1f ps before the mean" [[$iterm getInst] getName] \
+    [[$iterm getNet] getName] $arrival [expr {$mean - $arrival}]]
+}
+set view [lsearch -inline $::env(MACRO_LIBS_SS) *hist_partition_*.lib]
+set text [read [set file [open $view]]][close $file]
+if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} $text -> insertion]} {
+  error "$view gives no insertion delay"
+}
+foreach name [instances_of hist_partition] {
+  set arrival [get_property [get_pins $name/$::env(CTS_CLOCK_PORT)] arrival_max_rise]
+  puts $channel [format "%-16s pin %7.1f ps, insertion %7.1f ps, registers %7.1f ps, %+6.1f ps from the mean" $name \
+    $arrival $insertion [expr {$arrival + $insertion}] [expr {$arrival + $insertion - $mean}]]
+}
+close $channel
