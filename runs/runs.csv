@@ -7,3 +7,4 @@ hist_partition,03,f85cadb,cts,17.3,0,4.5,,,6261,placement estimate after repair;
 hist_partition,04,f85cadb,eco,23.4,0,5.2,0,0,6261,own extraction; two repair rounds at global route; 4 ECO hold buffers; 10534 cells; SLVT 0.6%
 hist_partition,05,f85cadb,signoff,15.3,0,5.7,0,0,6261,sign-off extraction; all design checks pass; record open; IR 0.962% of 1.0% after M6 pitch 4.86 um
 hist_partition,06,f85cadb,scan_shift,,,,,,6261,both chains (860 and 861 flops) shift intact; swapped-link copy fails
+hist_partition,07,9384f4a,signoff,15.3,0,5.7,0,0,6261,SIGNOFF PASS with --record; 27 checks passed

@@ -12,24 +12,32 @@ the cost unit, the register file and a thermal and supply sensor.
 
 ![hist_engine layout](doc/layout.png)
 
-**The design is not signed off.** The table below gives the state of each
-target, and `signoff/pending` lists every open item with its figure.
+**The design is not signed off.** The partition `hist_partition` is signed
+off (SIGNOFF PASS, run 07); the top level has been placed, clock-tree built and globally
+routed, and its detailed route, GDS and sign-off run are still to come. The
+table gives the state of each target, and `signoff/pending` lists the open
+items with their figures.
 
 ## Targets and results
 
+Figures name the run that made them (records in `runs/`).
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS | placed at +17.8 ps (partition) and +15.6 ps (top), ideal clocks | runs 01 |
+| Core clock, partition | 1.0 GHz at SS, every mode and corner | setup +15.3 ps at SS, hold +5.7 ps at FF, sign-off extraction | hist_partition 07 (sign-off) |
+| Core clock, top | 1.0 GHz at SS | setup +4.9 ps at SS, hold +1.4 ps at FF after global route | hist_engine 04 |
 | Throughput inside a block | 32 bytes a cycle, no stall | 0 stall cycles | bench `workload` |
 | Block-end stall | at most 80 cycles | 72 cycles | bench `workload` |
-| Pass-through latency | constant, at most 6 cycles | 4 cycles, asserted constant | bench `workload`, `stalls` |
-| Cost pass | at most 512 cycles | 149 cycles (poll bound; 140 from the RTL's schedule) | bench `workload` |
-| Outline | about 3:2, 54% utilisation | 195.75 x 168.48 um (1.16:1) | hist_engine run 01 |
-| Partition size | about 19,000 cells, 8 macros | 9,944 cells, 8 macros | hist_partition run 01 |
-| Top size | about 15,000 cells, 9 macros | 13,263 cells, 9 macros (`COST_LANES` 2) | hist_engine run 01 |
-| SLVT share | at most 32% at each level | 0% at synthesis | runs 01 |
-| Static IR drop | 2.5% per rail, 1.5% at the sensor | not measured yet | |
-| Sign-off | SIGNOFF PASS at every level | function checks pass at both levels | CI |
+| Pass-through latency | constant, at most 6 cycles | 4 cycles, asserted for every beat | bench `workload`, `stalls` |
+| Cost pass | at most 512 cycles | 149 cycles (polling bound; 140 by the RTL's schedule) | bench `workload` |
+| Outline | about 3:2 at 54% | 217.78 x 154.44 um, 1.41:1; partitions 55.6%, top 43.1% (east of the sensor 53.1%) | floorplan check, CI placement |
+| Channels between partitions | at most 12 um | 3.24 um, no cells | floorplan check |
+| Sensor | within 30 um of the centre, 4 um halo, R0 | 20.1 um, halo empty, R0 | floorplan check |
+| Partition size | about 19,000 cells, 8 macros | 9,944 cells at synthesis, 10,534 routed | hist_partition 01, 05 |
+| Top size | about 15,000 cells, 9 macros | 13,263 cells at synthesis (`COST_LANES` 2) | hist_engine 01 |
+| SLVT share | at most 32% at each level | partition 0.6% | hist_partition 05 |
+| Static IR drop | 2.5% per rail, 1.5% at the sensor | partition 0.962% of its 1.0% share (estimate, typical-only SRAM view); top not measured yet | hist_partition 07 |
+| Sign-off | SIGNOFF PASS at every level | partition: SIGNOFF PASS; top: not run yet | hist_partition 07 |
 
 ## Building and testing
 
