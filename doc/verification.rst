@@ -399,6 +399,43 @@ minimum.
        settings first. The ``enables`` run alternates both bits over
        consecutive blocks and confirms that the outputs do not change.
 
+Proof and own checks
+--------------------
+
+These run outside the benches. Each was seen to fail once on a bad input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - Check
+     - What it shows
+     - Bad input that failed it
+   * - ``make formal``
+     - Lane forwarding never loses a count (SBY, smtbmc z3, k-induction
+       at depth 6, BMC to 16), with merge reads and clears
+     - lane copy with forwarding removed, fails at step 7
+   * - ``make four-state``
+     - No control output unknown after both resets at their minimum
+       lengths, with ``sensor_clk`` running and starting late (Icarus, RTL)
+     - copy with the sticky alarm's reset removed; it first found STATUS
+       bit 8 unknown with a late ``sensor_clk``, fixed in the RTL
+   * - ``checks/scan_check.py``
+     - Every chain traced from its port: complete, one clock, one enable,
+       balanced, no synchroniser first stage at its end
+     - chains given with swapped outputs and a wrong clock
+   * - ``checks/scan_shift.sh``
+     - A pattern shifted through each chain of the final netlist arrives
+       intact after the chain's length
+     - netlist copy with two chain links swapped
+   * - ``checks/floorplan_check.py``
+     - Outline, utilisation per level and per side of the sensor, halo,
+       orientation, pin sides, channels, layers
+     - database copy with the sensor moved 65 um east and turned to R90
+
+The four-state run and the scan shift simulation on the top level's netlist
+have not been run yet, because the top has no final netlist.
+
 Not covered
 -----------
 
