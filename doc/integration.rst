@@ -9,7 +9,11 @@ Hand-off views
 --------------
 
 ``make signoff`` builds every level from a clean checkout and leaves the
-hand-off views of the block under ``build/hist_engine/``:
+hand-off views of the block under ``build/hist_engine/``. The partition's
+views (GDS, abstract, one Liberty file per corner, netlist and SPEF) are built
+and signed off. The block's own abstract and timing model are not written by
+the flow yet, and the block's GDS, netlist and SPEF wait for its detailed
+route, so the table below is what the hand-off will hold:
 
 .. list-table::
    :header-rows: 1
