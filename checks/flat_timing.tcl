@@ -67,7 +67,7 @@ read_verilog $::env(FLAT_PARTITION_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
 link_design hist_engine
 
-set partitions [lsort [get_full_name [get_cells -filter "ref_name == hist_partition" *]]]
+set partitions [lsort [lmap cell [get_cells -filter "ref_name == hist_partition" *] {get_full_name $cell}]]
 if {[llength $partitions] != 4} {
   fail "expected 4 partition instances, found [llength $partitions]"
 }
@@ -97,6 +97,10 @@ if {$mode eq "func"} {
   set scan_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF* || ref_name =~ ICG*"] -filter "lib_pin_name == SE"]
   unset_case_analysis [get_ports scan_en]
   set_case_analysis 0 $scan_pins
+
+  # The gate's enable check is then timed from scan_en as if it changed at a
+  # sensor_clk edge, where the SDC gives scan_en no delay.
+  set_input_delay 0 -clock sensor_clk [get_ports scan_en]
 }
 foreach gate $gates {
   set test_enable [get_pins [get_full_name $gate]/SE]
@@ -125,7 +129,7 @@ set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
 set tns [sta::total_negative_slack_cmd max]
 set unconstrained [read [set file [open $prefix.unconstrained.rpt]]][close $file]
-set unconstrained_count [llength [lsearch -all -inline -not [split [string trim $unconstrained] \n] {}]]
+set unconstrained_count [llength [lsearch -all -inline -regexp [split $unconstrained \n] {^\s+\S}]]
 
 proc ps {seconds} {
   return [format %.1f [expr {$seconds * 1e12}]]
@@ -133,18 +137,17 @@ proc ps {seconds} {
 puts "RESULT setup [ps $setup] ps, tns [ps $tns] ps, hold [ps $hold] ps, unconstrained $unconstrained_count"
 
 set sensor [get_cells -hierarchical -filter "ref_name == pm_sensor"]
-set sensor_in [get_pins -of_objects $sensor -filter "direction == input && name != clk"]
-set sensor_out [get_pins -of_objects $sensor -filter "direction == output"]
+set sensor_in [get_pins -of_objects $sensor -filter "direction == input"]
 set sensor_slacks {}
 foreach {label delay selection} [list \
     "into the sensor, setup" max [list -to $sensor_in] \
     "into the sensor, hold" min [list -to $sensor_in] \
-    "from the sensor, setup" max [list -through $sensor_out] \
-    "from the sensor, hold" min [list -through $sensor_out] \
+    "from the sensor, setup" max [list -from $sensor] \
+    "from the sensor, hold" min [list -from $sensor] \
     "sensor_alarm, setup" max [list -to [get_ports sensor_alarm]] \
     "sensor_alarm, hold" min [list -to [get_ports sensor_alarm]]] {
+  # A path end is read before the next report, which frees it.
   set paths [find_timing_paths -path_delay $delay {*}$selection -group_path_count 1]
-  report_checks -path_delay $delay {*}$selection -digits 1 >> $prefix.sensor.rpt
   if {[llength $paths]} {
     set slack [get_property [lindex $paths 0] slack]
     puts [format "RESULT sensor %s %.1f ps" $label $slack]
@@ -152,6 +155,7 @@ foreach {label delay selection} [list \
   } else {
     puts "RESULT sensor $label: no path"
   }
+  report_checks -path_delay $delay {*}$selection -digits 1 >> $prefix.sensor.rpt
 }
 if {$mode eq "func" && [llength $sensor_slacks] != 6} {
   fail "the sensor interface is not fully timed in func"

@@ -183,17 +183,28 @@ clock = block.findBTerm("core_clk")
 edge, x, y = edge_of(clock)
 record("core_clk in the middle of the north edge", f"{x - centre[0]:+.2f} um from the centre", edge == "north" and abs(x - centre[0]) <= 1.0)
 
-# Each stream data pin stands level with the partition pin that it feeds or is fed by.
+# Each stream data pin stands level with the partition pin that it feeds or is fed by, through the port's buffer
+# once there is one.
+def partition_iterms(net):
+    found = [i for i in net.getITerms() if i.getInst().getMaster().getName() == "hist_partition"]
+    if not found and len(net.getITerms()) == 1:
+        buffer = net.getITerms()[0].getInst()
+        if buffer.getMaster().getName().startswith("BUF"):
+            for iterm in buffer.getITerms():
+                if iterm.getNet() is not None and iterm.getNet() != net and iterm.getMTerm().getSigType() == "SIGNAL":
+                    found = [i for i in iterm.getNet().getITerms() if i.getInst().getMaster().getName() == "hist_partition"]
+    return found
+
+
 offsets = []
 for port in ("lit_in_data", "lit_out_data"):
     for bterm in block.getBTerms():
         if not bterm.getName().startswith(port + "["):
             continue
         _, _, y = edge_of(bterm)
-        for iterm in bterm.getNet().getITerms():
-            if iterm.getInst().getMaster().getName() == "hist_partition":
-                box = iterm.getBBox()
-                offsets.append(abs(y - um(box.yMin() + box.yMax()) / 2))
+        for iterm in partition_iterms(bterm.getNet()):
+            box = iterm.getBBox()
+            offsets.append(abs(y - um(box.yMin() + box.yMax()) / 2))
 worst = max(offsets) if offsets else float("inf")
 record("stream data pins level with the partition pins", f"{len(offsets)} pins, worst {worst:.3f} um", len(offsets) == 512 and worst <= tolerance)
 
@@ -246,24 +257,43 @@ record("partition's highest layer", f"{highest} (limit {partition_limits['top_la
 # SIGNALS OVER THE SENSOR
 # In a routed database no signal wire or via may cross the sensor on M1 to M6.
 SENSOR_CLEAR_LAYERS = {"M1", "M2", "M3", "M4", "M5", "M6"}
+# A net of the sensor's own pins may reach them there, within 0.2 um of the pin.
+PIN_REACH_UM = 0.2
+sensor_pins = {}
+for iterm in sensor.getITerms():
+    if iterm.getNet() is not None and iterm.getMTerm().getSigType() not in ("POWER", "GROUND"):
+        sensor_pins.setdefault(iterm.getNet().getName(), []).extend(
+            (b.xMin() / dbu - PIN_REACH_UM, b.yMin() / dbu - PIN_REACH_UM, b.xMax() / dbu + PIN_REACH_UM, b.yMax() / dbu + PIN_REACH_UM)
+            for _, b in iterm.getGeometries())
+
+
+def reaches_own_pin(net_name, box):
+    inside = (max(box[0], sensor_box[0]), max(box[1], sensor_box[1]), min(box[2], sensor_box[2]), min(box[3], sensor_box[3]))
+    return any(pin[0] <= inside[0] and pin[1] <= inside[1] and inside[2] <= pin[2] and inside[3] <= pin[3]
+               for pin in sensor_pins.get(net_name, []))
+
+
 routed = [net for net in block.getNets() if net.getWire() is not None]
 if routed:
     over = set()
     for net in routed:
         if net.getSigType() in ("POWER", "GROUND"):
             continue
-        shapes = odb.dbWireShapeItr()
-        shape = odb.dbShape()
-        shapes.begin(net.getWire())
-        while shapes.next(shape):
-            if shape.isVia():
-                via = shape.getTechVia() or shape.getVia()
-                layers = {via.getBottomLayer().getName(), via.getTopLayer().getName()} if via else set()
-            else:
-                layers = {shape.getTechLayer().getName()}
-            if layers & SENSOR_CLEAR_LAYERS and overlap(box_um(shape), sensor_box) > 0:
-                over.add(net.getName())
-                break
+        paths = odb.dbWirePathItr()
+        path = odb.dbWirePath()
+        piece = odb.dbWirePathShape()
+        paths.begin(net.getWire())
+        while paths.getNextPath(path):
+            while paths.getNextShape(piece):
+                shape = piece.shape
+                via = shape.getTechVia() if shape.isVia() else None
+                if via:
+                    layers = {via.getBottomLayer().getName(), via.getTopLayer().getName()}
+                else:
+                    layers = {piece.layer.getName()} if piece.layer else set()
+                box = box_um(shape)
+                if layers & SENSOR_CLEAR_LAYERS and overlap(box, sensor_box) > 0 and not reaches_own_pin(net.getName(), box):
+                    over.add(net.getName())
     record("signal nets over the sensor on M1 to M6", f"{len(over)} of {len(routed)} routed {' '.join(sorted(over)[:5])}".strip(),
            not over)
 else:

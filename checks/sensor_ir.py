@@ -55,8 +55,8 @@ for iterm in sensor.getITerms():
         continue
     net_name = net.getName()
     shapes = []
-    for box in iterm.getGeometries():
-        shapes.append((box.getTechLayer().getName(), box.xMin() / dbu, box.yMin() / dbu, box.xMax() / dbu, box.yMax() / dbu))
+    for layer, box in iterm.getGeometries():
+        shapes.append((layer.getName(), box.xMin() / dbu, box.yMin() / dbu, box.xMax() / dbu, box.yMax() / dbu))
     path = os.path.join(ir_dir, f"{net_name}.voltage.csv")
     if not os.path.exists(path):
         verdict(False, f"sensor {pin}: {path} is missing")

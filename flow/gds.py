@@ -15,7 +15,8 @@ allow_empty = re.compile(os.environ["GDS_ALLOW_EMPTY"])
 technology = pya.Technology()
 technology.load(os.environ["GDS_LAYER_TECH"])
 options = technology.load_layout_options
-options.lefdef_config.lef_files = [os.environ["KIT_TECH_LEF"]] + os.environ["KIT_LEFS"].split() + os.environ["MACRO_LEFS"].split()
+options.lefdef_config.lef_files = [os.path.abspath(lef) for lef in
+                                   [os.environ["KIT_TECH_LEF"]] + os.environ["KIT_LEFS"].split() + os.environ["MACRO_LEFS"].split()]
 options.lefdef_config.macro_resolution_mode = 1
 
 # DEF

@@ -31,10 +31,12 @@ puts "[llength $repeaters] repeaters removed from the margins"
 
 # PORT BUFFERS
 # Every port but the clocks gets a buffer at its pin, which the legaliser
-# moves into the margin beside it. A port already served by a lone buffer,
-# such as a stitched scan output, keeps it. The buffers are made in the
-# database, since the tool's insert_buffer crashes on this netlist and its
-# buffer_ports skips inputs under case analysis, such as scan_en.
+# moves into the margin beside it. The port keeps its own net, which carries
+# the port's name in the netlist, and the cells move to a new one. A port
+# already served by a lone buffer, such as a stitched scan output, keeps it.
+# The buffers are made in the database, since the tool's insert_buffer
+# crashes on this netlist and its buffer_ports skips inputs under case
+# analysis, such as scan_en.
 proc lone_buffer {bterm} {
   set iterms [[$bterm getNet] getITerms]
   return [expr {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]}]
@@ -50,15 +52,16 @@ foreach bterm [$block getBTerms] {
   set base [string map {[ _ ] {}} $name]
   set buffer [odb::dbInst_create $block $buffer_master ${base}_port_buffer]
   set inner [odb::dbNet_create $block ${base}_port_inner]
-  if {[$bterm getIoType] eq "INPUT"} {
-    foreach iterm [$net getITerms] {
-      $iterm connect $inner
-    }
-  } else {
-    $bterm connect $inner
+  foreach iterm [$net getITerms] {
+    $iterm connect $inner
   }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $inner
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+  }
   lassign [$bterm getFirstPinLocation] found x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
@@ -95,11 +98,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # BANK TAPS
-# Each bank SRAM joins a leaf net of the register tree near its clock pin,
-# the one whose registers see the clock closest to their mean latency less the
-# early offset, which gives the SRAM's 50 ps input hold some room against the
-# bank registers. A branch net further up would be slowed, and every leaf
-# below it, by the wire to the SRAM.
+# Each bank SRAM takes the clock of a leaf of the register tree near its
+# clock pin, the one whose registers see the clock closest to their mean
+# latency less the early offset, which gives the SRAM's 50 ps input hold some
+# room against the bank registers. A branch net further up would be slowed,
+# and every leaf below it, by the wire to the SRAM.
 proc tree_nets {root} {
   set nets [list $root]
   for {set index 0} {$index < [llength $nets]} {incr index} {
@@ -142,6 +145,7 @@ foreach net [tree_nets $clock_net] {
   }
 }
 
+set chosen [dict create]
 foreach iterm $bank_pins {
   lassign [$iterm getAvgXY] found x y
   set best ""
@@ -160,7 +164,29 @@ foreach iterm $bank_pins {
   if {$best eq ""} {
     error "no core_clk tree net within reach of [[$iterm getInst] getName]"
   }
-  $iterm connect $best
+  dict lappend chosen $best $iterm
+}
+
+# A bank SRAM on the leaf net itself slowed that leaf's edges past the
+# kit's 60 ps at TT, so the SRAMs of each chosen leaf get a buffer of their
+# own beside the leaf buffer, driven from the same branch.
+set tap_master [[ord::get_db] findMaster $::env(CTS_BANK_TAP_BUFFER)]
+dict for {net iterms} $chosen {
+  set leaf ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf [$iterm getInst]
+    }
+  }
+  set tap [odb::dbInst_create $block $tap_master [$leaf getName]_bank]
+  set tap_net [odb::dbNet_create $block [$net getName]_bank]
+  [$tap findITerm A] connect [[$leaf findITerm A] getNet]
+  [$tap findITerm Y] connect $tap_net
+  foreach iterm $iterms {
+    $iterm connect $tap_net
+  }
+  $tap setLocation {*}[$leaf getLocation]
+  $tap setPlacementStatus PLACED
 }
 estimate_parasitics -placement
 
@@ -183,9 +209,13 @@ report_stage 6_1_cts_before_repair
 # Repeaters go only on wires longer than the block is high: a shorter wire
 # that crosses a partition runs on M7 unbuffered, and a repeater placed over a
 # partition would be legalised into a side margin, which sends the wire
-# around the partition.
+# around the partition. Such a wire's driver is sized instead, to a slew
+# tighter than the kit's: the partitions' timing views assume sharp edges at
+# their pins, and a 180 ps edge at a partition's scan input cost 21 ps of
+# setup in flat timing.
 set scan_enable [get_ports $::env(SCAN_ENABLE)]
 unset_case_analysis $scan_enable
+set_max_transition $::env(REPAIR_MAX_SLEW_PS) [current_design]
 repair_design -max_wire_length $::env(REPAIR_MAX_WIRE_UM)
 repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN_PS) -repair_tns 100
 repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN_PS)

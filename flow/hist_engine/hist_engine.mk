@@ -99,11 +99,15 @@ hist_engine_FLOORPLAN_PIN_LAYER_HORIZONTAL := M4
 hist_engine_FLOORPLAN_PIN_LAYER_VERTICAL := M5
 
 # POWER GRID
-# M7 pairs every 10.8 um meet the partitions' M6 pins; M8 and M9 pairs every
-# 21.6 um. The M9 straps are the block's supply pins.
+# M5 pairs every 5.4 um over the rows; M7 and M8 pairs every 5.4 um carry the
+# partitions' current to their M6 pins; M9 pairs every 21.6 um are the block's
+# supply pins.
 hist_engine_PDN_SCRIPT := flow/hist_engine/pdn.tcl
-hist_engine_PDN_M7_PITCH_UM := 10.8
-hist_engine_PDN_UPPER_PITCH_UM := 21.6
+hist_engine_PDN_M5_PITCH_UM := 5.4
+hist_engine_PDN_M5_OFFSET_UM := 2.7
+hist_engine_PDN_M7_PITCH_UM := 5.4
+hist_engine_PDN_M8_PITCH_UM := 5.4
+hist_engine_PDN_M9_PITCH_UM := 21.6
 
 # PLACEMENT
 # The band's height spreads the cells over about 38% of its rows. A target
@@ -131,25 +135,31 @@ hist_engine_TIMING_CLOCK_LAYER := M5
 hist_engine_CTS_PORT_BUFFER := BUFx4_ASAP7_75t_R
 
 # CLOCK TREE
-# RVT buffers, as in the partitions, in clusters of up to 20 registers within
-# 20 um. The bank SRAMs hang on the register tree about 40 ps before the
-# registers, at a net within a few microns of their clock pins.
+# RVT buffers, as in the partitions, in clusters of up to 16 registers within
+# 20 um, which keeps every leaf's edge under the kit's 60 ps at TT. The bank
+# SRAMs take the clock of a leaf within 20 um of their clock pins, the one
+# nearest to 40 ps before the registers' mean, through a buffer of their own.
 hist_engine_CTS_CLOCK_PORT := core_clk
 hist_engine_CTS_CLOCK_PORTS := core_clk sensor_clk
 hist_engine_CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_R
 hist_engine_CTS_BUFFERS := BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
-hist_engine_CTS_CLUSTER_SIZE := 20
+hist_engine_CTS_CLUSTER_SIZE := 16
 hist_engine_CTS_CLUSTER_DIAMETER_UM := 20
 hist_engine_CTS_BANK_MASTER := fakeram7_64x28
 hist_engine_CTS_BANK_PIN := clk
 hist_engine_CTS_EARLY_PS := 40
 hist_engine_CTS_EARLY_REACH_UM := 20
+hist_engine_CTS_BANK_TAP_BUFFER := BUFx12_ASAP7_75t_R
 
 # REPAIR
+# At SS and FF together. The hold margin covers what extraction and the ECO's
+# reroute take back: with 5 ps, one bank SRAM address missed hold at FF by
+# 1.4 ps at sign-off.
 hist_engine_REPAIR_CORNERS := SS FF
 hist_engine_REPAIR_SETUP_MARGIN_PS := 10
-hist_engine_REPAIR_HOLD_MARGIN_PS := 5
+hist_engine_REPAIR_HOLD_MARGIN_PS := 15
 hist_engine_REPAIR_MAX_WIRE_UM := 200
+hist_engine_REPAIR_MAX_SLEW_PS := 100
 
 # ROUTING
 # Signals and the clock tree reach M7, the only layer free over the

@@ -25,10 +25,10 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
-# One pair in each side margin, where the rows stop at the partitions.
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -offset 0.6 -number_of_straps 2 \
-  -pitch [expr {$die_width - 1.2 - 0.312}]
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(PDN_M5_PITCH_UM) -offset $::env(PDN_M5_OFFSET_UM)
+# One wide pair in each side margin, where the rows stop at the partitions. These straps alone feed the margin rows
+# beside the partitions from the band, about 60 um away, so they take most of the margin's width.
+add_pdn_stripe -grid top -layer M5 -width 0.408 -spacing 0.096 -offset 0.3 -number_of_straps 2 -pitch [expr {$die_width - 1.512}]
 
 # M6 straps are cut by the partitions, so they are laid in the band and in the north margin only.
 set band_bottom [um [[[$block findInst [lindex $partitions 2]] getBBox] yMax]]
@@ -40,21 +40,26 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch 
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch \
   -offset [expr {($margin_bottom + $die_height) / 2 - 0.336}] -number_of_straps 1
 
+# The partitions draw most of the block's current through the M7 straps onto their M6 pins, and M8 straps every
+# 5.4 um keep each M7 run short: with M7 and M8 pairs every 10.8 and 21.6 um the partitions' pins read 31 mV of
+# drop at sign-off.
 set m7_pitch $::env(PDN_M7_PITCH_UM)
 set m7_width 0.544
 add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch $m7_pitch -spacing [expr {$m7_pitch / 2 - $m7_width}] \
   -offset [expr {$m7_pitch / 4}]
 
-# M8 pairs are set so that one VDD and one VSS strap cross the sensor, which they feed through its own M7 straps.
+# M8 pairs are set so that a VDD and a VSS strap cross the sensor, which they feed through its own M7 straps.
 set sensor [$block findInst [lindex [instances_of pm_sensor] 0]]
 set sensor_centre_y [um [expr {([[$sensor getBBox] yMin] + [[$sensor getBBox] yMax]) / 2}]]
-set upper_pitch $::env(PDN_UPPER_PITCH_UM)
-set upper_width 1.6
-set m8_offset [expr {fmod($sensor_centre_y - $upper_pitch / 4 - $upper_width / 2, $upper_pitch)}]
-add_pdn_stripe -grid top -layer M8 -width $upper_width -pitch $upper_pitch -spacing [expr {$upper_pitch / 2 - $upper_width}] \
+set m8_pitch $::env(PDN_M8_PITCH_UM)
+set m8_width 1.2
+set m8_offset [expr {fmod($sensor_centre_y - $m8_pitch / 4 - $m8_width / 2, $m8_pitch)}]
+add_pdn_stripe -grid top -layer M8 -width $m8_width -pitch $m8_pitch -spacing [expr {$m8_pitch / 2 - $m8_width}] \
   -offset $m8_offset
-add_pdn_stripe -grid top -layer M9 -width $upper_width -pitch $upper_pitch -spacing [expr {$upper_pitch / 2 - $upper_width}] \
-  -offset [expr {$upper_pitch / 4}]
+set m9_pitch $::env(PDN_M9_PITCH_UM)
+set m9_width 1.6
+add_pdn_stripe -grid top -layer M9 -width $m9_width -pitch $m9_pitch -spacing [expr {$m9_pitch / 2 - $m9_width}] \
+  -offset [expr {$m9_pitch / 4}]
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
@@ -79,10 +84,12 @@ add_pdn_connect -grid banks -layers {M5 M6}
 
 # SENSOR
 # The sensor's M5 supply pins run north to south, and its M6 obstruction leaves a slot over each one. Its own M7
-# straps lie over the pins, drop through the slots and meet the core M8 straps.
+# straps lie over the pins, drop through the slots and meet the core M8 straps. The M5 pins and M7 straps overlap
+# along the sensor's whole height, and a via array as tall as that leaves an M6 pad beyond the deck's 0.64 um
+# (M6.W.2), so each array takes four rows of cuts.
 define_pdn_grid -name sensor -voltage_domains CORE -macro -cells pm_sensor -grid_over_boundary -halo {0 0 0 0}
 add_pdn_stripe -grid sensor -layer M7 -width 0.288 -pitch 3.264 -spacing 1.344 -offset 0.732 -starts_with GROUND
-add_pdn_connect -grid sensor -layers {M5 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid sensor -layers {M5 M7} -cut_pitch {0.078 0.078} -max_rows 4
 add_pdn_connect -grid sensor -layers {M7 M8}
 
 pdngen
