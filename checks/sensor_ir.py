@@ -69,12 +69,16 @@ for iterm in sensor.getITerms():
     nodes = 0
     with open(path, newline="") as source:
         for row in csv.reader(source):
-            if len(row) < 6 or row[0] == "Instance":
+            if row and row[0] == "Instance":
+                continue
+            if len(row) < 6:
+                verdict(False, f"{path}: short line {row}")
                 continue
             layer = row[2]
             try:
                 x, y, volts = float(row[3]), float(row[4]), float(row[5])
             except ValueError:
+                verdict(False, f"{path}: unreadable line {row}")
                 continue
             on_pin = row[0] == sensor.getName() and row[1] == pin
             on_shape = any(layer == shape[0] and shape[1] <= x <= shape[3] and shape[2] <= y <= shape[4] for shape in shapes)

@@ -50,6 +50,8 @@ step top_scan_chains env CHECK_DB=build/hist_engine/6_final.odb CHECK_CHAINS="$t
 step top_scan_shift bash checks/scan_shift.sh build/hist_engine/6_final.v \
   build/hist_engine/5_2_scan_chains.txt build/hist_engine/scan_shift
 step top_checks make hist_engine-checks THREADS="$THREADS"
+step top_handoff make hist_engine-handoff THREADS="$THREADS"
+step four_state_netlist make four-state-netlist
 
 # ACROSS LEVELS
 step scan_chain_length env CHECK_MAX_CHAIN_FLOPS=800 CHECK_DB=build/hist_partition/6_final.odb \

@@ -366,25 +366,54 @@ of the sensor is held to 54% utilisation on its own.
 Top signals use M1 to M7. M8 and M9 carry only power: M7 straps join M8 to the
 partitions' M6 pins and the block's supply pins are M9 straps.
 
-Sizes, measured at the first synthesis and placement (the plan's estimates in
-brackets):
+Outline
+~~~~~~~
 
-- Partition: 9,944 cells (19,000 est.) of 1,440 um2, and 1,873 um2 of lane
-  memory. The die is as low as the 28.0 um lane memories allow, 29.16 um
-  (106 rows and a margin row at each edge), and 214.704 um wide at 54%.
-  A 32.4 um partition would have made the block 1.16:1.
-- Band: the top's 13,263 cells (1,957 um2) and the eight banks (702 um2). Its
-  height is the largest of three needs: the area at 54% over the width, the
-  sensor's 22 um at R0 with its halo plus rows for the bank read bus, and the
-  east side, which holds the banks and must stay at 54% on its own. The east
-  side sets it.
-- Block: 217.78 x 154.44 um, 1.41:1 (3:2 within 10%). Channels between
-  partitions are 3.24 um.
+The outline is fixed at RTL freeze. We derive it from the synthesised netlist
+at 54% utilisation in the partition and in the top band, and round every
+size up to the site width (0.054 um) and the row height (0.27 um).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Size
+     - Derivation
+   * - Partition height, 29.16 um
+     - The 28.0 um lane memory with its 0.27 um keep-out and two rows under
+       it gives 106 rows (28.62 um), plus a 0.27 um margin row at the north
+       and south edges. A taller partition only adds rows that hold no logic
+       (32.4 um made the block 1.16:1).
+   * - Partition width, 214.704 um
+     - 3,312.5 um2 of cells and lane memories (9,944 cells of 1,440 um2 and
+       eight memories of 1,873 um2) at 54% need 6,134 um2 of core. Over
+       28.62 um that is 214.3 um, which the eight tiles and the 4.32 um east
+       strip round to 214.704 um (53.9%).
+   * - Band height, 29.16 um
+     - The largest of three needs, each rounded to two rows: the top's
+       1,956 um2 of cells and 702 um2 of banks at 54% over the width
+       (25.22 um), the sensor's 22 um keep-out with eight rows beside it
+       for the bank read bus (24.16 um), and the east side, which holds the
+       banks and stays at 54% on its own (28.08 um). The east side sets it.
+   * - Block width, 217.782 um
+     - The partition and a 1.5 um margin on each side for the stream port
+       buffers.
+   * - Block height, 154.44 um
+     - Four partitions and the band (5 x 29.16 um), two plain channels of
+       3.24 um, which put the partitions' pins on the top's tracks, and a
+       2.16 um north margin for the north port buffers.
+
+The block is 217.782 x 154.44 um, 1.41:1, against the specification's 3:2.
+The band's own utilisation comes out below 54% on the west side (41%) and
+overall (43%), because the east side sets its height.
 
 Static IR drop is shared out as 1.5% in the top, which covers the sensor's
-pins, and 1.0% in each partition. Power (est.): 32 x 1.2 mW plus 8 x 0.6 mW of
-SRAM and the sensor's 0.105 mW is 43 mW of macros, about 100 mW with logic,
-140 mA at 0.7 V.
+pins, and 1.0% in each partition. The specification's macro figures (32 x
+1.2 mW plus 8 x 0.6 mW of SRAM and the sensor's 0.105 mW) give 43 mW of
+macros. The sign-off command's power check reads more, since it adds the
+1.2 mW to the internal power that the lane memory's Liberty already gives.
+On the workload run a partition draws 58.5 mW, 53.8 mW of it in its lane
+memories, and the block 264 mW (estimates, typical-only SRAM views).
 
 Clock tree
 ----------
@@ -411,3 +440,31 @@ writing a database that the next reads, driven by make. The partition is built
 first and its views are written one corner per session, then the top. Scan
 flops are swapped and chains stitched by our own odb script, because the
 tool's scan insertion fails on ASAP7.
+
+RTL freeze
+----------
+
+The RTL is frozen. Its last change came with the sensor acknowledge
+qualification (commit 868810b), and the sign-off runs since then called for
+no RTL change. Line and branch coverage are 100% at both levels, and CI runs
+the coverage check from here on. The outline above and the die sizes below
+are fixed with the freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die width
+     - Die height
+     - Aspect
+   * - ``hist_partition``
+     - 214.704 um
+     - 29.16 um
+     - 7.36:1
+   * - ``hist_engine``
+     - 217.782 um
+     - 154.44 um
+     - 1.41:1
+
+A later RTL change needs a reason from a report, a review finding or a
+failing test, and is listed here with that reason.

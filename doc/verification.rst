@@ -420,6 +420,12 @@ These run outside the benches. Each was seen to fail once on a bad input.
        lengths, with ``sensor_clk`` running and starting late (Icarus, RTL)
      - copy with the sticky alarm's reset removed; it first found STATUS
        bit 8 unknown with a late ``sensor_clk``, fixed in the RTL
+   * - ``make four-state-netlist``
+     - The same, on the final netlists of the top and the partition (Icarus,
+       cell models written by Yosys from the kit's Liberty)
+     - top netlist copy with the asynchronous reset of the sensor reset
+       synchroniser's output register tied high, ``sensor_alarm`` unknown in
+       reset in both runs (``make four-state-netlist-negative``)
    * - ``checks/scan_check.py``
      - Every chain traced from its port: complete, one clock, one enable,
        balanced, no synchroniser first stage at its end
@@ -428,13 +434,29 @@ These run outside the benches. Each was seen to fail once on a bad input.
      - A pattern shifted through each chain of the final netlist arrives
        intact after the chain's length
      - netlist copy with two chain links swapped
+   * - ``checks/flat_timing.tcl``
+     - Setup and hold across both levels from both netlists, each partition
+       copy's parasitics by its path, both modes at SS and FF, the sensor
+       interface and ``sensor_alarm`` included
+     - the first routed top (hist_engine run 05), whose scan input missed
+       setup by 21.4 ps at SS and a bank address hold by 1.4 ps at FF
+   * - ``checks/vt_share.py``
+     - SLVT share of the standard cells at each level, at most 32%
+     - partition database copy with 4,000 cells swapped to their SLVT
+       twins, 38.6%
+   * - ``checks/sensor_ir.py``
+     - Static drop at the sensor's supply pins, at most 1.5%, from the node
+       voltages of the sign-off run's drop analysis
+     - copy of run 05's VDD node voltages lowered by 20 mV, 2.90%
    * - ``checks/floorplan_check.py``
      - Outline, utilisation per level and per side of the sensor, halo,
        orientation, pin sides, channels, layers
      - database copy with the sensor moved 65 um east and turned to R90
 
-The four-state run and the scan shift simulation on the top level's netlist
-have not been run yet, because the top has no final netlist.
+The four-state run passes on the final netlists of both levels, with the same
+activity as on RTL. It takes about 70 s in Icarus. The scan shift simulation
+on the top level's netlist has not been run yet, because the top has no final
+netlist.
 
 Not covered
 -----------

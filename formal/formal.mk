@@ -29,8 +29,8 @@ $(FORMAL_DIR)/forwarding_off/status: $(FORMAL_INPUTS) $(FORMAL_DIR)/forwarding_o
 	@grep -q '^FAIL' $@ || { grep -E 'summary|DONE|ERROR' $(FORMAL_DIR)/forwarding_off.log; echo "FAILED: formal forwarding_off did not find the lost count"; exit 1; }
 
 # FOUR-STATE RESET
-# The design list is RTL with the kit's clock gate model by default. A netlist
-# run replaces it with the netlists and the kit's cell models.
+# The design list is RTL with the kit's clock gate model. The netlist run
+# below replaces it with the final netlists and cell models.
 IVERILOG ?= iverilog
 VVP ?= vvp
 FOUR_STATE_DIR := $(BUILD_DIR)/four_state
@@ -68,3 +68,50 @@ four-state-negative: checks/four_state_reset_removed.patch rtl/hist_sensor_inter
 	@grep -q '^four-state reset: FAIL' $(FOUR_STATE_NEGATIVE_DIR)/together.log \
 	  || { echo "FAILED: the four-state check passed a design with a reset removed"; exit 1; }
 	@echo "four-state-negative: the check failed as it should"
+
+# FOUR-STATE RESET ON THE NETLISTS
+# Cell models are written by Yosys from the kit's Liberty, with registers on
+# nonblocking assignments, because the kit's primitive-based models race on a
+# zero-delay clock tree. The clock gate comes from the scan shift model.
+# The netlists are not prerequisites, since their flow rules would rebuild
+# them, so a missing netlist fails the run instead.
+FOUR_STATE_ENGINE_NETLIST ?= $(BUILD_DIR)/hist_engine/6_final.v
+FOUR_STATE_PARTITION_NETLIST ?= $(BUILD_DIR)/hist_partition/6_final.v
+FOUR_STATE_NETLIST_DIR := $(FOUR_STATE_DIR)/netlist
+FOUR_STATE_CELLS := $(FOUR_STATE_NETLIST_DIR)/cells.v $(FOUR_STATE_NETLIST_DIR)/physical_cells.v checks/scan_shift_cells.sv
+
+$(FOUR_STATE_NETLIST_DIR)/cells.v: $(KIT_LIBS_SS)
+	@mkdir -p $(dir $@)
+	@echo "[four-state] cell models in $@"
+	@$(YOSYS) -q -l $(FOUR_STATE_NETLIST_DIR)/cells.log -p "$(foreach lib,$(KIT_LIBS_SS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@"
+
+# Taps, fill and decaps have no function and get empty modules, in case a
+# netlist is written with them.
+four_state_netlist_inputs = \
+  for netlist in $(1); do \
+    [ -s $$netlist ] || { echo "FAILED: $$netlist is missing"; exit 1; }; \
+  done && \
+  awk '$$1 ~ /^(TAPCELL|FILLER|DECAP)/ && !seen[$$1]++ { print "module " $$1 "; endmodule" }' $(1) > $(FOUR_STATE_NETLIST_DIR)/physical_cells.v
+
+.PHONY: four-state-netlist four-state-netlist-negative
+four-state-netlist: $(FOUR_STATE_NETLIST_DIR)/cells.v
+	@$(call four_state_netlist_inputs,$(FOUR_STATE_ENGINE_NETLIST) $(FOUR_STATE_PARTITION_NETLIST))
+	@$(call four_state_run,$(FOUR_STATE_NETLIST_DIR),$(FOUR_STATE_CELLS) $(FOUR_STATE_ENGINE_NETLIST) $(FOUR_STATE_PARTITION_NETLIST))
+
+# A copy of the top netlist with the asynchronous reset of the sensor reset
+# synchroniser's output register tied inactive must fail the check in both
+# runs, because sensor_alarm is then unknown until sensor_clk clocks it.
+FOUR_STATE_NETLIST_NEGATIVE_DIR := $(FOUR_STATE_NETLIST_DIR)/negative
+FOUR_STATE_NEGATIVE_ENGINE := $(FOUR_STATE_NETLIST_NEGATIVE_DIR)/hist_engine.v
+
+four-state-netlist-negative: $(FOUR_STATE_NETLIST_DIR)/cells.v
+	@$(call four_state_netlist_inputs,$(FOUR_STATE_ENGINE_NETLIST) $(FOUR_STATE_PARTITION_NETLIST))
+	@mkdir -p $(FOUR_STATE_NETLIST_NEGATIVE_DIR)
+	sed "/ sensor_reset_n_reg (/,/;/ s/\.RESETN([^)]*)/.RESETN(1'b1)/" $(FOUR_STATE_ENGINE_NETLIST) > $(FOUR_STATE_NEGATIVE_ENGINE)
+	@if cmp -s $(FOUR_STATE_ENGINE_NETLIST) $(FOUR_STATE_NEGATIVE_ENGINE); then \
+	  echo "FAILED: no reset pin of sensor_reset_n_reg in $(FOUR_STATE_ENGINE_NETLIST)"; exit 1; fi
+	@$(call four_state_run,$(FOUR_STATE_NETLIST_NEGATIVE_DIR),$(FOUR_STATE_CELLS) $(FOUR_STATE_NEGATIVE_ENGINE) $(FOUR_STATE_PARTITION_NETLIST)) || true
+	@grep -q '^four-state reset: FAIL' $(FOUR_STATE_NETLIST_NEGATIVE_DIR)/together.log \
+	  && grep -q '^four-state reset, late sensor_clk: FAIL' $(FOUR_STATE_NETLIST_NEGATIVE_DIR)/late_sensor_clock.log \
+	  || { echo "FAILED: the four-state check passed a netlist with a reset removed"; exit 1; }
+	@echo "four-state-netlist-negative: the check failed as it should"

@@ -122,6 +122,20 @@ scheme = "qualified"
 from = ["u_sensor_interface.reading_hold_q*_reg"]
 reason = "loaded with each reading in the cycle the flag changes, and held for at least one sensor period; the synchronised flag loads SENSOR_READING from it"
 
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["hist_data[21]", "hist_data[22]", "hist_data[23]", "hist_data[45]", "hist_data[46]", "hist_data[47]",
+         "hist_data[69]", "hist_data[70]", "hist_data[71]", "hist_data[93]", "hist_data[94]", "hist_data[95]"]
+reason = "bits 23:21 of each 24-bit count field are zero: a count is at most 65535 x 32 = 2,097,120, which fits in 21 bits (interface, Histogram stream)"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]",
+         "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]",
+         "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no writable register has a bit above 15: BLOCK_BEATS ignores bits 31:16 of a write, and CTRL, SENSOR_TRIM and ALARM use fewer (interface, Registers)"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

@@ -202,6 +202,37 @@ foreach name $partitions {
   }
 }
 
+# Rows in the side margins stop one site short of a partition. Cut at its edge, a margin row ended 24 nm from the
+# partition's own cells, whose fins lie a row's mirror away from the margin cells' fins at the same height, and
+# the two sets of fins broke the exact fin pitch (FIN.S.1) along every partition's west and east edges.
+set site_dbu [$site getWidth]
+set trimmed 0
+foreach name $partitions {
+  set box [[$block findInst $name] getBBox]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMax] <= [$box yMin] || [$row_box yMin] >= [$box yMax]} {
+      continue
+    }
+    lassign [$row getOrigin] x y
+    set sites [$row getSiteCount]
+    if {[$row_box xMax] <= [$box xMin] && [$box xMin] - [$row_box xMax] < $site_dbu} {
+      set sites [expr {$sites - 1}]
+    } elseif {[$row_box xMin] >= [$box xMax] && [$row_box xMin] - [$box xMax] < $site_dbu} {
+      set x [expr {$x + $site_dbu}]
+      set sites [expr {$sites - 1}]
+    } else {
+      continue
+    }
+    set row_name [$row getName]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $row_name $site $x $y $orient HORIZONTAL $sites $site_dbu
+    incr trimmed
+  }
+}
+puts "$trimmed margin rows trimmed by a site beside the partitions"
+
 tapcell -distance $::env(FLOORPLAN_TAP_DISTANCE_UM) -tapcell_master $::env(KIT_TAP_CELL) -endcap_master $::env(KIT_TAP_CELL) \
   -halo_width_x 0 -halo_width_y 0
 
@@ -250,7 +281,33 @@ set sensor_centre [expr {([um [$sensor_box xMin]] + [um [$sensor_box xMax]]) / 2
 set_io_pin_constraint -region "top:$register_west-$register_east" -pin_names [get_ports {reg_*}]
 set_io_pin_constraint -region "top:[expr {$sensor_centre - 5}]-[expr {$sensor_centre + 5}]" \
   -pin_names [get_ports {sensor_clk sensor_rst_n sensor_alarm}]
-set_io_pin_constraint -region "top:[expr {$centre_x - 14}]-[expr {$centre_x - 2}]" -pin_names [get_ports {scan_in* scan_out*}]
+# A scan port of a partition chain whose partition pin lies at the partition's west or east end stands at that end
+# of the north edge, so that its wire runs straight up over the partitions on M7. From the middle of the edge, P0's
+# east scan output took 110 um of wire and five buffers and missed setup by 21 ps at global route.
+set scan_west {}
+set scan_east {}
+set scan_middle {}
+foreach bterm [$block getBTerms] {
+  if {![string match scan_in* [$bterm getName]] && ![string match scan_out* [$bterm getName]]} {
+    continue
+  }
+  set group scan_middle
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "hist_partition"} {
+      set x [um [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}]]
+      if {$x < $centre_x - 30} {
+        set group scan_west
+      } elseif {$x > $centre_x + 30} {
+        set group scan_east
+      }
+    }
+  }
+  lappend $group [$bterm getName]
+}
+set_io_pin_constraint -region "top:$margin_side-[expr {$register_west - 0.5}]" -pin_names [get_ports $scan_west]
+set_io_pin_constraint -region "top:[expr {$die_width - $margin_side - 8}]-[expr {$die_width - $margin_side}]" \
+  -pin_names [get_ports $scan_east]
+set_io_pin_constraint -region "top:[expr {$centre_x - 14}]-[expr {$centre_x - 2}]" -pin_names [get_ports $scan_middle]
 set_io_pin_constraint -region "top:[expr {$centre_x + 1}]-[expr {$centre_x + 5}]" -pin_names [get_ports {core_rst_n scan_en}]
 set_io_pin_constraint -region "left:[expr {$band_bottom + 2}]-[expr {$band_top - 2}]" -pin_names [get_ports {lit_in_valid lit_in_ready}]
 set_io_pin_constraint -region "right:[expr {$band_bottom + 1}]-[expr {$band_top - 1}]" \

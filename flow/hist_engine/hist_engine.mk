@@ -252,6 +252,24 @@ $(hist_engine_INTERIM_VIEWS)/hist_partition_%.lib: flow/hist_engine/partition_ti
 
 $(BUILD_DIR)/hist_engine/1_synth.v $(BUILD_DIR)/hist_engine/2_scan.odb: $(hist_engine_MACRO_LEFS) $(hist_engine_MACRO_LIBS_SS) $(hist_engine_MACRO_LIBS_FF)
 
+# HAND-OFF VIEWS
+# The block's abstract, and its timing model written one corner a session
+# from the functional constraints without port drivers or derates.
+hist_engine_VIEWS_SDC := constraints/hist_engine.func.sdc
+$(call write_settings,$(BUILD_DIR)/hist_engine/settings/VIEWS,$(call stage_text,hist_engine,VIEWS))
+
+$(BUILD_DIR)/hist_engine/hist_engine.lef: flow/abstract.tcl flow/load.tcl $(BUILD_DIR)/hist_engine/6_final.odb \
+    $(BUILD_DIR)/hist_engine/settings/VIEWS
+	$(call run_tool,$(BUILD_DIR)/hist_engine/logs/7_abstract.log,$(hist_engine.run) $(hist_engine.openroad) flow/abstract.tcl)
+
+$(BUILD_DIR)/hist_engine/hist_engine_%.lib: flow/timing_model.tcl flow/load.tcl $(BUILD_DIR)/hist_engine/6_final.odb \
+    $(BUILD_DIR)/hist_engine/6_final.spef $(hist_engine_VIEWS_SDC) $(BUILD_DIR)/hist_engine/settings/VIEWS
+	$(call run_tool,$(BUILD_DIR)/hist_engine/logs/7_timing_$*.log,$(hist_engine.run) CORNERS=$(VIEW_CORNER_$*) VIEW=$* $(hist_engine.openroad) flow/timing_model.tcl)
+
+.PHONY: hist_engine-handoff
+hist_engine-handoff: $(BUILD_DIR)/hist_engine/6_final.gds $(BUILD_DIR)/hist_engine/6_final.v $(BUILD_DIR)/hist_engine/6_final.spef \
+    $(BUILD_DIR)/hist_engine/hist_engine.lef $(foreach view,$(VIEWS),$(BUILD_DIR)/hist_engine/hist_engine_$(view).lib)
+
 .PHONY: hist_engine-views hist_engine-floorplan-check hist_engine-image
 hist_engine-views: $(hist_engine_MACRO_LEFS) $(hist_engine_MACRO_LIBS_SS) $(hist_engine_MACRO_LIBS_TT) $(hist_engine_MACRO_LIBS_FF)
 
