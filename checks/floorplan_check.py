@@ -184,15 +184,18 @@ edge, x, y = edge_of(clock)
 record("core_clk in the middle of the north edge", f"{x - centre[0]:+.2f} um from the centre", edge == "north" and abs(x - centre[0]) <= 1.0)
 
 # Each stream data pin stands level with the partition pin that it feeds or is fed by, through the port's buffer
-# once there is one.
-def partition_iterms(net):
+# and any repair or hold buffers after it.
+def partition_iterms(net, came_from=None, hops=4):
     found = [i for i in net.getITerms() if i.getInst().getMaster().getName() == "hist_partition"]
-    if not found and len(net.getITerms()) == 1:
-        buffer = net.getITerms()[0].getInst()
-        if buffer.getMaster().getName().startswith("BUF"):
-            for iterm in buffer.getITerms():
-                if iterm.getNet() is not None and iterm.getNet() != net and iterm.getMTerm().getSigType() == "SIGNAL":
-                    found = [i for i in iterm.getNet().getITerms() if i.getInst().getMaster().getName() == "hist_partition"]
+    others = [i for i in net.getITerms() if came_from is None or i.getInst().getName() != came_from]
+    if found or hops == 0 or len(others) != 1:
+        return found
+    buffer = others[0].getInst()
+    if not buffer.getMaster().getName().startswith("BUF"):
+        return found
+    for iterm in buffer.getITerms():
+        if iterm.getNet() is not None and iterm.getNet() != net and iterm.getMTerm().getSigType() == "SIGNAL":
+            found = partition_iterms(iterm.getNet(), buffer.getName(), hops - 1)
     return found
 
 

@@ -1,3 +1,4 @@
+import fnmatch
 import os
 import sys
 
@@ -73,8 +74,28 @@ def clock_root(iterm):
 
 # CHAIN WALK
 # From the scan_in port, follow each flop's QN to the next SI through buffers
-# and inverters, until the net reaches the scan_out port.
+# and inverters, until the net reaches the scan_out port. A flop's output also
+# feeds its own logic, often through repair buffers, so every buffer tree on
+# the net is searched, and exactly one SI or the scan_out port must be found.
+def next_links(net, depth=0):
+    found = []
+    if any(term.getName() == scan_out_name for term in net.getBTerms()):
+        found.append(("port", None))
+    for iterm in loads(net):
+        inst = iterm.getInst()
+        pin = iterm.getMTerm().getName()
+        if is_scan_flop(inst) and pin == "SI":
+            found.append(("flop", inst))
+        elif is_buffer(inst) and pin == "A" and depth < 16:
+            output = driver_output(inst)
+            if output is not None and output.getNet() is not None:
+                found.extend(next_links(output.getNet(), depth + 1))
+    return found
+
+
 def walk(scan_in, scan_out):
+    global scan_out_name
+    scan_out_name = scan_out
     bterm = block.findBTerm(scan_in)
     if bterm is None or bterm.getNet() is None:
         return None, f"{scan_in} missing or unconnected"
@@ -82,29 +103,24 @@ def walk(scan_in, scan_out):
     order = []
     visited = set()
     while True:
-        if any(term.getName() == scan_out for term in net.getBTerms()):
+        links = next_links(net)
+        last = order[-1].getName() if order else scan_in
+        if len(links) != 1:
+            return order, f"{len(links)} next links after {last}"
+        kind, inst = links[0]
+        if kind == "port":
             return order, ""
-        next_net = None
-        for iterm in loads(net):
-            inst = iterm.getInst()
-            pin = iterm.getMTerm().getName()
-            if is_scan_flop(inst) and pin == "SI":
-                if inst.getName() in visited:
-                    return order, f"loop at {inst.getName()}"
-                visited.add(inst.getName())
-                order.append(inst)
-                output = inst.findITerm("QN") or inst.findITerm("Q")
-                next_net = output.getNet() if output else None
-                break
-            if is_buffer(inst) and pin == "A":
-                output = driver_output(inst)
-                next_net = output.getNet() if output else None
-                break
-        if next_net is None:
-            return order, f"chain breaks after {order[-1].getName() if order else scan_in}"
-        net = next_net
+        if inst.getName() in visited:
+            return order, f"loop at {inst.getName()}"
+        visited.add(inst.getName())
+        order.append(inst)
+        output = inst.findITerm("QN") or inst.findITerm("Q")
+        if output is None or output.getNet() is None:
+            return order, f"chain breaks after {inst.getName()}"
+        net = output.getNet()
 
 
+scan_out_name = ""
 all_flops = {inst.getName() for inst in block.getInsts() if is_scan_flop(inst)}
 chained = set()
 lengths = []
@@ -126,9 +142,14 @@ for scan_in, scan_out, clock in chains:
 
 unchained = sorted(all_flops - chained)
 record("every scan flop on a chain", f"{len(unchained)} left out {' '.join(unchained[:3])}".strip(), not unchained)
-non_scan = [inst.getName() for inst in block.getInsts()
-            if inst.getMaster().getName().startswith("DFF") and "reset_sync" not in inst.getName()]
-record("no unscanned flop outside the reset synchronisers", f"{len(non_scan)} {' '.join(non_scan[:3])}".strip(), not non_scan)
+# Flops that the flow keeps off the chains on purpose are named in
+# CHECK_NON_SCAN, as the flow's scan settings give them.
+allowed = os.environ.get("CHECK_NON_SCAN", "").split()
+non_scan = [inst.getName().replace("\\", "") for inst in block.getInsts() if inst.getMaster().getName().startswith("DFF")]
+listed = [name for name in non_scan if "reset_sync" in name or any(fnmatch.fnmatchcase(name, pattern) for pattern in allowed)]
+stray = sorted(set(non_scan) - set(listed))
+record("no unscanned flop outside the reset synchronisers and the flow's exclusions",
+       f"{len(stray)} of {len(non_scan)} unscanned {' '.join(stray[:3])}".strip(), not stray)
 if lengths:
     by_clock = {}
     for (scan_in, scan_out, clock), length in zip(chains, lengths):

@@ -33,6 +33,7 @@ signoff_pass() {
 
 partition_chains="scan_in[0] scan_out[0] core_clk;scan_in[1] scan_out[1] core_clk"
 top_chains="scan_in[8] scan_out[8] core_clk;scan_in[9] scan_out[9] core_clk;scan_in[10] scan_out[10] sensor_clk"
+top_non_scan="u_core_reset_sync.* u_sensor_reset_sync.* core_reset_n_reg sensor_reset_n_reg macro_enable_reg macro_trim*"
 
 # PARTITION
 step partition_build make hist_partition-final THREADS="$THREADS"
@@ -45,7 +46,7 @@ step partition_scan_shift bash checks/scan_shift.sh build/hist_partition/6_final
 # TOP LEVEL
 step top_build make hist_engine-gds THREADS="$THREADS"
 step top_signoff signoff_pass run signoff/hist_engine.toml -j "$THREADS" --out build/signoff/hist_engine
-step top_scan_chains env CHECK_DB=build/hist_engine/6_final.odb CHECK_CHAINS="$top_chains" \
+step top_scan_chains env CHECK_DB=build/hist_engine/6_final.odb CHECK_CHAINS="$top_chains" CHECK_NON_SCAN="$top_non_scan" \
   openroad -exit -no_init -python checks/scan_check.py
 step top_scan_shift bash checks/scan_shift.sh build/hist_engine/6_final.v \
   build/hist_engine/5_2_scan_chains.txt build/hist_engine/scan_shift

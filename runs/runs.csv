@@ -8,3 +8,7 @@ hist_partition,04,f85cadb,eco,23.4,0,5.2,0,0,6261,own extraction; two repair rou
 hist_partition,05,f85cadb,signoff,15.3,0,5.7,0,0,6261,sign-off extraction; all design checks pass; record open; IR 0.962% of 1.0% after M6 pitch 4.86 um
 hist_partition,06,f85cadb,scan_shift,,,,,,6261,both chains (860 and 861 flops) shift intact; swapped-link copy fails
 hist_partition,07,9384f4a,signoff,15.3,0,5.7,0,0,6261,SIGNOFF PASS with --record; 27 checks passed
+hist_engine,02,,detail_place,-13.1,,,0.195,,33634,make reproduces placement around the 29.16 um partition; 217.782 x 154.44 um; reg_rdata before repair; ideal clocks
+hist_engine,03,,cts,11.1,0,5.2,,,33634,own tree with partition views from a database with its tree; bank SRAMs on leaf nets; 14068 cells; SLVT 0.1%
+hist_engine,04,,global_route,4.9,0,1.4,46,,33634,CUGR; repeaters over partitions removed before the tree; M7 unreserved; four nets round a partition
+hist_engine,05,,signoff,50.0,0,-1.4,0,37,33634,first routed top (scripts landed with its fixes in 9616e16); sign-off FAIL on hold at FF, clock slew at TT, IR 4.6%, pin shorts, GDS merge, fin pitch and M6 rules; flat setup -21.4 ps
