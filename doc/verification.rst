@@ -433,7 +433,8 @@ These run outside the benches. Each was seen to fail once on a bad input.
    * - ``checks/scan_shift.sh``
      - A pattern shifted through each chain of the final netlist arrives
        intact after the chain's length
-     - netlist copy with two chain links swapped
+     - netlist copies with two chain links swapped, in the partition and
+       in the top's chain 8
    * - ``checks/flat_timing.tcl``
      - Setup and hold across both levels from both netlists, each partition
        copy's parasitics by its path, both modes at SS and FF, the sensor
@@ -455,8 +456,9 @@ These run outside the benches. Each was seen to fail once on a bad input.
 
 The four-state run passes on the final netlists of both levels, with the same
 activity as on RTL. It takes about 70 s in Icarus. The scan shift simulation
-on the top level's netlist has not been run yet, because the top has no final
-netlist.
+passes on the top level's final netlist with the partition's, all eleven
+chains through the partitions and the top's port buffers, in about two
+minutes in Icarus.
 
 Not covered
 -----------

@@ -125,6 +125,97 @@ proc iterm_pin {iterm} {
   return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
+# STRAY REGISTERS
+# The tree builder leaves a few registers on a branch net, which reaches them
+# about 50 ps before the others, or on a leaf whose buffer stands far off,
+# such as one east of the sensor served from its west side, whose edge the
+# wire round the sensor slowed to 68 ps at TT. Each such register moves to
+# the register leaf whose buffer stands nearest.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc is_register {inst} {
+  return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
+}
+
+# A register leaf drives registers and clock gates only.
+proc is_register_leaf {net} {
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_register $inst]} {
+      incr registers
+    } elseif {![string match ICG* [[$inst getMaster] getName]]} {
+      return 0
+    }
+  }
+  return [expr {$registers > 0}]
+}
+
+proc distance {inst_a inst_b} {
+  lassign [$inst_a getLocation] xa ya
+  lassign [$inst_b getLocation] xb yb
+  return [expr {abs($xa - $xb) + abs($ya - $yb)}]
+}
+
+set far [expr {round(2 * $::env(CTS_CLUSTER_DIAMETER_UM) * $dbu)}]
+set moved 0
+foreach port $::env(CTS_CLOCK_PORTS) {
+  set nets [tree_nets [[$block findBTerm $port] getNet]]
+  set leaves {}
+  foreach net $nets {
+    if {[driver_of $net] ne "" && [is_register_leaf $net]} {
+      lappend leaves $net
+    }
+  }
+  set strays {}
+  foreach net $nets {
+    set driver [driver_of $net]
+    if {$driver eq "" || $net in $leaves} {
+      set branch 0
+    } else {
+      set branch 1
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![is_register $inst]} {
+        continue
+      }
+      if {$branch || ($driver ne "" && [distance $inst $driver] > $far)} {
+        lappend strays [list $iterm $net]
+      }
+    }
+  }
+  foreach stray $strays {
+    lassign $stray iterm net
+    set inst [$iterm getInst]
+    set best ""
+    foreach leaf $leaves {
+      set candidate [distance $inst [driver_of $leaf]]
+      if {$leaf ne $net && ($best eq "" || $candidate < $best_distance)} {
+        set best $leaf
+        set best_distance $candidate
+      }
+    }
+    if {$best ne ""} {
+      $iterm connect $best
+      incr moved
+      puts "[$inst getName] moved from [$net getName] to [$best getName], [expr {$best_distance / $dbu}] um from its buffer"
+    }
+  }
+}
+puts "$moved stray registers moved to their nearest register leaf"
+estimate_parasitics -placement
+
 set latencies [register_latencies]
 set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
 set target [expr {$mean - $::env(CTS_EARLY_PS)}]

@@ -312,11 +312,12 @@ set_io_pin_constraint -region "top:[expr {$centre_x + 1}]-[expr {$centre_x + 5}]
 set_io_pin_constraint -region "left:[expr {$band_bottom + 2}]-[expr {$band_top - 2}]" -pin_names [get_ports {lit_in_valid lit_in_ready}]
 set_io_pin_constraint -region "right:[expr {$band_bottom + 1}]-[expr {$band_top - 1}]" \
   -pin_names [get_ports {lit_out_valid lit_out_ready hist_*}]
-# North pins keep off the M5 supply pairs, which run up to the north edge, with a track's room on either side.
+# North pins keep off the M5 supply pairs, which run up to the north edge, with three tracks' room on either side.
+# With one track, the router's wire from a pin on the pair's west edge still shorted to VSS.
 set strap_pair 0.312
 set exclusions {}
 for {set x $::env(PDN_M5_OFFSET_UM)} {$x < $die_width} {set x [expr {$x + $::env(PDN_M5_PITCH_UM)}]} {
-  lappend exclusions -exclude top:[expr {$x - $pin_pitch}]-[expr {$x + $strap_pair + $pin_pitch}]
+  lappend exclusions -exclude top:[expr {$x - 3 * $pin_pitch}]-[expr {$x + $strap_pair + 3 * $pin_pitch}]
 }
 place_pins -hor_layers $::env(FLOORPLAN_PIN_LAYER_HORIZONTAL) -ver_layers $::env(FLOORPLAN_PIN_LAYER_VERTICAL) -min_distance 2 -min_distance_in_tracks \
   {*}$exclusions

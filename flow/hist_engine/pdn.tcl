@@ -34,7 +34,10 @@ add_pdn_stripe -grid top -layer M5 -width 0.408 -spacing 0.096 -offset 0.3 -numb
 set band_bottom [um [[[$block findInst [lindex $partitions 2]] getBBox] yMax]]
 set band_top [um [[[$block findInst [lindex $partitions 1]] getBBox] yMin]]
 set margin_bottom [um [[[$block findInst [lindex $partitions 0]] getBBox] yMax]]
-set m6_pitch 5.4
+# In the band the pairs stand every 2.7 um, so that every bank SRAM (6 um high) has two of each under it. With one,
+# the drop along the banks' M5 straps and through their few V5 cuts put the banks' pins 12.8 mV (VDD) and 14.5 mV
+# (VSS) down at sign-off.
+set m6_pitch 2.7
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset [expr {$band_bottom + 1.0}] \
   -number_of_straps [expr {int(($band_top - $band_bottom - 1.0) / $m6_pitch)}]
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch \
@@ -75,10 +78,10 @@ define_pdn_grid -name partitions -voltage_domains CORE -macro -cells hist_partit
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # BANK SRAMS
-# Supply pins are M4 bars across the SRAM. M5 pairs 3.6 um apart cross them, four to an SRAM, and meet the M6
-# straps above: the core grid's M5 alone left the banks' pins 22 mV down at SS.
+# Supply pins are M4 bars across the SRAM. Wide M5 pairs 1.8 um apart cross them, eight to an SRAM, and meet the
+# M6 straps above: the core grid's M5 alone left the banks' pins 22 mV down at SS, and four narrow pairs 13 mV.
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeram7_64x28 -grid_over_boundary
-add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 3.6 -offset 1.0
+add_pdn_stripe -grid banks -layer M5 -width 0.216 -spacing 0.096 -pitch 1.8 -offset 1.0
 add_pdn_connect -grid banks -layers {M4 M5}
 add_pdn_connect -grid banks -layers {M5 M6}
 
