@@ -460,6 +460,11 @@ passes on the top level's final netlist with the partition's, all eleven
 chains through the partitions and the top's port buffers, in about two
 minutes in Icarus.
 
+The constraints set no slew limit on clock paths (``set_max_transition
+-clock_path``), so no own clock slew measurement is made. The sign-off
+command's clock check reads the slew at every register clock pin against its
+limit of 60 ps at TT.
+
 Not covered
 -----------
 

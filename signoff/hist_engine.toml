@@ -1,10 +1,14 @@
 include = "signoff/hist_engine.limits.toml"
 design = "design.json"
 
+# The build folder, which -D build=FOLDER points elsewhere.
+[vars]
+build = "build"
+
 [files]
-synth = "build/hist_engine/1_synth.v"
-odb = "build/hist_engine/6_final.odb"
-gds = "build/hist_engine/6_final.gds"
+synth = "$build/hist_engine/1_synth.v"
+odb = "$build/hist_engine/6_final.odb"
+gds = "$build/hist_engine/6_final.gds"
 
 # MODES
 [[mode]]
@@ -18,9 +22,9 @@ sdc = ["constraints/hist_engine.shift.sdc"]
 # MACROS
 [[macro]]
 name = "hist_partition"
-lef = "build/hist_partition/hist_partition.lef"
-gds = "build/hist_partition/6_final.gds"
-lib = { slow = "build/hist_partition/hist_partition_slow.lib", typical = "build/hist_partition/hist_partition_typical.lib", fast = "build/hist_partition/hist_partition_fast.lib" }
+lef = "$build/hist_partition/hist_partition.lef"
+gds = "$build/hist_partition/6_final.gds"
+lib = { slow = "$build/hist_partition/hist_partition_slow.lib", typical = "$build/hist_partition/hist_partition_typical.lib", fast = "$build/hist_partition/hist_partition_fast.lib" }
 
 # Kit SRAMs with our own models, since the kit's have other pins or none.
 [[macro]]
