@@ -8,12 +8,11 @@ gives the floorplan and clocking behind them.
 Hand-off views
 --------------
 
-``make signoff`` builds every level from a clean checkout and leaves the
-hand-off views of the block under ``build/hist_engine/``. The partition's
-views (GDS, abstract, one Liberty file per corner, netlist and SPEF) are built
-and signed off. The block's own abstract and timing model are not written by
-the flow yet, and the block's GDS, netlist and SPEF wait for its detailed
-route, so the table below is what the hand-off will hold:
+``make signoff`` builds every level from a clean checkout, and
+``make hist_engine-handoff`` leaves the hand-off views of the block under
+``build/hist_engine/``. The partition's views (GDS, abstract, one Liberty file
+per corner, netlist and SPEF) are built the same way under
+``build/hist_partition/``.
 
 .. list-table::
    :header-rows: 1

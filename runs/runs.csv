@@ -13,3 +13,5 @@ hist_engine,03,,cts,11.1,0,5.2,,,33634,own tree with partition views from a data
 hist_engine,04,,global_route,4.9,0,1.4,46,,33634,CUGR; repeaters over partitions removed before the tree; M7 unreserved; four nets round a partition
 hist_engine,05,,signoff,50.0,0,-1.4,0,37,33634,first routed top (scripts landed with its fixes in 9616e16); sign-off FAIL on hold at FF, clock slew at TT, IR 4.6%, pin shorts, GDS merge, fin pitch and M6 rules; flat setup -21.4 ps
 hist_engine,06,758e785,signoff,39.4,0,15.0,0,2,33634,second routed top; sign-off FAIL on port skew 52.8 ps, one clock pin at 68 ps, one pin short, IR 1.84% and 2.07% at the bank SRAMs, M4.S.2 at lit_in_valid; flat timing, scan and floorplan checks pass
+hist_engine,07,0828532,signoff,30.7,0,14.4,0,2,33634,third routed top; sign-off FAIL on drc only (M4.S.2 at lit_in_valid, 2 markers); IR 1.35%; recorded; own checks pass; flat setup +38.6 ps and hold +2.0 ps
+hist_engine,08,75ac616,signoff,43.8,0,15.0,0,,33634,0.2 um pins; stopped after a short of lit_in_valid to a VSS via pad and 85.9 ps clock slew at TT; flow's own extraction figures; pin length reverted

@@ -319,9 +319,6 @@ set exclusions {}
 for {set x $::env(PDN_M5_OFFSET_UM)} {$x < $die_width} {set x [expr {$x + $::env(PDN_M5_PITCH_UM)}]} {
   lappend exclusions -exclude top:[expr {$x - 3 * $pin_pitch}]-[expr {$x + $strap_pair + 3 * $pin_pitch}]
 }
-# Pins reach 0.2 um into the die. At the default 0.084 um, the router's wire from lit_in_valid began 14 nm beyond
-# the pin shape's end, which broke the M4 spacing rule (M4.S.2).
-set_pin_length -hor_length 0.2 -ver_length 0.2
 place_pins -hor_layers $::env(FLOORPLAN_PIN_LAYER_HORIZONTAL) -ver_layers $::env(FLOORPLAN_PIN_LAYER_VERTICAL) -min_distance 2 -min_distance_in_tracks \
   {*}$exclusions
 

@@ -13,31 +13,36 @@ the cost unit, the register file and a thermal and supply sensor.
 ![hist_engine layout](doc/layout.png)
 
 **The design is not signed off.** The partition `hist_partition` is signed
-off (SIGNOFF PASS, run 07); the top level has been placed, clock-tree built and globally
-routed, and its detailed route, GDS and sign-off run are still to come. The
-table gives the state of each target, and `signoff/pending` lists the open
-items with their figures.
+off (SIGNOFF PASS, partition run 07, repeated on the final views). The top
+level is routed to GDS, and its sign-off run (top run 07) passes every check
+but one: two M4 spacing markers between a west-edge pin and a supply via pad
+(`signoff/pending`, with the cause and the fix). The RTL is frozen, and the
+outline is derived in the plan.
 
 ## Targets and results
 
-Figures name the run that made them (records in `runs/`).
+Figures name the run that made them (records in `runs/`). The top's own
+checks ran on the database of top run 07.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 1.0 GHz at SS, every mode and corner | setup +15.3 ps at SS, hold +5.7 ps at FF, sign-off extraction | hist_partition 07 (sign-off) |
-| Core clock, top | 1.0 GHz at SS | setup +4.9 ps at SS, hold +1.4 ps at FF after global route | hist_engine 04 |
+| Core clock, partition | 1.0 GHz at SS, every mode and corner | setup +15.3 ps at SS, hold +5.7 ps at FF | hist_partition 07 (sign-off) |
+| Core clock, top | 1.0 GHz at SS, every mode and corner | setup +30.7 ps at SS, hold +14.4 ps at FF | hist_engine 07 (sign-off) |
+| Flat timing, both levels | every target, sensor interface included | func setup +38.6 ps at SS, hold +2.0 ps at FF; shift met; every sensor path met | hist_engine 07, `checks/flat_timing.tcl` |
 | Throughput inside a block | 32 bytes a cycle, no stall | 0 stall cycles | bench `workload` |
 | Block-end stall | at most 80 cycles | 72 cycles | bench `workload` |
 | Pass-through latency | constant, at most 6 cycles | 4 cycles, asserted for every beat | bench `workload`, `stalls` |
 | Cost pass | at most 512 cycles | 149 cycles (polling bound; 140 by the RTL's schedule) | bench `workload` |
-| Outline | about 3:2 at 54% | 217.78 x 154.44 um, 1.41:1; partitions 55.6%, top 43.1% (east of the sensor 53.1%) | floorplan check, CI placement |
+| Outline | about 3:2 at 54%, fixed at RTL freeze | 217.782 x 154.44 um, 1.41:1; partition 214.704 x 29.16 um | plan, floorplan check |
+| Utilisation | 54% | at the floorplan, partition 53.9% and top 43.1% (west of the sensor 41.0%, east 53.1%); routed, with the trees and repair, 56.1% and 48.1% (44.8%, 57.6%) | plan, floorplan check, hist_engine 07 |
 | Channels between partitions | at most 12 um | 3.24 um, no cells | floorplan check |
-| Sensor | within 30 um of the centre, 4 um halo, R0 | 20.1 um, halo empty, R0 | floorplan check |
+| Sensor | within 30 um of the centre, 4 um halo, no signal on M1 to M6 over it | 20.1 um, halo empty, R0, no signal wire over it | floorplan check, hist_engine 07 |
 | Partition size | about 19,000 cells, 8 macros | 9,944 cells at synthesis, 10,534 routed | hist_partition 01, 05 |
-| Top size | about 15,000 cells, 9 macros | 13,263 cells at synthesis (`COST_LANES` 2) | hist_engine 01 |
-| SLVT share | at most 32% at each level | partition 0.6% | hist_partition 05 |
-| Static IR drop | 2.5% per rail, 1.5% at the sensor | partition 0.962% of its 1.0% share (estimate, typical-only SRAM view); top not measured yet | hist_partition 07 |
-| Sign-off | SIGNOFF PASS at every level | partition: SIGNOFF PASS; top: not run yet | hist_partition 07 |
+| Top size | about 15,000 cells, 9 macros | 13,256 cells at synthesis (`COST_LANES` 2), 15,891 placed | hist_engine 07 |
+| SLVT share | at most 32% at each level | partition 0.6%, top 1.1% | hist_engine 07, `checks/vt_share.py` |
+| Static IR drop | 2.5% per rail, 1.5% at the sensor | top 1.35% (VDD) and 1.09% (VSS) of its 1.5% share, partition 0.962% of its 1.0%; sensor pins 0.04% (estimates, typical-only SRAM views) | hist_engine 07, hist_partition 07 |
+| Scan | chains stitched by location, at most 800 flops | 11 chains shift intact; 860 and 861 flops a partition chain, 1,046 a top core chain (pending) | `checks/scan_shift.sh`, `checks/scan_check.py` |
+| Sign-off | SIGNOFF PASS at every level | partition SIGNOFF PASS; top SIGNOFF FAIL on `drc` (M4.S.2, 2 markers) | hist_engine 07 |
 
 ## Building and testing
 
@@ -61,8 +66,21 @@ Other targets:
 |---|---|
 | `make hist_partition-place`, `make hist_engine-place` | flow of one level through detailed placement |
 | `make formal` | SBY proof that lane forwarding never loses a count |
-| `make four-state` | four-state reset simulation in Icarus |
-| `make signoff` | every level from RTL to GDS, the sign-off command and the own checks |
+| `make four-state`, `make four-state-netlist` | four-state reset simulation in Icarus, on RTL and on both final netlists |
+| `make hist_engine-gds` | the whole flow of both levels to the block's GDS |
+| `make hist_engine-handoff` | the block's GDS, netlist, SPEF, abstract and timing model per corner |
+| `make hist_engine-checks` | the top's own checks: final floorplan, flat timing, SLVT share, drop at the sensor's pins |
+| `make signoff` | every level from RTL to GDS, the sign-off command and the own checks; fails where any fails |
+
+The own checks cover what the sign-off command does not measure (the plan's
+outline, utilisation, sensor placement and keep-out, pins, channels, layers,
+SLVT share, flat timing across both levels, the drop at the sensor's pins,
+scan chains and scan shift, and the four-state reset run). Each was seen to
+fail once on a bad input (doc/verification.rst).
+
+`make signoff` has not yet been run in one piece from a clean checkout. Its
+steps were run one at a time on the databases of partition run 07 and top
+run 07.
 
 `build/` holds every result and is never committed.
 
