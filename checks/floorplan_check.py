@@ -113,7 +113,13 @@ def utilisation(region):
 
 
 # UTILISATION
+# The partition and the band east of the sensor, whose SRAMs set the band's
+# height, are held within a tenth of the specification's figure either way, so
+# that an outline sized too large fails as well as one too small. The west
+# side and the top as a whole carry what the east side leaves, and are held
+# from above only.
 limit = UTILISATION_PCT * UTILISATION_TOLERANCE
+floor = UTILISATION_PCT * (2 - UTILISATION_TOLERANCE)
 target = env_float("FLOORPLAN_UTILIZATION")
 record("flow utilisation setting", f"{target:.0f}% (specification {UTILISATION_PCT:.0f}%)", target <= UTILISATION_PCT)
 top_utilisation = 100.0 * (cell_area + bank_area) / (row_area + bank_area)
@@ -122,11 +128,12 @@ record("top utilisation over its placeable area",
        top_utilisation <= limit)
 west = (band[0], band[1], keepout[0], band[3])
 east = (keepout[2], band[1], band[2], band[3])
-for name, region in (("west", west), ("east", east)):
+for name, region, lowest in (("west", west, 0.0), ("east", east, floor)):
     value, used, free = utilisation(region)
     record(f"band {name} of the sensor",
-           f"{value:.1f}% ({used:.0f} of {free:.0f} um2, x {region[0]:.1f} to {region[2]:.1f} um, limit {limit:.1f}%)",
-           value <= limit)
+           f"{value:.1f}% ({used:.0f} of {free:.0f} um2, x {region[0]:.1f} to {region[2]:.1f} um, "
+           f"within {lowest:.1f}% to {limit:.1f}%)",
+           lowest <= value <= limit)
 
 partition_db_path = os.environ.get("CHECK_PARTITION_DB", "")
 if partition_db_path:
@@ -136,7 +143,8 @@ if partition_db_path:
     core = partition_block.getCoreArea()
     used = sum(area(i.getBBox()) for i in partition_block.getInsts() if not i.getMaster().getName().startswith("FILLER"))
     value = 100.0 * used / area(core)
-    record("partition utilisation over its core", f"{value:.1f}% (limit {limit:.1f}%)", value <= limit)
+    record("partition utilisation over its core", f"{value:.1f}% (within {floor:.1f}% to {limit:.1f}%)",
+           floor <= value <= limit)
 
 # SENSOR
 sensor_centre = ((sensor_box[0] + sensor_box[2]) / 2, (sensor_box[1] + sensor_box[3]) / 2)

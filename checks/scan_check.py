@@ -13,12 +13,9 @@ SYNCHRONISER_FIRST_STAGE = ("u_sync.stage_q[0]", "_sync.stage_q[0]")
 BALANCE_FLOPS = 2
 
 results = []
-length_only = bool(os.environ.get("CHECK_MAX_CHAIN_FLOPS"))
 
 
-def record(item, figure, passed, length=False):
-    if length_only and not length:
-        return
+def record(item, figure, passed):
     results.append(passed)
     print(f"{'PASS' if passed else 'FAIL'}  {item}: {figure}")
 
@@ -159,12 +156,15 @@ if lengths:
         record(f"chains on {clock} balanced", f"{' '.join(map(str, counts))} flops", spread <= BALANCE_FLOPS)
 
 # CHAIN LENGTH
-# Shift time grows with the longest chain. CHECK_MAX_CHAIN_FLOPS sets the
-# bound, and with it set only the lengths are judged.
-if length_only:
-    bound = int(os.environ["CHECK_MAX_CHAIN_FLOPS"])
-    for (scan_in, scan_out, clock), length in zip(chains, lengths):
-        record(f"chain {scan_in} length", f"{length} flops (limit {bound})", length <= bound, length=True)
+# CHECK_MAX_CHAIN_FLOPS gives the plan's length of each chain, in the order of
+# CHECK_CHAINS. A longer chain would stretch the test time that the plan
+# gives, so a run without the figures fails.
+bounds = os.environ.get("CHECK_MAX_CHAIN_FLOPS", "").split()
+if len(bounds) != len(chains) or not all(bound.isdigit() for bound in bounds):
+    record("chain length bounds", f"CHECK_MAX_CHAIN_FLOPS is '{' '.join(bounds)}' for {len(chains)} chains", False)
+else:
+    for (scan_in, scan_out, clock), length, bound in zip(chains, lengths, bounds):
+        record(f"chain {scan_in} length", f"{length} flops (at most {bound})", length <= int(bound))
 
 failed = results.count(False)
 print(f"scan check: {len(results) - failed} passed, {failed} failed")

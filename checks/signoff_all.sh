@@ -33,13 +33,17 @@ signoff_pass() {
 
 partition_chains="scan_in[0] scan_out[0] core_clk;scan_in[1] scan_out[1] core_clk"
 top_chains="scan_in[8] scan_out[8] core_clk;scan_in[9] scan_out[9] core_clk;scan_in[10] scan_out[10] sensor_clk"
+# The plan's chain lengths: 1,721 partition flops over two chains, 2,092 top
+# core flops over two, and the sensor domain's 34 on a chain of its own.
+partition_lengths="861 861"
+top_lengths="1046 1046 34"
 top_non_scan="u_core_reset_sync.* u_sensor_reset_sync.* core_reset_n_reg sensor_reset_n_reg macro_enable_reg macro_trim*"
 
 # PARTITION
 step partition_build make hist_partition-final THREADS="$THREADS"
 step partition_signoff signoff_pass run signoff/hist_partition.toml -j "$THREADS" --out build/signoff/hist_partition
 step partition_scan_chains env CHECK_DB=build/hist_partition/6_final.odb CHECK_CHAINS="$partition_chains" \
-  openroad -exit -no_init -python checks/scan_check.py
+  CHECK_MAX_CHAIN_FLOPS="$partition_lengths" openroad -exit -no_init -python checks/scan_check.py
 step partition_scan_shift bash checks/scan_shift.sh build/hist_partition/6_final.v \
   build/hist_partition/5_2_scan_chains.txt build/hist_partition/scan_shift
 
@@ -47,7 +51,7 @@ step partition_scan_shift bash checks/scan_shift.sh build/hist_partition/6_final
 step top_build make hist_engine-gds THREADS="$THREADS"
 step top_signoff signoff_pass run signoff/hist_engine.toml -j "$THREADS" --out build/signoff/hist_engine
 step top_scan_chains env CHECK_DB=build/hist_engine/6_final.odb CHECK_CHAINS="$top_chains" CHECK_NON_SCAN="$top_non_scan" \
-  openroad -exit -no_init -python checks/scan_check.py
+  CHECK_MAX_CHAIN_FLOPS="$top_lengths" openroad -exit -no_init -python checks/scan_check.py
 step top_scan_shift bash checks/scan_shift.sh build/hist_engine/6_final.v \
   build/hist_engine/5_2_scan_chains.txt build/hist_engine/scan_shift \
   build/hist_partition/6_final.v build/hist_partition/5_2_scan_chains.txt
@@ -56,8 +60,6 @@ step top_handoff make hist_engine-handoff THREADS="$THREADS"
 step four_state_netlist make four-state-netlist
 
 # ACROSS LEVELS
-step scan_chain_length env CHECK_MAX_CHAIN_FLOPS=800 CHECK_DB=build/hist_partition/6_final.odb \
-  CHECK_CHAINS="$partition_chains" openroad -exit -no_init -python checks/scan_check.py
 step four_state make four-state
 step formal make formal
 

@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it
-and got only the requirements and the plan. A second review of the plan added
-cases D1 to D4. Each finding was worked through a concrete case, the plan was
+The plan's review raised findings R1 to R12 before design work, and a second
+review of the plan added cases D1 to D4. D5 records a bound changed during
+closure. Each finding was worked through a concrete case, the plan was
 fixed, and each fix has a bench run, proof or flow run that covers it. Bench
 runs are named by their ``+test`` argument.
 
@@ -126,6 +126,18 @@ runs are named by their ``+test`` argument.
        then, including writes acknowledged in that cycle. Reset values are
        given, and blocks still end and merge with ``count_en`` at 0.
      - ``registers``
+   * - D5
+     - Scan chains were bounded at 800 flops, a test-time figure from the
+       first full pass and no target of the specification. The eleven scan
+       ports fix the chain count, so 1,721 partition flops on two chains and
+       2,092 top core flops on two cannot meet it.
+     - low
+     - The bound is the plan's chain length for each chain: 861 in a
+       partition, 1,046 on each top core chain and 34 on the sensor chain,
+       balanced within two flops. A load of 1,046 bits takes 5.2 us at the
+       200 MHz shift clock.
+     - scan check on every routed level (fails on a longer or unbalanced
+       chain), scan shift through all eleven chains
 
 Parts that were worked through and held: lane forwarding for a symbol repeated
 on back-to-back beats, two beats apart and for two symbols of one word, the

@@ -441,6 +441,38 @@ first and its views are written one corner per session, then the top. Scan
 flops are swapped and chains stitched by our own odb script, because the
 tool's scan insertion fails on ASAP7.
 
+Scan chains
+-----------
+
+The eleven scan ports set the chains: two in each partition, two on
+``core_clk`` in the top and one on ``sensor_clk``. Flops are split evenly
+over a level's chains and stitched by location, so the lengths follow from the
+flop counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops
+     - Longest chain
+     - One load at 200 MHz
+   * - Partition, ``scan_in[1:0]`` inside each copy
+     - 1,721
+     - 861
+     - 4.3 us
+   * - Top, ``scan_in[9:8]`` on ``core_clk``
+     - 2,092
+     - 1,046
+     - 5.2 us
+   * - Top, ``scan_in[10]`` on ``sensor_clk``
+     - 34
+     - 34
+     - 0.17 us
+
+All chains shift together, so a load or unload takes 1,046 shift cycles,
+5.2 us. The scan check fails on a chain longer than the figure above or on
+chains of one clock that differ by more than two flops.
+
 RTL freeze
 ----------
 

@@ -79,3 +79,7 @@ max = 512
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 33634.3
