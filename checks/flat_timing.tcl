@@ -3,7 +3,7 @@
 # which runs this same file with FLAT_MODE and FLAT_CORNER set, and then
 # prints one PASS or FAIL line per session and exits non-zero on a miss.
 set modes {func shift}
-set corners {SS FF}
+set corners {SS TT FF}
 set out $::env(FLAT_OUT)
 file mkdir $out
 
@@ -116,6 +116,78 @@ foreach gate $gates {
   }
 }
 
+# CLOCK SLEW
+# The worst edge at the clock pins of the top's registers and clock gates,
+# against the plan's bar of 54 ps (a tenth under the kit's 60 ps at TT), at
+# every corner and mode. The partitions' registers and the macros' clock
+# pins are reported beside it: the partition's tree is its own and is held
+# to the kit's figure by its own sign-off, and the macros' pins are held to
+# their Liberty limits. A clock pin whose slew is not found fails.
+proc ps {seconds} {
+  return [format %.1f [expr {$seconds * 1e12}]]
+}
+set macros [get_cells -hierarchical -filter "is_memory == 1 || ref_name == pm_sensor"]
+set macro_names [lmap cell $macros {get_full_name $cell}]
+set clock_pins [concat [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock == 1"] \
+  [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "is_clock == 1"] \
+  [get_pins -of_objects $macros -filter "is_clock == 1"]]
+set clock_pins [get_pins [lsort -unique [lmap pin $clock_pins {get_full_name $pin}]]]
+if {[llength $clock_pins] < 1000} {
+  fail "only [llength $clock_pins] clock pins found"
+}
+set bar $::env(FLAT_CLOCK_SLEW_PS)
+set slews [dict create top {} partition {} macro {}]
+foreach class {top partition macro} {
+  dict set worst $class [list 0 none 0]
+}
+foreach pin $clock_pins {
+  set name [get_full_name $pin]
+  set cell [string range $name 0 [expr {[string last / $name] - 1}]]
+  if {$cell in $macro_names} {
+    set class macro
+  } elseif {[regexp {^u_partition_\d+/} $name]} {
+    set class partition
+  } else {
+    set class top
+  }
+  set slew 0
+  # Pin properties come in the libraries' unit, ps.
+  foreach property {slew_max_rise slew_max_fall} {
+    set value [get_property $pin $property]
+    if {$value eq "" || ![string is double $value]} {
+      fail "no $property at $name"
+    }
+    set slew [expr {max($slew, $value)}]
+  }
+  dict lappend slews $class [list $name $slew]
+  lassign [dict get $worst $class] worst_slew worst_pin count
+  incr count
+  if {$slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_pin $name
+  }
+  dict set worst $class [list $worst_slew $worst_pin $count]
+}
+set over 0
+foreach entry [dict get $slews top] {
+  if {[lindex $entry 1] > $bar} {
+    incr over
+  }
+}
+set file [open $prefix.clock_slew.rpt w]
+foreach class {top partition macro} {
+  puts $file "$class clock pins, worst first"
+  foreach entry [lrange [lsort -real -decreasing -index 1 [dict get $slews $class]] 0 49] {
+    puts $file [format "%7.1f ps  %s" [lindex $entry 1] [lindex $entry 0]]
+  }
+}
+close $file
+foreach class {top partition macro} {
+  lassign [dict get $worst $class] worst_slew worst_pin count
+  puts [format "RESULT clock slew %s %.1f ps at %s, of %d pins" $class $worst_slew $worst_pin $count]
+}
+puts "RESULT clock slew: $over top clock pins over $bar ps"
+
 # CHECKS
 # Setup and hold at the corner, every unconstrained endpoint, and the paths
 # into and out of the sensor macro.
@@ -131,9 +203,6 @@ set tns [sta::total_negative_slack_cmd max]
 set unconstrained [read [set file [open $prefix.unconstrained.rpt]]][close $file]
 set unconstrained_count [llength [lsearch -all -inline -regexp [split $unconstrained \n] {^\s+\S}]]
 
-proc ps {seconds} {
-  return [format %.1f [expr {$seconds * 1e12}]]
-}
 puts "RESULT setup [ps $setup] ps, tns [ps $tns] ps, hold [ps $hold] ps, unconstrained $unconstrained_count"
 
 set sensor [get_cells -hierarchical -filter "ref_name == pm_sensor"]
@@ -161,7 +230,7 @@ if {$mode eq "func" && [llength $sensor_slacks] != 6} {
   fail "the sensor interface is not fully timed in func"
 }
 
-if {$setup < 0 || $hold < 0 || $unconstrained_count} {
+if {$setup < 0 || $hold < 0 || $unconstrained_count || $over} {
   puts "VERDICT FAIL"
   exit 1
 }

@@ -428,8 +428,10 @@ These run outside the benches. Each was seen to fail once on a bad input.
        reset in both runs (``make four-state-netlist-negative``)
    * - ``checks/scan_check.py``
      - Every chain traced from its port: complete, one clock, one enable,
-       balanced, no synchroniser first stage at its end
-     - chains given with swapped outputs and a wrong clock
+       balanced within two flops, no longer than the plan's length for it,
+       no synchroniser first stage at its end
+     - chains given with swapped outputs and a wrong clock; the partition's
+       chains against a bound of 800 flops
    * - ``checks/scan_shift.sh``
      - A pattern shifted through each chain of the final netlist arrives
        intact after the chain's length
@@ -437,10 +439,14 @@ These run outside the benches. Each was seen to fail once on a bad input.
        in the top's chain 8
    * - ``checks/flat_timing.tcl``
      - Setup and hold across both levels from both netlists, each partition
-       copy's parasitics by its path, both modes at SS and FF, the sensor
-       interface and ``sensor_alarm`` included
+       copy's parasitics by its path, both modes at SS, TT and FF, the sensor
+       interface and ``sensor_alarm`` included; the clock slew at every
+       clock pin of the top's registers and clock gates, at most 54 ps at
+       every corner, with the partitions' registers and the macros reported
      - the first routed top (hist_engine run 05), whose scan input missed
-       setup by 21.4 ps at SS and a bank address hold by 1.4 ps at FF
+       setup by 21.4 ps at SS and a bank address hold by 1.4 ps at FF;
+       top run 07, whose sensor registers reached 58.7 ps and the cost unit's
+       clock gate 70.9 ps at TT
    * - ``checks/vt_share.py``
      - SLVT share of the standard cells at each level, at most 32%
      - partition database copy with 4,000 cells swapped to their SLVT
@@ -450,9 +456,11 @@ These run outside the benches. Each was seen to fail once on a bad input.
        voltages of the sign-off run's drop analysis
      - copy of run 05's VDD node voltages lowered by 20 mV, 2.90%
    * - ``checks/floorplan_check.py``
-     - Outline, utilisation per level and per side of the sensor, halo,
+     - Outline, utilisation per level and per side of the sensor (the
+       partition and the band's east side between 48.6% and 59.4%), halo,
        orientation, pin sides, channels, layers
-     - database copy with the sensor moved 65 um east and turned to R90
+     - database copy with the sensor moved 65 um east and turned to R90; a
+       top floorplan built at 45%, whose east side read 46.7%
 
 The four-state run passes on the final netlists of both levels, with the same
 activity as on RTL. It takes about 70 s in Icarus. The scan shift simulation
@@ -460,10 +468,12 @@ passes on the top level's final netlist with the partition's, all eleven
 chains through the partitions and the top's port buffers, in about two
 minutes in Icarus.
 
-The constraints set no slew limit on clock paths (``set_max_transition
--clock_path``), so no own clock slew measurement is made. The sign-off
-command's clock check reads the slew at every register clock pin against its
-limit of 60 ps at TT.
+The sign-off command's clock check reads the slew at every register clock
+pin against the kit's 60 ps at TT. The plan builds the top's tree a tenth
+under that, and the flat timing run holds the top's clock pins to 54 ps at
+every corner and in both modes. The partition's tree is judged by its own
+sign-off run, and the macros' clock pins by their Liberty limits, so both are
+reported there but not held to 54 ps.
 
 Not covered
 -----------

@@ -144,7 +144,11 @@ proc is_register {inst} {
   return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
 }
 
-# A register leaf drives registers and clock gates only.
+# A register leaf drives at least one register and no buffer of the tree. Its
+# other loads may be clock gates, clock inverters and macro clock pins: run 07
+# took the sensor_clk leaves that also drive a clock inverter for branches,
+# moved their 28 registers onto the fourth leaf, and that leaf's edge reached
+# 58.7 ps at TT.
 proc is_register_leaf {net} {
   set registers 0
   foreach iterm [$net getITerms] {
@@ -152,9 +156,10 @@ proc is_register_leaf {net} {
       continue
     }
     set inst [$iterm getInst]
+    set master [$inst getMaster]
     if {[is_register $inst]} {
       incr registers
-    } elseif {![string match ICG* [[$inst getMaster] getName]]} {
+    } elseif {[string match BUF* [$master getName]] || [$master isBlock]} {
       return 0
     }
   }
@@ -167,10 +172,31 @@ proc distance {inst_a inst_b} {
   return [expr {abs($xa - $xb) + abs($ya - $yb)}]
 }
 
+# Each clock port's tree and each gated tree below a clock gate are handled
+# apart, so that a register stays behind its own gate. The cost unit's gated
+# tree left one leaf's 12 registers spread over 47 um across the sensor, at
+# 55 ps at SS.
+set roots {}
+foreach port $::env(CTS_CLOCK_PORTS) {
+  set root [[$block findBTerm $port] getNet]
+  lappend roots $root
+  foreach net [tree_nets $root] {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match ICG* [[$inst getMaster] getName]]} {
+        set gated [[$inst findITerm GCLK] getNet]
+        if {$gated ne "NULL" && $gated ni $roots} {
+          lappend roots $gated
+        }
+      }
+    }
+  }
+}
+
 set far [expr {round(2 * $::env(CTS_CLUSTER_DIAMETER_UM) * $dbu)}]
 set moved 0
-foreach port $::env(CTS_CLOCK_PORTS) {
-  set nets [tree_nets [[$block findBTerm $port] getNet]]
+foreach root $roots {
+  set nets [tree_nets $root]
   set leaves {}
   foreach net $nets {
     if {[driver_of $net] ne "" && [is_register_leaf $net]} {
@@ -190,13 +216,15 @@ foreach port $::env(CTS_CLOCK_PORTS) {
       if {![$iterm isInputSignal] || ![is_register $inst]} {
         continue
       }
-      if {$branch || ($driver ne "" && [distance $inst $driver] > $far)} {
-        lappend strays [list $iterm $net]
+      if {$branch} {
+        lappend strays [list $iterm $net inf]
+      } elseif {$driver ne "" && [distance $inst $driver] > $far} {
+        lappend strays [list $iterm $net [distance $inst $driver]]
       }
     }
   }
   foreach stray $strays {
-    lassign $stray iterm net
+    lassign $stray iterm net current
     set inst [$iterm getInst]
     set best ""
     foreach leaf $leaves {
@@ -206,7 +234,7 @@ foreach port $::env(CTS_CLOCK_PORTS) {
         set best_distance $candidate
       }
     }
-    if {$best ne ""} {
+    if {$best ne "" && $best_distance < $current} {
       $iterm connect $best
       incr moved
       puts "[$inst getName] moved from [$net getName] to [$best getName], [expr {$best_distance / $dbu}] um from its buffer"
@@ -214,6 +242,40 @@ foreach port $::env(CTS_CLOCK_PORTS) {
   }
 }
 puts "$moved stray registers moved to their nearest register leaf"
+
+# CLOCK GATES OFF THE LEAVES
+# A clock gate that the tree builder hangs on a branch or on the partitions'
+# macro tree shares that net's long wire: the cost unit's gate on the net to
+# two partition pins saw 70.9 ps at TT in run 07. Each such gate gets a
+# buffer of its own beside it, driven from the same net, so that its
+# registers keep their place in time and the gate sees a sharp edge.
+set gate_master [[ord::get_db] findMaster $::env(CTS_GATE_TAP_BUFFER)]
+set gate_taps 0
+foreach port $::env(CTS_CLOCK_PORTS) {
+  foreach net [tree_nets [[$block findBTerm $port] getNet]] {
+    if {[is_register_leaf $net]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match ICG* [[$inst getMaster] getName]]
+          || [llength [$net getITerms]] <= 2} {
+        continue
+      }
+      set tap [odb::dbInst_create $block $gate_master [$inst getName]_tap]
+      set tap_net [odb::dbNet_create $block [$inst getName]_tap_clk]
+      $tap_net setSigType CLOCK
+      [$tap findITerm A] connect $net
+      [$tap findITerm Y] connect $tap_net
+      $iterm connect $tap_net
+      $tap setLocation {*}[$inst getLocation]
+      $tap setPlacementStatus PLACED
+      incr gate_taps
+      puts "[$inst getName] on [$net getName] gets its own buffer"
+    }
+  }
+}
+puts "$gate_taps clock gates off the register leaves buffered"
 estimate_parasitics -placement
 
 set latencies [register_latencies]
@@ -291,6 +353,45 @@ check_placement -verbose
 set ::clock_tree_built 1
 read_constraints [lindex $::env(TIMING_SDCS) 0]
 estimate_parasitics -placement
+
+# LEAF DRIVE
+# A register leaf whose edge at any of its registers reads over
+# CTS_LEAF_SLEW_PS at SS gets the next larger buffer, at most twice. The
+# placement estimate read the cost unit's widest leaf at 48.0 ps where a
+# global route read 55.2 ps, so the figure is the plan's 54 ps less that
+# sixth and a little room for detailed routing. Sizing on the global route
+# itself leaves the router's incremental state inconsistent for repair.
+set leaf_masters $::env(CTS_LEAF_BUFFERS)
+for {set round 0} {$round < 2} {incr round} {
+  set sized 0
+  foreach root $roots {
+    foreach net [tree_nets $root] {
+      set driver [driver_of $net]
+      if {$driver eq "" || ![is_register_leaf $net]} {
+        continue
+      }
+      set worst 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [is_register [$iterm getInst]]} {
+          set pin [iterm_pin $iterm]
+          set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        }
+      }
+      set index [lsearch $leaf_masters [[$driver getMaster] getName]]
+      if {$worst > $::env(CTS_LEAF_SLEW_PS) && $index >= 0 && $index < [llength $leaf_masters] - 1} {
+        set master [lindex $leaf_masters [expr {$index + 1}]]
+        replace_cell [get_cells [$driver getName]] [lindex [get_lib_cells */$master] 0]
+        puts [format "%s on %s: %.1f ps, now %s" [$driver getName] [$net getName] $worst $master]
+        incr sized
+      }
+    }
+  }
+  puts "round $round: $sized leaf buffers sized up"
+  if {!$sized} {
+    break
+  }
+  estimate_parasitics -placement
+}
 report_stage 6_1_cts_before_repair
 
 # TIMING REPAIR
@@ -324,6 +425,7 @@ set_global_routing_layer_adjustment $::env(ROUTE_SIGNAL_LAYERS) $::env(ROUTE_LAY
 set_global_routing_layer_adjustment $::env(ROUTE_CROSSING_LAYER) 0
 global_route -use_cugr -allow_congestion
 estimate_parasitics -global_routing
+
 report_stage 6_1_cts_routed_before_repair
 unset_case_analysis $scan_enable
 repair_design -max_wire_length $::env(REPAIR_MAX_WIRE_UM)

@@ -135,28 +135,37 @@ hist_engine_TIMING_CLOCK_LAYER := M5
 hist_engine_CTS_PORT_BUFFER := BUFx4_ASAP7_75t_R
 
 # CLOCK TREE
-# RVT buffers, as in the partitions, in clusters of up to 16 registers within
-# 20 um, which keeps every leaf's edge under the kit's 60 ps at TT. The bank
-# SRAMs take the clock of a leaf within 20 um of their clock pins, the one
-# nearest to 40 ps before the registers' mean, through a buffer of their own.
+# RVT buffers, as in the partitions, in clusters of up to 12 registers within
+# 16 um. The tree is built to the plan's 54 ps, a tenth under the kit's 60 ps
+# at TT, at every corner: in run 07, clusters of 16 within 20 um gave the
+# core registers' leaves up to 53.5 ps at SS; three quarters of the load on
+# each leaf keep them clear of the bar. The bank SRAMs take the clock of a leaf
+# within 20 um of their clock pins, the one nearest to 40 ps before the
+# registers' mean, through a buffer of their own, and so does any clock gate
+# that the tree builder leaves on a branch or on the partitions' macro tree.
 hist_engine_CTS_CLOCK_PORT := core_clk
 hist_engine_CTS_CLOCK_PORTS := core_clk sensor_clk
 hist_engine_CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_R
 hist_engine_CTS_BUFFERS := BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
-hist_engine_CTS_CLUSTER_SIZE := 16
-hist_engine_CTS_CLUSTER_DIAMETER_UM := 20
+hist_engine_CTS_CLUSTER_SIZE := 12
+hist_engine_CTS_CLUSTER_DIAMETER_UM := 16
 hist_engine_CTS_BANK_MASTER := fakeram7_64x28
 hist_engine_CTS_BANK_PIN := clk
 hist_engine_CTS_EARLY_PS := 40
 hist_engine_CTS_EARLY_REACH_UM := 20
 hist_engine_CTS_BANK_TAP_BUFFER := BUFx12_ASAP7_75t_R
+hist_engine_CTS_GATE_TAP_BUFFER := BUFx4_ASAP7_75t_R
+hist_engine_CTS_LEAF_BUFFERS := BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R
+hist_engine_CTS_LEAF_SLEW_PS := 39
 
 # REPAIR
 # At SS and FF together. The hold margin covers what extraction and the ECO's
 # reroute take back: with 5 ps, one bank SRAM address missed hold at FF by
-# 1.4 ps at sign-off.
+# 1.4 ps at sign-off. The setup margin covers the global route stage's own
+# route, which read the stall path from hist_ready 15 ps worse than the
+# tree stage's route did, with a margin of 10 ps.
 hist_engine_REPAIR_CORNERS := SS FF
-hist_engine_REPAIR_SETUP_MARGIN_PS := 10
+hist_engine_REPAIR_SETUP_MARGIN_PS := 25
 hist_engine_REPAIR_HOLD_MARGIN_PS := 15
 hist_engine_REPAIR_MAX_WIRE_UM := 200
 hist_engine_REPAIR_MAX_SLEW_PS := 100
@@ -283,6 +292,9 @@ hist_engine-floorplan-check: $(BUILD_DIR)/hist_engine/5_3_detail_place.odb check
 # reads the sign-off run's node voltages, so it follows that run.
 STA ?= sta
 hist_engine_FLAT_DIR := $(BUILD_DIR)/hist_engine/flat_timing
+# The clock tree is built a tenth under the kit's 60 ps clock-pin slew at TT,
+# and the flat timing holds every corner and mode to that figure.
+hist_engine_CLOCK_SLEW_BAR_PS := 54
 hist_engine_SIGNOFF_DIR := $(BUILD_DIR)/signoff/hist_engine
 flat_libs = $(KIT_LIBS_$(1)) $(hist_partition_MACRO_LIBS) $(KIT_LIB_DIR)/fakeram7_64x28.lib views/pm_sensor_$(call corner_role,$(1)).lib
 
@@ -293,7 +305,8 @@ hist_engine-final-floorplan-check: $(BUILD_DIR)/hist_engine/6_final.odb checks/f
 
 hist_engine-flat-timing: checks/flat_timing.tcl $(BUILD_DIR)/hist_engine/6_final.v $(BUILD_DIR)/hist_engine/6_final.spef \
     $(BUILD_DIR)/hist_partition/6_final.v $(BUILD_DIR)/hist_partition/6_final.spef $(hist_engine_TIMING_SDCS)
-	env FLAT_OUT=$(hist_engine_FLAT_DIR) FLAT_LIBS_SS='$(call flat_libs,SS)' FLAT_LIBS_FF='$(call flat_libs,FF)' \
+	env FLAT_OUT=$(hist_engine_FLAT_DIR) FLAT_CLOCK_SLEW_PS=$(hist_engine_CLOCK_SLEW_BAR_PS) \
+	  FLAT_LIBS_SS='$(call flat_libs,SS)' FLAT_LIBS_TT='$(call flat_libs,TT)' FLAT_LIBS_FF='$(call flat_libs,FF)' \
 	  FLAT_TOP_NETLIST=$(BUILD_DIR)/hist_engine/6_final.v FLAT_TOP_SPEF=$(BUILD_DIR)/hist_engine/6_final.spef \
 	  FLAT_PARTITION_NETLIST=$(BUILD_DIR)/hist_partition/6_final.v FLAT_PARTITION_SPEF=$(BUILD_DIR)/hist_partition/6_final.spef \
 	  $(STA) -no_init -no_splash -threads $(THREADS) -exit checks/flat_timing.tcl

@@ -27,8 +27,21 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(PDN_M5_PITCH_UM) -offset $::env(PDN_M5_OFFSET_UM)
 # One wide pair in each side margin, where the rows stop at the partitions. These straps alone feed the margin rows
-# beside the partitions from the band, about 60 um away, so they take most of the margin's width.
-add_pdn_stripe -grid top -layer M5 -width 0.408 -spacing 0.096 -offset 0.3 -number_of_straps 2 -pitch [expr {$die_width - 1.512}]
+# beside the partitions from the band, about 60 um away, so they take most of the margin's width. Each pair's via
+# stacks leave an M4 pad on every rail row under it, and side pins on M4 run from the die's edge 0.1 um in on any
+# row, rails included. The pairs therefore stand 0.396 um in from the edges: every pad then lies at least 0.29 um
+# from every side pin, over four times the widest M4 spacing that the rules ask. At 0.096 um, a pad stood 14 nm from
+# a pin on a rail's row.
+set margin_pair_width 0.408
+set margin_pair_spacing 0.096
+set margin_pair_edge 0.396
+set margin_pair_centre [expr {$margin_pair_edge + $margin_pair_width / 2}]
+set margin_pair_span [expr {2 * $margin_pair_width + $margin_pair_spacing}]
+add_pdn_stripe -grid top -layer M5 -width $margin_pair_width -spacing $margin_pair_spacing -offset $margin_pair_centre \
+  -number_of_straps 1 -pitch $die_width
+add_pdn_stripe -grid top -layer M5 -width $margin_pair_width -spacing $margin_pair_spacing \
+  -offset [expr {$die_width - $margin_pair_edge - $margin_pair_span + $margin_pair_width / 2}] -number_of_straps 1 \
+  -pitch $die_width
 
 # M6 straps are cut by the partitions, so they are laid in the band and in the north margin only.
 set band_bottom [um [[[$block findInst [lindex $partitions 2]] getBBox] yMax]]
