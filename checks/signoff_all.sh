@@ -49,6 +49,7 @@ step partition_scan_shift bash checks/scan_shift.sh build/hist_partition/6_final
 
 # TOP LEVEL
 step top_build make hist_engine-gds THREADS="$THREADS"
+step sensor_views make pm_sensor-views
 step top_signoff signoff_pass run signoff/hist_engine.toml -j "$THREADS" --out build/signoff/hist_engine
 step top_scan_chains env CHECK_DB=build/hist_engine/6_final.odb CHECK_CHAINS="$top_chains" CHECK_NON_SCAN="$top_non_scan" \
   CHECK_MAX_CHAIN_FLOPS="$top_lengths" openroad -exit -no_init -python checks/scan_check.py
@@ -56,7 +57,8 @@ step top_scan_shift bash checks/scan_shift.sh build/hist_engine/6_final.v \
   build/hist_engine/5_2_scan_chains.txt build/hist_engine/scan_shift \
   build/hist_partition/6_final.v build/hist_partition/5_2_scan_chains.txt
 step top_checks make hist_engine-checks THREADS="$THREADS"
-step top_handoff make hist_engine-handoff THREADS="$THREADS"
+step top_handoff make hist_engine-handoff handoff THREADS="$THREADS"
+step view_check make handoff-check THREADS="$THREADS"
 step four_state_netlist make four-state-netlist
 
 # ACROSS LEVELS

@@ -1,60 +1,247 @@
 Integration notes
 =================
 
-These notes are for the chip team that places ``hist_engine`` in the
-accelerator. The interface note specifies the ports and registers, and the plan
-gives the floorplan and clocking behind them.
+``hist_engine`` is a hard block of 217.782 x 154.44 um in ASAP7, built for
+1.0 GHz at SS. It holds four copies of the hardened partition
+``hist_partition`` and a band with the merge adder, the histogram banks, the
+cost unit, the register file and the power-management sensor ``pm_sensor``.
+The literal stream enters on the west edge and leaves on the east edge, and
+the register port, both clocks, both resets, the sensor alarm and scan sit on
+the north edge. The interface note specifies the ports and registers cycle by
+cycle, and the plan gives the floorplan and clocking behind them.
+
+The block is not signed off. Its top level passes every check of the sign-off
+command but one (two M4 spacing markers, see Open items), and the partition is
+signed off. Figures below name the run that made them: top run 07 and
+partition run 07. Figures that a later top run will change (slack, drop,
+clock slew, insertion delay, the model's errors) are updated with that run.
 
 Hand-off views
 --------------
 
-``make signoff`` builds every level from a clean checkout, and
-``make hist_engine-handoff`` leaves the hand-off views of the block under
-``build/hist_engine/``. The partition's views (GDS, abstract, one Liberty file
-per corner, netlist and SPEF) are built the same way under
-``build/hist_partition/``.
+From a clean checkout, ``make hist_partition-final`` and
+``make hist_engine-gds`` build both levels, and ``make handoff`` copies every
+view that integration takes into ``build/handoff/``. It writes
+``MANIFEST.txt`` there, with the commit, the notes below, and the sha256 and
+source of each file. ``make handoff-check`` then checks the copies as
+integration reads them (see Verification of the views).
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 38 62
 
-   * - View
-     - Use
-   * - ``6_final.gds``
-     - Layout of the block with the four partitions merged in. The sensor is
-       a black box: its cell is empty, and the power-management team's layout
-       goes in its place.
+   * - File
+     - Content
+   * - ``hist_engine.gds``
+     - Layout with the four partitions merged in. The cells of the SRAMs and
+       of ``pm_sensor`` are empty, and the power-management team's sensor
+       layout goes into the cell ``pm_sensor``.
    * - ``hist_engine.lef``
-     - Abstract for the chip floorplan, with pins on the block's edges and
-       M1 to M7 obstructed. M8 and M9 carry the block's supply straps.
+     - Abstract with the pins below. Every layer from M1 to M9 is obstructed
+       over the whole block, so nothing of the chip is routed across it.
    * - ``hist_engine_{slow,typical,fast}.lib``
-     - Timing model, one corner per file, written without driving cells or
-       derates.
-   * - ``6_final.v``, ``6_final.spef``
-     - Netlist and parasitics for flat timing at the chip level.
-   * - ``constraints/hist_engine.{func,shift}.sdc``
-     - The block's constraints by mode.
-   * - ``views/pm_sensor.*``
-     - The sensor's abstract, timing model and simulation model, which we
-       wrote from the power-management team's figures.
+     - Timing model at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
+       (0.77 V, 0 C), see Timing model.
+   * - ``hist_engine.v``, ``hist_partition.v``
+     - Final netlists. The top instantiates ``hist_partition`` four times as
+       ``u_partition_0`` (north) to ``u_partition_3`` (south).
+   * - ``hist_engine.spef``, ``hist_partition.spef``
+     - Parasitics. The kit's extraction rules have one corner, so each file
+       serves SS, TT and FF. Flat timing reads the top's file, and the
+       partition's with ``-path`` for each of the four instances.
+   * - ``hist_engine.{func,shift,common}.sdc``
+     - The block's constraints by mode. Each mode's file sources the common
+       one beside it.
+   * - ``hist_partition.*``
+     - The same views of the partition, for flat timing and for an ECO.
+   * - ``pm_sensor.lef``, ``pm_sensor_{slow,typical,fast}.lib``,
+       ``pm_sensor.sv``, ``pm_sensor_stimulus.sv``
+     - The sensor views that we wrote from the power-management team's
+       figures. The simulation model reads its readings and alarm from the
+       package in ``pm_sensor_stimulus.sv``.
+   * - ``fakeram7_64x28.sv``, ``fakeregfile_64x64.sv``
+     - Simulation models of the two SRAMs, which the netlists need. Their LEF
+       and Liberty are the kit's.
 
-Clocks and resets
------------------
+The constraints source ``sdc.tcl`` of the sign-off command
+(``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``, which returns the
+register nearest the mean clock arrival as the reference of every port delay.
+A chip flow without that file needs the same reference pins, or its own
+constraints at the block's boundary.
 
-- ``core_clk`` enters at the middle of the north edge. The block's tree starts
-  there, so the chip tree balances to that pin with the insertion delay that
-  the timing model gives.
-- ``sensor_clk`` is asynchronous to ``core_clk`` and needs no balancing with
-  it. In scan shift it runs at 200 MHz like ``core_clk``.
-- ``core_rst_n`` and ``sensor_rst_n`` are asynchronous inputs with their own
-  synchronisers. Their minimum lengths are 64 ``core_clk`` cycles and four
-  ``sensor_clk`` cycles.
+The top's sign-off configuration compares the committed sensor views with
+what their generators write again, so ``make pm_sensor-views`` runs before
+the top's sign-off run.
 
-Constraints at the boundary
----------------------------
+Outline and pins
+----------------
 
-The block meets these budgets from the mean clock arrival at its port
-registers. The chip must leave at least the rest of the period on its side.
+The abstract is 217.782 x 154.44 um, class BLOCK. ASAP7 is a FinFET process,
+so the block may be mirrored but never turned by 90 degrees, and a mirror
+about the vertical axis swaps the stream edges. Signal pins are 0.024 um wide
+and reach 0.084 um into the block, the stream data pins and ``core_clk``
+0.1 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Edge
+     - Layer
+     - Ports
+   * - west
+     - M4
+     - ``lit_in_valid``, ``lit_in_data``, ``lit_in_ready``
+   * - east
+     - M4
+     - ``lit_out_valid``, ``lit_out_data``, ``lit_out_ready``, ``hist_valid``,
+       ``hist_data``, ``hist_ready``
+   * - north
+     - M5
+     - ``core_clk``, ``core_rst_n``, ``sensor_clk``, ``sensor_rst_n``,
+       ``reg_*``, ``sensor_alarm``, ``scan_en``, ``scan_in``, ``scan_out``
+   * - south
+     - none
+     -
+   * - full height
+     - M9
+     - ``VDD``, ``VSS``
+
+Positions below are pin centres along their edge, from the south end of the
+west and east edges and from the west end of the north edge, taken from the
+routed top of top run 07 (``make handoff-pin-table`` writes the table again).
+The stream slices of each partition lie level with that partition, and a
+slice of the mirrored partitions P2 and P3 runs downwards. The pin placer
+chose the order of the histogram, register and scan bits, and the abstract
+gives each pin.
+
+.. Generated by flow/pin_table.py from 6_final.odb. Do not edit by hand.
+
+==========================  =====  =====  =========  =======  ====  ==========  ==========
+Port                        Edge   Layer  From (um)  To (um)  Pins  Pitch (um)  Bit order
+==========================  =====  =====  =========  =======  ====  ==========  ==========
+``scan_in[6,4,2,0]``        north  M5     2.556      3.420    4     varies      mixed
+``reg_wdata[31:0]``         north  M5     53.820     61.500   32    varies      mixed
+``reg_ack``                 north  M5     55.356     55.356   1
+``reg_rdata[31:0]``         north  M5     55.452     61.404   32    varies      mixed
+``reg_addr[7:0]``           north  M5     55.740     61.020   8     varies      mixed
+``reg_write``               north  M5     56.508     56.508   1
+``reg_req``                 north  M5     57.180     57.180   1
+``sensor_alarm``            north  M5     93.660     93.660   1
+``sensor_clk``              north  M5     93.756     93.756   1
+``sensor_rst_n``            north  M5     93.852     93.852   1
+``scan_in[10:7,5,3,1]``     north  M5     104.988    106.716  7     varies      mixed
+``scan_out[10:8,6,4,2,0]``  north  M5     106.044    106.812  7     varies      mixed
+``core_clk``                north  M5     108.924    108.924  1
+``scan_en``                 north  M5     109.980    109.980  1
+``core_rst_n``              north  M5     110.076    110.076  1
+``scan_out[7,5,3,1]``       north  M5     215.004    215.292  4     0.096       mixed
+``lit_in_data[255:192]``    west   M4     0.972      28.188   64    0.432       descending
+``lit_in_data[191:128]``    west   M4     33.372     60.588   64    0.432       descending
+``lit_in_valid``            west   M4     88.572     88.572   1
+``lit_in_ready``            west   M4     88.668     88.668   1
+``lit_in_data[127:64]``     west   M4     91.692     118.908  64    0.432       ascending
+``lit_in_data[63:0]``       west   M4     124.092    151.308  64    0.432       ascending
+``lit_out_data[255:192]``   east   M4     0.972      28.188   64    0.432       descending
+``lit_out_data[191:128]``   east   M4     33.372     60.588   64    0.432       descending
+``lit_out_ready``           east   M4     62.652     62.652   1
+``hist_data[95:0]``         east   M4     72.348     81.756   96    varies      mixed
+``hist_ready``              east   M4     74.460     74.460   1
+``hist_valid``              east   M4     79.548     79.548   1
+``lit_out_valid``           east   M4     79.836     79.836   1
+``lit_out_data[127:64]``    east   M4     91.692     118.908  64    0.432       ascending
+``lit_out_data[63:0]``      east   M4     124.092    151.308  64    0.432       ascending
+==========================  =====  =====  =========  =======  ====  ==========  ==========
+
+Supply
+------
+
+The supply pins are M9 straps 1.6 um wide over the full height, ten for each
+net, 21.6 um apart. The VDD straps start at x = 15.4 um and the VSS straps at
+x = 4.6 um, so the two nets alternate every 10.8 um. The chip's grid joins
+them from above or at their ends on the north and south edges, since M9 is
+obstructed everywhere else.
+
+The specification allows 2.5% of static drop on each rail and 1.5% at the
+sensor's supply pins. The sign-off command feeds each net over its M9 straps,
+so the figures below are the block's own drop. Adding the top's worst point
+to the partition's worst point bounds the drop at a partition cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Drop
+     - VDD
+     - VSS
+     - Run
+   * - Top, against its 1.5% share
+     - 1.35%
+     - 1.09%
+     - top run 07
+   * - Partition, against its 1.0% share
+     - 0.962%
+     - 0.881%
+     - partition run 07
+   * - Partition cell, both levels
+     - 2.31%
+     - 1.97%
+     -
+   * - Left to the chip's grid of the 2.5%
+     - 0.19% (1.3 mV)
+     - 0.53% (3.7 mV)
+     -
+   * - Sensor supply pins, against 1.5%
+     - 0.04% (0.26 mV)
+     - 0.04% (0.30 mV)
+     - top run 07
+
+If the specification's 2.5% counts from the chip's bumps, the chip's grid may
+drop no more than 1.3 mV on VDD up to the block's straps. The block draws
+264.7 mW in the workload run (top run 07), about 380 mA at 0.7 V. That figure
+adds 1.2 mW per lane SRAM to the power that its Liberty already gives, so it
+is high.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Notes
+   * - ``core_clk``
+     - 1.0 GHz
+     - 200 MHz
+     - enters at the middle of the north edge
+   * - ``sensor_clk``
+     - 50 MHz
+     - 200 MHz
+     - asynchronous to ``core_clk``, has its own tree
+
+``scan_en`` selects the mode and is held at 0 in ``func``. Both modes use
+30 ps of setup and 8 ps of hold uncertainty, 5% derates on cells and nets,
+and 10% on the SRAMs and the sensor, whose views are typical only.
+
+The block's tree starts at the ``core_clk`` pin, so the clock reaches the
+registers late. In flat timing of top run 07 with an ideal edge at the pin, the
+mean arrival at the top's registers is 330 ps at SS and 186 ps at FF, and at
+the partitions' registers 346 ps and 198 ps. The chip's tree should treat the
+pin as a sink with that much insertion delay, so that the chip's registers
+beside the block are clocked together with the block's. The worst clock edge
+at a register pin of the top was 58.7 ps at TT in the sign-off run of top
+run 07, against the kit's 60 ps (see Open items).
+
+Budgets at the boundary
+-----------------------
+
+The block meets the specification's budgets, counted from the mean clock
+arrival at its registers, and the chip must leave itself the rest of the
+period on its side. Every input is taken as driven by a BUFx4_ASAP7_75t_R and
+every output as loading 5 fF.
 
 .. list-table::
    :header-rows: 1
@@ -69,29 +256,506 @@ registers. The chip must leave at least the rest of the period on its side.
    * - ``lit_out_*``, ``hist_*``
      - 450 ps
      - sequence path, table builder
-   * - ``reg_*``
+   * - ``reg_*``, ``scan_in``, ``scan_out``
      - 550 ps
      - control hub, distant
    * - ``sensor_alarm``
      - 8 ns on ``sensor_clk``
      - power manager
 
-Every input is assumed driven by a BUFx4_ASAP7_75t_R and every output loads
-5 fF.
+The partition's own budgets are derived from the block's so that they hold in
+each of the four places the partition takes. The worst place sets each one.
+P0 and P3 reach the band over P1 and P2 on M7, about 45 um, and the scan pins
+on the north edge reach P3 over 125 um of M7. The derivation uses SS estimates
+of 65 ps for a register's clock to output, 35 ps for a lightly loaded buffer,
+55 ps for a buffer with 10 fF, 40 ps for a gate, 30 ps for setup and 10 ps for
+45 um of M7, plus 30 ps of offset between the partition's tree and the top's.
+Each budget is rounded up to leave the top some margin.
 
-Power
------
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
 
-The block's supply pins are M9 straps. Static IR drop is shared out as 1.5%
-in the top, which covers the sensor's supply pins, and 1.0% in each partition,
-against the specification's 2.5% per rail. The chip grid must therefore drop
-no more than 1.0% up to the block's M9 straps at the block's current (about
-140 mA at 0.7 V, estimated from 43 mW of macros and the logic's activity in
-the workload run).
+   * - Partition ports
+     - Budget
+     - What the top spends, worst place
+   * - ``lit_in_data`` (in)
+     - 500 ps
+     - the block's 400 ps, port buffer, 3 um of wire and the offset, 465 ps
+   * - ``lit_in_valid`` (in)
+     - 600 ps
+     - the block's 400 ps, port buffer, fan-out buffer, M7 and the offset,
+       550 ps
+   * - ``lit_out_ready`` (in)
+     - 650 ps
+     - the same on the block's 450 ps, 600 ps
+   * - ``core_rst_n``, ``lit_in_ready``, ``lit_count_en``, ``merge_start``
+       (in)
+     - 250 ps
+     - top register, the reset gate of ``lit_in_ready``, fan-out buffer, M7
+       and the offset, 200 ps
+   * - ``lit_out_data`` (out)
+     - 600 ps
+     - 3 um of wire, port buffer with the block's load, the block's 450 ps
+       and the offset, 525 ps
+   * - ``merge_busy``, ``merge_valid``, ``merge_data`` (out)
+     - 500 ps
+     - M7, a repeater, setup and the offset, 125 ps, and two gates more for
+       ``merge_busy``. The partition's merge registers stand at the pins and
+       need about 120 ps, so the rest of the period is split.
+   * - ``scan_in``, ``scan_out``
+     - 750 ps
+     - the block's 550 ps, port buffer, repeater, 125 um of M7 and the
+       offset, 710 ps
+
+The partition's sign-off holds its side to these budgets, and flat timing of
+both netlists closes the real paths of all four copies. In top run 07 the
+functional mode met setup by 38.6 ps at SS and hold by 2.0 ps at FF, and shift
+met setup by 2,256 ps and hold by 2.0 ps. The offset between the trees came
+out at 16 ps at SS and 12 ps at FF (mean register arrivals above), inside the
+30 ps allowed.
+
+Timing model
+------------
+
+Each Liberty file is written by ``write_timing_model`` in a session that
+loads one corner, from the final database and its SPEF and the functional
+constraints. The flow turns ``set_driving_cell``, ``set_timing_derate`` and
+``set_load`` into no-ops while it reads those constraints, so no driving cell,
+derate or output load is folded into the arcs. The clock tree's insertion
+delay is in every arc. Arcs through a partition come from the partition's own
+model, written the same way with a real edge at its clock pin: 75 ps at SS,
+65 ps at TT and 60 ps at FF. These are the slowest edges that the top's tree
+delivered at a partition's clock pin in top run 07 (71.8, 62.0 and 58.4 ps at
+``u_partition_0``), rounded up to the next 5 ps.
+
+Flat timing of both netlists gives these figures at the pins, with an ideal
+edge at ``core_clk`` and at each input, 5 fF on each output, and neither
+derate nor uncertainty (top run 07). Setup and hold are the time that data
+must arrive before and stay after the clock edge at the ``core_clk`` pin. A
+negative setup time means that data may arrive after that edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Inputs
+     - Setup, SS
+     - Hold, SS
+     - Setup, FF
+     - Hold, FF
+   * - ``lit_in_valid``, ``lit_in_data``
+     - 21.8 ps
+     - 252.4 ps
+     - 1.8 ps
+     - 154.3 ps
+   * - ``lit_out_ready``
+     - 47.6 ps
+     - 187.4 ps
+     - 25.1 ps
+     - 113.1 ps
+   * - ``hist_ready``
+     - 72.8 ps
+     - 212.4 ps
+     - 31.9 ps
+     - 127.7 ps
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata[15:0]``
+     - -103.4 ps
+     - 223.2 ps
+     - -76.3 ps
+     - 134.7 ps
+   * - ``scan_in[9:0]``
+     - -51.6 ps
+     - 236.1 ps
+     - -45.2 ps
+     - 145.6 ps
+   * - ``scan_in[10]`` (``sensor_clk``)
+     - -27.3 ps
+     - 71.5 ps
+     - -20.2 ps
+     - 44.0 ps
+
+``reg_wdata[31:16]`` is not read. The resets need no timing from the chip, since
+the block bounds their assertion to one core period and their synchronisers
+retime the release (see Resets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Outputs, clock to output
+     - Latest, SS
+     - Earliest, SS
+     - Latest, FF
+     - Earliest, FF
+   * - ``lit_in_ready``
+     - 676.5 ps
+     - 571.2 ps
+     - 362.7 ps
+     - 309.4 ps
+   * - ``lit_out_valid``, ``lit_out_data``
+     - 632.2 ps
+     - 516.4 ps
+     - 337.3 ps
+     - 275.9 ps
+   * - ``hist_valid``, ``hist_data``
+     - 575.9 ps
+     - 471.9 ps
+     - 294.9 ps
+     - 249.2 ps
+   * - ``reg_ack``, ``reg_rdata``
+     - 700.5 ps
+     - 465.3 ps
+     - 401.0 ps
+     - 250.6 ps
+   * - ``scan_out[9:0]``
+     - 669.7 ps
+     - 475.0 ps
+     - 361.5 ps
+     - 258.3 ps
+   * - ``scan_out[10]`` (``sensor_clk``)
+     - 316.6 ps
+     - 298.6 ps
+     - 171.9 ps
+     - 162.7 ps
+   * - ``sensor_alarm`` (``sensor_clk``)
+     - 420.0 ps
+     - 380.9 ps
+     - 219.7 ps
+     - 199.6 ps
+
+The model must agree with these figures within 5 ps at every pin, in either
+direction. ``make handoff-check`` gives the model and flat timing the same
+conditions, so what differs is the model's own error: scalar checks that
+cannot follow the edge at a partition's clock pin, a clock-to-output table
+interpolated over load, and the partition's model in place of its netlist.
+The partition is repaired with 5 ps of hold margin, which covers what
+extraction and flat timing take back from the flow's own figures, so the
+model may differ from flat timing by as much. A larger error either hides a miss from the chip (an optimistic
+hold or clock-to-output figure) or costs the chip part of its period.
+
+The models of top run 07 miss that tolerance in three ways. The scripts now
+correct the first two, from the next top run, whose flow writes the
+partition's views again and then the top's model from them.
+
+- The clock-to-output arcs counted the 5 fF output load twice.
+  ``at_mean_arrival`` times the design while the constraints are read, so
+  with ``set_load`` in place ``write_timing_model`` kept delays that already
+  held the 5 fF, and its load tables added the chip's load on top. At the
+  top's own outputs the arcs read 10.3 to 10.6 ps late at SS and 4.6 to
+  4.7 ps at FF. Both levels' models are now written without ``set_load``.
+- The partition's model was written with an ideal edge at its clock pin.
+  Timed alone, the partition clocks its registers 17.7 ps later at SS with a
+  48 ps edge than with an ideal one, so every arc through a partition was off
+  by about that much. At the stream inputs the model's hold time was 21.1 ps
+  short at SS and 12.4 ps at FF. The partition's model now carries the edges
+  given above.
+- A model holds one clock-to-output delay, the latest. The earliest
+  clock-to-output in the table above is up to 115.7 ps earlier at SS
+  (``lit_in_ready``) and 57.9 ps at FF, so a hold check at the chip's
+  registers against the model is optimistic by that much.
+
+We wrote both levels' models again with the new scripts from the final
+databases of top run 07 and partition run 07, the partition's first, and
+checked them against flat timing as ``make handoff-check`` does. The worst
+error of each group, model minus flat, is below. Setup and hold at
+``hist_ready``, at the register port and at the resets agreed within 0.1 ps
+before and after.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - Ports, arc
+     - SS, run 07
+     - SS, new scripts
+     - FF, run 07
+     - FF, new scripts
+   * - ``lit_in_data``, setup
+     - +17.8 ps
+     - -24.6 ps
+     - +10.6 ps
+     - -12.9 ps
+   * - ``lit_in_data``, hold
+     - -21.1 ps
+     - +21.9 ps
+     - -12.4 ps
+     - +11.9 ps
+   * - ``lit_in_ready``, clock to output
+     - +10.3 ps
+     - -0.2 ps
+     - +4.6 ps
+     - -0.2 ps
+   * - ``lit_out_ready``, setup
+     - +17.6 ps
+     - -9.4 ps
+     - +10.2 ps
+     - -4.5 ps
+   * - ``lit_out_ready``, hold
+     - -7.4 ps
+     - +19.5 ps
+     - -4.1 ps
+     - +10.5 ps
+   * - ``lit_out_data``, clock to output
+     - +18.6 ps
+     - +17.6 ps
+     - +7.8 ps
+     - +9.8 ps
+   * - ``hist_valid``, ``hist_data``, clock to output
+     - +10.6 ps
+     - -0.4 ps
+     - +4.7 ps
+     - -0.4 ps
+   * - ``reg_ack``, ``reg_rdata``, clock to output
+     - +10.4 ps
+     - -3.8 ps
+     - +4.7 ps
+     - -4.8 ps
+   * - ``scan_in``, setup
+     - +13.4 ps
+     - -27.2 ps
+     - +8.3 ps
+     - -16.3 ps
+   * - ``scan_in``, hold
+     - -17.0 ps
+     - +24.8 ps
+     - -10.1 ps
+     - +15.5 ps
+   * - ``scan_out``, clock to output
+     - +11.9 ps
+     - +14.5 ps
+     - +5.7 ps
+     - -10.1 ps
+   * - ``sensor_alarm``, clock to output
+     - +10.4 ps
+     - -0.2 ps
+     - +4.7 ps
+     - -0.2 ps
+
+The top's own outputs now agree within 4.8 ps, except ``scan_out[8]``, which
+reads 8.6 ps early at SS and 10.1 ps at FF. Its buffer drives a long wire to
+the pin (a 123 ps edge there at SS), which the model's load table does not
+follow. The second count of the load hid this before.
+
+The arcs through the partitions still miss, by up to 27.2 ps, for two reasons
+that the scripts cannot remove:
+
+- One model serves four partitions, and the top's tree drives their clock
+  pins with different edges at SS: 31.5 and 34.0 ps at P2 and P3, 67.4 and
+  71.8 ps at P1 and P0, whose pins share a net with the cost unit's clock
+  gate. The partition clocks its registers about 14 ps later with the slow
+  edge than with the fast one. With the slowest edge in the model, its hold
+  and clock-to-output figures are at most 2.2 ps optimistic, and its setup
+  times at the inputs of P2 and P3 read short by up to 24.6 ps at the stream
+  inputs and 27.2 ps at ``scan_in[4]``. With a 50 ps edge instead, the worst error at SS
+  falls to 18.7 ps, but clock-to-output at P0 and P1 then reads up to
+  10.1 ps early.
+- The model's setup and hold checks are scalars, taken with an ideal edge at
+  the partition's data pins, while the top's port buffers give the stream
+  inputs edges of 14 to 21 ps at SS. Timed alone, the partition's setup time
+  at a stream input grows by 7 ps and its hold time shrinks by 7 ps with a
+  20 ps edge.
+
+Until the top's tree drives the four partitions' clock pins with similar
+edges, the chip should time the paths through the partitions flat, with both
+netlists and SPEF files, or use the figures in the two tables above.
+
+Resets
+------
+
+Each reset asserts asynchronously at its pin and is released through a
+synchroniser, so the chip may release it at any time relative to the clock.
+Each clears only its own domain, and both may be asserted alone or together at
+any time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 58
+
+   * - Reset
+     - Minimum length
+     - Notes
+   * - ``core_rst_n``
+     - 64 ``core_clk`` cycles
+     - ``core_clk`` must run. ``lit_in_ready`` and ``reg_ack`` fall at once.
+       The length covers the synchroniser, the two reset registers in front
+       of the partitions and three ``sensor_clk`` cycles. About 70 cycles
+       after release the lane memories are clear and ``lit_in_ready`` can
+       rise.
+   * - ``sensor_rst_n``
+     - 4 ``sensor_clk`` cycles
+     - ``sensor_alarm`` falls at once, even with ``sensor_clk`` stopped. The
+       other sensor-domain registers clear on ``sensor_clk`` edges.
+
+At power-up we assert both resets, start both clocks, hold each reset for its
+minimum length and release them in either order. Registers can be accessed
+once the core domain is out of reset. The block sends the current
+``CTRL.sensor_en`` and ``SENSOR_TRIM`` to the sensor after each reset, so the
+sensor is set up whichever reset ends last.
 
 Scan
 ----
 
-Eleven chains, each inside one level and one clock domain, are listed in the
-interface note. ``scan_en`` selects shift on both clocks. The sensor macro is
-not scanned and its clock is stopped in shift mode.
+There are eleven chains, each within one level and one clock domain. Each
+flop of a chain inverts, so a chain of odd length inverts its data. The
+lengths come from the stitched chain order of the build and from a trace of
+the final netlists (top run 07, partition run 07).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 32 16 14 18
+
+   * - ``scan_in``, ``scan_out`` bit
+     - Flops
+     - Clock
+     - Length
+     - Inverts
+   * - 0, 2, 4, 6
+     - P0, P1, P2, P3, first chain
+     - ``core_clk``
+     - 860
+     - no
+   * - 1, 3, 5, 7
+     - P0, P1, P2, P3, second chain
+     - ``core_clk``
+     - 861
+     - yes
+   * - 8, 9
+     - top level, core domain
+     - ``core_clk``
+     - 1,046
+     - no
+   * - 10
+     - top level, sensor domain
+     - ``sensor_clk``
+     - 34
+     - no
+
+The shift procedure that we verified in a gate-level simulation of both final
+netlists is as follows:
+
+- Hold ``core_rst_n`` and ``sensor_rst_n`` high and ``scan_en`` at 1 for the
+  whole load or unload.
+- Run ``core_clk`` and ``sensor_clk`` at 200 MHz. We ran them on the same
+  edges.
+- Change ``scan_in`` away from the rising edge (we used the falling edge) and
+  read ``scan_out`` before the next rising edge.
+- A load or unload takes 1,046 shift cycles, 5.2 us. Shorter chains take
+  leading fill bits.
+
+In shift the sensor macro's clock is stopped and ``sensor_alarm`` is held low.
+The SRAMs and the sensor are not scanned and have no bypass, so test patterns
+must treat their outputs as unknown. We have verified shift only, not
+capture.
+
+Sensor
+------
+
+``pm_sensor`` (10 x 14 um) stands at R0 with its lower-left corner at
+(83.904, 72.756) um, 20.1 um from the block's centre. A 4 um halo keeps cells
+off it (an 18 x 22 um keep-out), and no signal of the block crosses it on M1
+to M6. Its supply pins are on M5 and see 0.04% of drop. ``sensor_clk``,
+``sensor_rst_n`` and ``sensor_alarm`` leave the north edge above it. Its cell
+in the GDS is empty, and the power-management team's layout must be merged
+there. The chip sees none of this, since the block's abstract obstructs every
+layer.
+
+Estimates
+---------
+
+These figures rest on the SRAMs' typical-only views (``fakeregfile_64x64``,
+``fakeram7_64x28``, with 10% derates) or on the sensor views that we wrote,
+and are estimates:
+
+- the slack of paths through the SRAMs inside the block, which are the
+  partition's critical paths,
+- the power (264.7 mW) and the current drawn,
+- every static drop figure above, the sensor's pins included,
+- the timing of the sensor interface, whose views carry the same figures at
+  every corner.
+
+The timing at the block's pins does not pass through an SRAM.
+
+Open items
+----------
+
+- Two ``M4.S.2`` DRC markers in top run 07 lie between the M4 pin of
+  ``lit_in_valid`` (y = 88.572 um) and a VSS via pad 14 nm from it. The
+  scripts now stand the M5 pairs of the side margins 0.396 um in from the
+  edges, which takes effect in the next top run. That run rebuilds every stage
+  after the floorplan, so every figure here and the pin table will be written
+  again.
+- The worst clock edge at a register pin was 58.7 ps at TT in top run 07,
+  inside the kit's 60 ps but over the 54 ps to which flat timing now holds the
+  top's clock pins (the cost unit's clock gate read 70.9 ps). The scripts
+  build the tree to that figure from the next top run.
+- In top run 07 the abstract's M9 straps reach 9 nm past the south and north
+  edges, and its obstructions, which span the bounding box of every shape,
+  9 nm past the south edge and 23 nm past the north edge. pdngen runs a core
+  grid's vertical straps half a rail width past the core area, which is the
+  die here. The top row's VSS rail lay centred on the north edge, so the
+  rail, its cuts and the pads of its via stacks up to M5 reached 9 to 23 nm
+  outside, and pdngen stretched the VSS M5 straps over those pads. The power
+  grid script now ends the M9 straps on the edges and removes the row on the
+  north edge, with its taps, before it builds the grid. The north margin
+  keeps six of its seven rows, and the 31 buffers that stood in the removed
+  row in top run 07 move south. The power grid database of the new script
+  has no shape outside the outline, and an abstract written from it passes
+  the view check's outline item. This takes effect from the next top run.
+- The timing models of top run 07 have the errors described under Timing
+  model, up to 21.1 ps at SS. The scripts now leave ``set_load`` out and give
+  the partition's model the edge of the top's tree, from the next top run.
+  The arcs through the partitions will still miss the 5 ps tolerance, by up
+  to 27.2 ps at SS, until the top's tree drives the four partitions' clock
+  pins with similar edges, and ``scan_out[8]`` reads 10.1 ps early at FF.
+- ``make signoff`` has not yet run in one piece from a clean checkout.
+
+Verification of the views
+-------------------------
+
+``make handoff-check`` runs ``checks/view_check.tcl`` on the hand-off folder.
+It prints a PASS or FAIL line for each item and fails on any miss, and on any
+session that does not run.
+
+- The tech, kit and macro LEFs and the block's abstract are read into an
+  empty OpenROAD session. The abstract must read without a warning, have the
+  outline of the plan, hold exactly the netlist's port bits, put each pin on
+  the edge and layer of the table under Outline and pins, carry ten M9 straps
+  for each supply over the full height, and keep every shape inside the
+  outline.
+- Each Liberty file of the block, the partition and the sensor is read by
+  OpenSTA (``read_liberty``) and by Yosys (``read_liberty -lib``) without an
+  error or a warning, and must name the voltage and temperature of its
+  corner.
+- At SS and FF, the timing model is linked alone in a one-instance netlist
+  and compared pin by pin with flat timing of both netlists and SPEF files,
+  under the same constraints, against the 5 ps tolerance above. The earliest
+  clock-to-output of each group is printed beside the model's.
+
+On the views of top run 07 and partition run 07 the check passed 32 items and
+failed 20: the outline item and the model items described above (12 at SS, 7
+at FF). Every Liberty file read cleanly, and at the inputs of the register
+port, at ``hist_ready`` and at the resets the model agreed with flat timing
+within 0.1 ps.
+
+With both levels' models written again by the new scripts from the same
+databases, it passed 36 items and failed 16: the outline item and the model
+items described under Timing model (8 at SS, 7 at FF). With an abstract
+written from the power grid database of the new grid script in place of the
+run's own, the outline item passed as well. ``HANDOFF_CHECK_FROM`` on the make
+command line points the check at another folder laid out as the hand-off,
+which it then reads as it is, without writing the hand-off folder first.
+
+We made it fail on a bad input by handing it the FF model as the SS one
+(``HANDOFF_CHECK_MODELS`` on the make command line). The Liberty item then
+fails with ``written for 0.77 V 0.0 C, not SS (0.63 V 100 C)``, and every SS
+timing item fails, the register port among them with a setup error of
++75.5 ps and a clock-to-output error of -310.3 ps. A copy of the hand-off
+folder with the FF model under the SS name, named by ``HANDOFF_CHECK_FROM``,
+fails in the same way (-315.2 ps with the new models), and a folder that does
+not exist stops the check with an error.
+
+The check ran against the build of top run 07 without running any flow stage,
+but for the top's floorplan and power grid behind the abstract above, which we
+built in a folder of our own. It does not judge the GDS, which the sign-off
+command checks, nor the sensor's layout, which we do not have.

@@ -455,6 +455,14 @@ These run outside the benches. Each was seen to fail once on a bad input.
      - Static drop at the sensor's supply pins, at most 1.5%, from the node
        voltages of the sign-off run's drop analysis
      - copy of run 05's VDD node voltages lowered by 20 mV, 2.90%
+   * - ``checks/view_check.tcl``
+     - The hand-off views as integration reads them: the abstract's outline,
+       pins, edges and layers in an empty OpenROAD floorplan, every Liberty
+       file in OpenSTA and Yosys at its corner's voltage and temperature, and
+       the block's timing model against flat timing of both netlists at SS
+       and FF within 5 ps at each port group
+     - a hand-off folder with the FF model under the SS name (26 items
+       failed, the register port's clock-to-output 315 ps off)
    * - ``checks/floorplan_check.py``
      - Outline, utilisation per level and per side of the sensor (the
        partition and the band's east side between 48.6% and 59.4%), halo,

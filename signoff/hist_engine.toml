@@ -146,3 +146,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after synthesis"
+
+# REBUILT VIEWS
+# The committed sensor views against what their generators write again
+# (make pm_sensor-views).
+[[rebuilt]]
+committed = "views/pm_sensor.lef"
+built = "$build/pm_sensor/views/pm_sensor.lef"
+
+[[rebuilt]]
+committed = "views/pm_sensor_*.lib"
+built = "$build/pm_sensor/views/pm_sensor_*.lib"

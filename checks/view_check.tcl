@@ -1,0 +1,360 @@
+# Run in openroad from the project's root, in the make environment of
+# flow/handoff.mk. The timing sessions run this same file in sta with
+# VIEW_SESSION set.
+set out $::env(VIEW_OUT)
+file mkdir $out
+
+# SPECIFICATION
+set outline {217.782 154.44}
+set pin_rules {
+  west M4 {lit_in_valid lit_in_data lit_in_ready}
+  east M4 {lit_out_valid lit_out_data lit_out_ready hist_valid hist_data hist_ready}
+  north M5 {core_clk core_rst_n sensor_clk sensor_rst_n reg_req reg_write reg_addr reg_wdata reg_ack reg_rdata
+            sensor_alarm scan_en scan_in scan_out}
+}
+set supply_layer M9
+set corner_conditions {SS {0.63 100} TT {0.70 25} FF {0.77 0}}
+set periods {core_clk 1000 sensor_clk 20000}
+set sensor_ports {scan_in[10] scan_out[10] sensor_rst_n sensor_alarm}
+set tolerance 5.0 ;# ps, either way
+
+proc port_clock {name} {
+  expr {$name in $::sensor_ports ? "sensor_clk" : "core_clk"}
+}
+
+# Both sides of the model comparison see these constraints: the functional
+# mode's clocks and scan enable, ideal input edges, the specification's
+# output load, and no derate or uncertainty. The resets have no hold check,
+# as in the block's own constraints, since their release is retimed.
+proc boundary_constraints {} {
+  foreach {clock period} $::periods {
+    create_clock -name $clock -period $period [get_ports $clock]
+  }
+  set_propagated_clock [all_clocks]
+  set_clock_groups -asynchronous -group core_clk -group sensor_clk
+  set_case_analysis 0 [get_ports scan_en]
+  set_load 5 [all_outputs]
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {[dict exists $::periods $name] || $name eq "scan_en"} continue
+    if {[get_property $port direction] eq "input"} {
+      set_input_delay 0 -clock [port_clock $name] $port
+    } else {
+      set_output_delay 0 -clock [port_clock $name] $port
+    }
+  }
+
+  # OpenSTA reads the text of this command as a list to record where the
+  # exception was set, so the ports come in a variable.
+  set resets [get_ports {core_rst_n sensor_rst_n}]
+  set_false_path -hold -from $resets
+}
+
+# {name direction width} of each port of the top netlist's module.
+proc netlist_ports {netlist} {
+  set text [read [set file [open $netlist]]][close $file]
+  set module [string range $text [string first "module hist_engine" $text] [string first endmodule $text]]
+  set ports {}
+  foreach {- direction high low name} [regexp -all -inline -line {^\s*(input|output)\s*(?:\[(\d+):(\d+)\])?\s*(\w+)\s*;} $module] {
+    lappend ports [list $name $direction [expr {$high eq "" ? 0 : $high - $low + 1}]]
+  }
+  return $ports
+}
+
+# The model stands alone in a one-instance netlist with the block's ports.
+proc write_wrapper {path} {
+  set ports [netlist_ports $::env(VIEW_TOP_NETLIST)]
+  set file [open $path w]
+  puts $file "module hist_engine_view ([join [lmap port $ports {lindex $port 0}] {, }]);"
+  foreach port $ports {
+    lassign $port name direction width
+    set range [expr {$width ? [format {[%d:0] } [expr {$width - 1}]] : ""}]
+    puts $file "  $direction $range$name;"
+  }
+  puts $file "  hist_engine u_block ([join [lmap port $ports {format .%s(%s) [lindex $port 0] [lindex $port 0]}] {, }]);"
+  puts $file endmodule
+  close $file
+}
+
+# TIMING SESSION
+proc run_session {session corner} {
+  global out
+  suppress_msg 1212
+  if {$session eq "liberty"} {
+    read_liberty $::env(VIEW_LIB)
+    return
+  }
+  if {$session eq "flat"} {
+    foreach lib $::env(VIEW_FLAT_LIBS_$corner) {
+      read_liberty $lib
+    }
+    read_verilog $::env(VIEW_PARTITION_NETLIST)
+    read_verilog $::env(VIEW_TOP_NETLIST)
+    link_design hist_engine
+    read_spef $::env(VIEW_TOP_SPEF)
+    set partitions [get_cells -filter "ref_name == hist_partition" *]
+    if {[llength $partitions] != 4} {
+      error "expected 4 partitions, found [llength $partitions]"
+    }
+    foreach partition $partitions {
+      read_spef -path [get_full_name $partition] $::env(VIEW_PARTITION_SPEF)
+    }
+  } else {
+    write_wrapper $out/hist_engine_view.$corner.v
+    read_liberty [dict get $::env(VIEW_MODELS) $corner]
+    read_verilog $out/hist_engine_view.$corner.v
+    link_design hist_engine_view
+  }
+  boundary_constraints
+
+  # A port whose net reaches no pin (reg_wdata[31:16]) reads a slack of 0.
+  set file [open $out/$session.$corner.ports w]
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    set slacks [list [get_property $port slack_max] [get_property $port slack_min]]
+    if {![llength [get_pins -quiet -of_objects [get_nets -quiet $name]]]} {
+      set slacks {INF INF}
+    }
+    puts $file [list $name [get_property $port direction] {*}$slacks]
+  }
+  close $file
+}
+
+if {[info exists ::env(VIEW_SESSION)]} {
+  run_session $::env(VIEW_SESSION) $::env(VIEW_CORNER)
+  exit 0
+}
+
+# CHECKS
+set failures 0
+proc verdict {passed text} {
+  puts "[expr {$passed ? "PASS" : "FAIL"}]  $text"
+  if {!$passed} {
+    incr ::failures
+  }
+}
+proc sample {items} {
+  return "[join [lrange $items 0 4] {, }][expr {[llength $items] > 5 ? ", ..." : ""}]"
+}
+set threads $::env(THREADS)
+
+# ABSTRACT
+read_lef $::env(VIEW_TECH_LEF)
+foreach lef $::env(VIEW_LEFS) {
+  read_lef $lef
+}
+set status [catch {tee -quiet -variable messages [list read_lef $::env(VIEW_BLOCK_LEF)]} error]
+set complaints [regexp -all -inline -line {^\[(?:WARNING|ERROR) .*$} [expr {$status ? $error : $messages}]]
+verdict [expr {!$status && ![llength $complaints]}] "abstract read in an empty session: [expr {$status || [llength $complaints] ? [sample $complaints] : "no warning"}]"
+
+set db [ord::get_db]
+set dbu [[$db getTech] getDbUnitsPerMicron]
+set master [$db findMaster hist_engine]
+if {$master eq "NULL"} {
+  verdict 0 "abstract: no macro hist_engine"
+} else {
+  set width [expr {double([$master getWidth]) / $dbu}]
+  set height [expr {double([$master getHeight]) / $dbu}]
+  verdict [expr {abs($width - [lindex $outline 0]) < 0.001 && abs($height - [lindex $outline 1]) < 0.001 && [$master getType] eq "BLOCK"}] \
+    "abstract size [format %.3f $width] x [format %.3f $height] um, class [$master getType]"
+
+  # Each signal pin by the edge that its shapes touch.
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        dict lappend shapes [$mterm getName] [list [[$box getTechLayer] getName] \
+          [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+      }
+    }
+  }
+  set expected {}
+  foreach port [netlist_ports $::env(VIEW_TOP_NETLIST)] {
+    lassign $port name direction bits
+    if {$bits} {
+      for {set bit 0} {$bit < $bits} {incr bit} {
+        lappend expected "$name\[$bit\]"
+      }
+    } else {
+      lappend expected $name
+    }
+  }
+  set signal_pins [lsearch -all -inline -not -regexp [dict keys $shapes] {^(VDD|VSS)$}]
+  set ruled [concat {*}[lmap {edge layer names} $pin_rules {set names}]]
+  set missing [lmap name $expected {expr {$name in $signal_pins ? [continue] : $name}}]
+  set extra [lmap name $signal_pins {expr {$name in $expected ? [continue] : $name}}]
+  set unruled [lmap name $signal_pins {expr {[regsub {\[\d+\]$} $name {}] in $ruled ? [continue] : $name}}]
+  set wrong [concat $missing $extra $unruled]
+  verdict [expr {![llength $wrong]}] "abstract pins against the netlist's [llength $expected] port bits:\
+    [llength $missing] missing, [llength $extra] extra, [llength $unruled] on no edge of the specification[expr {[llength $wrong] ? " ([sample $wrong])" : ""}]"
+
+  foreach {edge layer names} $pin_rules {
+    set wrong {}
+    set count 0
+    foreach pin $signal_pins {
+      if {[regsub {\[\d+\]$} $pin {}] ni $names} continue
+      incr count
+      set touches 0
+      foreach shape [dict get $shapes $pin] {
+        lassign $shape shape_layer x0 y0 x1 y1
+        if {$shape_layer ne $layer} {
+          lappend wrong "$pin on $shape_layer"
+        }
+        set touches [expr {$touches || ($edge eq "west" && $x0 <= 0) || ($edge eq "east" && $x1 >= [lindex $outline 0]) || ($edge eq "north" && $y1 >= [lindex $outline 1])}]
+      }
+      if {!$touches} {
+        lappend wrong "$pin off the $edge edge"
+      }
+    }
+    verdict [expr {$count && ![llength $wrong]}] "$edge pins: $count on $layer at the $edge edge[expr {[llength $wrong] ? ", [llength $wrong] wrong: [sample $wrong]" : ""}]"
+  }
+
+  foreach {net use} {VDD POWER VSS GROUND} {
+    set mterm [$master findMTerm $net]
+    set wrong {}
+    set straps 0
+    if {$mterm ne "NULL" && [$mterm getSigType] eq $use} {
+      foreach shape [dict get $shapes $net] {
+        lassign $shape shape_layer x0 y0 x1 y1
+        if {$shape_layer ne $supply_layer || $y0 > 0 || $y1 < [lindex $outline 1]} {
+          lappend wrong "$shape_layer at x [format %.3f $x0]"
+        } else {
+          incr straps
+        }
+      }
+    }
+    verdict [expr {$straps && ![llength $wrong]}] "$net: $straps $supply_layer straps over the full height[expr {[llength $wrong] ? ", [llength $wrong] other shapes: [sample $wrong]" : ""}]"
+  }
+
+  # A shape past the outline reaches into whatever the chip places beside the block.
+  set outside {}
+  set everything [dict values $shapes]
+  foreach box [$master getObstructions] {
+    lappend everything [list [list OBS:[[$box getTechLayer] getName] [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+      [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]]
+  }
+  foreach pin_shapes $everything {
+    foreach shape $pin_shapes {
+      lassign $shape shape_layer x0 y0 x1 y1
+      set past [expr {max(-$x0, -$y0, $x1 - [lindex $outline 0], $y1 - [lindex $outline 1])}]
+      if {$past > 0.0005} {
+        dict set outside $shape_layer [expr {max($past, [dict exists $outside $shape_layer] ? [dict get $outside $shape_layer] : 0)}]
+      }
+    }
+  }
+  verdict [expr {![dict size $outside]}] "every pin and obstruction inside the outline[expr {[dict size $outside] ? ": [join [lmap {layer past} $outside {format "%s up to %.0f nm past" $layer [expr {$past * 1000}]}] {, }]" : ""}]"
+}
+
+# LIBERTY
+foreach {corner lib} [concat $::env(VIEW_MODELS) $::env(VIEW_LIBERTY)] {
+  set problems {}
+  if {[catch {exec env VIEW_SESSION=liberty VIEW_CORNER=$corner VIEW_LIB=$lib $::env(VIEW_STA) -no_init -no_splash -exit [info script] 2>@1} log] \
+      || [regexp -line {^(Error|Warning).*$} $log line]} {
+    lappend problems "OpenSTA: [expr {[info exists line] ? $line : [lindex [split $log \n] end]}]"
+  }
+  unset -nocomplain line
+  if {[catch {exec $::env(VIEW_YOSYS) -q -p "read_liberty -lib $lib" 2>@1} log] || [string trim $log] ne ""} {
+    lappend problems "Yosys: [lindex [split [string trim $log] \n] 0]"
+  }
+  set text [read [set file [open $lib]]][close $file]
+  if {![regexp {nom_voltage\s*:\s*([0-9.]+)} $text - volts] || ![regexp {nom_temperature\s*:\s*(-?[0-9.]+)} $text - degrees]} {
+    lassign {? ?} volts degrees
+  }
+  lassign [dict get $corner_conditions $corner] want_volts want_degrees
+  if {![string is double $volts] || abs($volts - $want_volts) > 0.001 || abs($degrees - $want_degrees) > 0.01} {
+    lappend problems "written for $volts V $degrees C, not $corner ($want_volts V $want_degrees C)"
+  }
+  verdict [expr {![llength $problems]}] "liberty [file tail $lib] as $corner: [expr {[llength $problems] ? [join $problems {; }] : "OpenSTA and Yosys read it, $volts V $degrees C"}]"
+}
+
+# TIMING MODEL
+# The model's setup and hold margins and clock-to-output delays at each port,
+# against flat timing of both netlists with their parasitics. An error is
+# model minus flat, so a positive one is pessimistic. The model has one
+# clock-to-output delay, the latest, and the earliest from flat timing is
+# reported beside it.
+set groups {
+  "west stream" {lit_in_valid lit_in_data lit_in_ready}
+  "east stream" {lit_out_valid lit_out_data lit_out_ready}
+  "histogram" {hist_valid hist_data hist_ready}
+  "register port" {reg_req reg_write reg_addr reg_wdata reg_ack reg_rdata}
+  "scan" {scan_in scan_out}
+  "sensor alarm" {sensor_alarm}
+  "resets" {core_rst_n sensor_rst_n}
+}
+# A slack of INF means that no path is timed.
+proc timed {slack} {
+  expr {[string is double -strict $slack] && ![string match -nocase *inf* $slack]}
+}
+
+set slacks {}
+foreach corner {SS FF} {
+  foreach session {flat model} {
+    set log $out/$session.$corner.log
+    file delete $out/$session.$corner.ports
+    catch {exec env VIEW_SESSION=$session VIEW_CORNER=$corner $::env(VIEW_STA) -no_init -no_splash -threads $threads -exit [info script] > $log 2>@1}
+    if {![file exists $out/$session.$corner.ports]} {
+      verdict 0 "$corner $session timing did not run (see $log)"
+      continue
+    }
+    set file [open $out/$session.$corner.ports]
+    while {[gets $file line] >= 0} {
+      dict set slacks $corner $session [lindex $line 0] [lrange $line 1 end]
+    }
+    close $file
+  }
+  if {![dict exists $slacks $corner flat] || ![dict exists $slacks $corner model]} continue
+
+  set earliest {}
+  foreach {group names} $groups {
+    set results {}
+    dict for {name flat} [dict get $slacks $corner flat] {
+      if {[regsub {\[\d+\]$} $name {}] ni $names} continue
+      set model [expr {[dict exists $slacks $corner model $name] ? [dict get $slacks $corner model $name] : {none INF INF}}]
+      set period [dict get $periods [port_clock $name]]
+      lassign $flat direction flat_max flat_min
+      lassign $model - model_max model_min
+      if {$direction eq "input"} {
+        set arcs [list setup $period $flat_max $model_max hold 0 $flat_min $model_min]
+      } else {
+        set arcs [list clock-to-output $period $flat_max $model_max]
+        if {[timed $flat_min]} {
+          dict lappend earliest $group [list $flat_min $name]
+        }
+      }
+      foreach {arc offset flat_slack model_slack} $arcs {
+        set values [lmap slack [list $flat_slack $model_slack] {expr {[timed $slack] ? $offset - $slack : "none"}}]
+        lassign $values flat_value model_value
+        if {$flat_value eq "none" && $model_value eq "none"} continue
+        set error [expr {"none" in $values ? "none" : $model_value - $flat_value}]
+        dict lappend results $arc [list $error $name $model_value $flat_value]
+      }
+    }
+    foreach arc {setup hold clock-to-output} {
+      if {![dict exists $results $arc]} continue
+      set items [dict get $results $arc]
+      set missing [lsearch -all -inline -index 0 $items none]
+      set worst {}
+      foreach item [lsearch -all -inline -index 0 -not $items none] {
+        if {$worst eq "" || abs([lindex $item 0]) > abs([lindex $worst 0])} {
+          set worst $item
+        }
+      }
+      set text "$corner $group $arc, [llength $items] pin[expr {[llength $items] > 1 ? "s" : ""}]: "
+      if {[llength $missing]} {
+        append text "no arc in [expr {[lindex $missing 0 2] eq "none" ? "the model" : "flat timing"}] at [sample [lmap item $missing {lindex $item 1}]]"
+      } else {
+        append text [format "worst %+.1f ps at %s (model %.1f, flat %.1f)" {*}$worst]
+      }
+      verdict [expr {![llength $missing] && abs([lindex $worst 0]) <= $tolerance}] $text
+    }
+  }
+  dict for {group items} $earliest {
+    lassign [lindex [lsort -real -index 0 $items] 0] value name
+    set model_value [expr {[dict get $periods [port_clock $name]] - [lindex [dict get $slacks $corner model $name] 1]}]
+    puts [format "NOTE  %s %s earliest clock-to-output %.1f ps at %s in flat timing, %.1f ps in the model" $corner $group $value $name $model_value]
+  }
+}
+
+puts "tolerance $tolerance ps; $failures failed"
+exit [expr {$failures ? 1 : 0}]

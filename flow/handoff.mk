@@ -1,0 +1,92 @@
+# HAND-OFF
+# Every view that chip integration takes, copied into one folder under the
+# names it is handed over by, with a manifest of checksums and sources. The
+# folder is written whole each time, so it never holds a stale file.
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+
+# Pairs of hand-off name and source. A level's SDC files source its common
+# constraints, which travel with them.
+handoff_sdcs = $($(1)_TIMING_SDCS) $(subst .func.,.common.,$(filter %.func.sdc,$($(1)_TIMING_SDCS)))
+handoff_level = $(1).gds:$(BUILD_DIR)/$(1)/6_final.gds $(1).lef:$(BUILD_DIR)/$(1)/$(1).lef \
+  $(foreach view,$(VIEWS),$(1)_$(view).lib:$(BUILD_DIR)/$(1)/$(1)_$(view).lib) \
+  $(1).v:$(BUILD_DIR)/$(1)/6_final.v $(1).spef:$(BUILD_DIR)/$(1)/6_final.spef \
+  $(foreach sdc,$(call handoff_sdcs,$(1)),$(notdir $(sdc)):$(sdc))
+
+# The sensor views that we wrote, and the simulation models that the
+# netlists need: the sensor's, the package that sets its readings, and the
+# two SRAMs'.
+handoff_sensor_views := $(filter views/pm_sensor%,$(hist_engine_MACRO_LEFS) \
+  $(foreach corner,$(KIT_CORNERS),$(call macro_libs,$(corner))))
+handoff_models := $(hist_engine_MACRO_MODELS)
+
+HANDOFF_FILES := $(call handoff_level,hist_engine) $(call handoff_level,hist_partition) \
+  $(foreach file,$(handoff_sensor_views) $(handoff_models),$(notdir $(file)):$(file))
+handoff_sources = $(foreach pair,$(HANDOFF_FILES),$(lastword $(subst :, ,$(pair))))
+
+# The extraction rules have one corner, so one SPEF per level serves SS, TT
+# and FF, and the manifest says so rather than holding copies under corner
+# names.
+.PHONY: handoff
+handoff: $(handoff_sources)
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	{ echo "hist_engine hand-off views, commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)$$(git diff --quiet HEAD -- 2>/dev/null || echo ' with local changes')"; \
+	  echo; \
+	  echo "- hist_engine_{slow,typical,fast}.lib and hist_partition_{slow,typical,fast}.lib are timing models at SS (0.63 V, 100 C),"; \
+	  echo "  TT (0.70 V, 25 C) and FF (0.77 V, 0 C), each written alone from the functional constraints without driving cells or derates."; \
+	  echo "- hist_engine.spef and hist_partition.spef come from the kit's extraction rules, which have one corner, so each serves SS, TT"; \
+	  echo "  and FF. Flat timing reads hist_engine.spef for the top and hist_partition.spef with -path for u_partition_0 to u_partition_3."; \
+	  echo "- hist_engine.gds holds the four partitions. The cells of the SRAMs and of pm_sensor are empty."; \
+	  echo "- The .func.sdc and .shift.sdc files source the .common.sdc beside them, which sources the sign-off command's sdc.tcl"; \
+	  echo "  (/opt/signoff/sdc.tcl) for at_mean_arrival."; \
+	  echo "- pm_sensor.sv reads the package in pm_sensor_stimulus.sv. The SRAMs' LEF and Liberty are the kit's."; \
+	  echo "- doc/integration.rst of the commit above describes the block at its boundary and the known errors of the timing models."; \
+	  echo; \
+	  echo "sha256 file source"; } > $(HANDOFF_DIR)/MANIFEST.txt
+	for pair in $(HANDOFF_FILES); do \
+	  name=$${pair%%:*}; source=$${pair#*:}; \
+	  cp $$source $(HANDOFF_DIR)/$$name; \
+	  echo "$$(sha256sum < $(HANDOFF_DIR)/$$name | cut -d' ' -f1) $$name $$source" >> $(HANDOFF_DIR)/MANIFEST.txt; \
+	done
+	@echo "[handoff] $(words $(HANDOFF_FILES)) files in $(HANDOFF_DIR)"
+
+# SENSOR VIEWS
+# The committed sensor views written again from their generators, for the
+# sign-off command to compare with the committed ones.
+.PHONY: pm_sensor-views
+pm_sensor-views: views/gen_pm_sensor_lef.py views/gen_pm_sensor_lib.py
+	mkdir -p $(BUILD_DIR)/pm_sensor/views
+	cd $(BUILD_DIR)/pm_sensor && python3 $(CURDIR)/views/gen_pm_sensor_lef.py && python3 $(CURDIR)/views/gen_pm_sensor_lib.py
+
+# PIN TABLE
+# The pin table of the integration notes, from the routed top.
+.PHONY: handoff-pin-table
+handoff-pin-table: flow/pin_table.py $(BUILD_DIR)/hist_engine/6_final.odb
+	env PIN_TABLE_DB=$(BUILD_DIR)/hist_engine/6_final.odb PIN_TABLE_OUT=$(BUILD_DIR)/handoff_pin_table.rst \
+	  $(OPENROAD) -exit -no_init -threads 1 -python flow/pin_table.py
+	@echo "[handoff-pin-table] $(BUILD_DIR)/handoff_pin_table.rst"
+
+# VIEW CHECK
+# The block's views as integration reads them from the hand-off folder: the
+# abstract's pins, every Liberty file in OpenSTA and Yosys, and the timing
+# model against flat timing of the two netlists at SS and FF. The check
+# writes the hand-off folder first and reads it, unless HANDOFF_CHECK_FROM
+# names another folder of the same layout, which it then reads as it is.
+HANDOFF_CHECK_FROM ?=
+handoff_check_from = $(or $(HANDOFF_CHECK_FROM),$(HANDOFF_DIR))
+HANDOFF_CHECK_DIR := $(BUILD_DIR)/handoff_check
+HANDOFF_CHECK_MODELS ?= $(foreach corner,$(KIT_CORNERS),$(corner) $(handoff_check_from)/hist_engine_$(call corner_role,$(corner)).lib)
+handoff_check_liberty = $(foreach corner,$(KIT_CORNERS),\
+  $(corner) $(handoff_check_from)/hist_partition_$(call corner_role,$(corner)).lib $(corner) $(handoff_check_from)/pm_sensor_$(call corner_role,$(corner)).lib)
+handoff_flat_libs = $(patsubst views/%,$(handoff_check_from)/%,$(call flat_libs,$(1)))
+
+.PHONY: handoff-check
+handoff-check: $(if $(HANDOFF_CHECK_FROM),,handoff) checks/view_check.tcl
+	env VIEW_OUT=$(HANDOFF_CHECK_DIR) VIEW_STA=$(STA) VIEW_YOSYS=$(YOSYS) \
+	  VIEW_TECH_LEF=$(KIT_TECH_LEF) VIEW_BLOCK_LEF=$(handoff_check_from)/hist_engine.lef \
+	  VIEW_LEFS='$(KIT_LEFS) $(hist_partition_MACRO_LEFS) $(filter $(KIT_DIR)/%,$(hist_engine_MACRO_LEFS)) $(handoff_check_from)/pm_sensor.lef $(handoff_check_from)/hist_partition.lef' \
+	  VIEW_MODELS='$(HANDOFF_CHECK_MODELS)' VIEW_LIBERTY='$(handoff_check_liberty)' \
+	  VIEW_FLAT_LIBS_SS='$(call handoff_flat_libs,SS)' VIEW_FLAT_LIBS_FF='$(call handoff_flat_libs,FF)' \
+	  VIEW_TOP_NETLIST=$(handoff_check_from)/hist_engine.v VIEW_TOP_SPEF=$(handoff_check_from)/hist_engine.spef \
+	  VIEW_PARTITION_NETLIST=$(handoff_check_from)/hist_partition.v VIEW_PARTITION_SPEF=$(handoff_check_from)/hist_partition.spef \
+	  $(OPENROAD) -exit -no_init -threads $(THREADS) checks/view_check.tcl
