@@ -12,14 +12,25 @@ foreach iterm [[[[ord::get_db_block] findBTerm core_clk] getNet] getITerms] {
 }
 
 # CONSTRAINTS
-# The functional constraints without their port drivers: write_timing_model would fold the driving cell into
-# every arc, and the top times its own drivers. set_driving_cell does nothing while they are read, sourced
-# files included.
-rename set_driving_cell set_driving_cell_skipped
-proc set_driving_cell {args} {}
+# The functional constraints without their port drivers and output loads: write_timing_model would fold the driving
+# cell into every arc, and the top times its own drivers. at_mean_arrival times the design while the file is read,
+# so a set_load left in place put the 5 fF into every clock-to-output delay under the model's own load tables. Both
+# commands do nothing while the file is read, sourced files included.
+foreach command {set_driving_cell set_load} {
+  rename $command ${command}_skipped
+  proc $command {args} {}
+}
 read_constraints [lindex $::env(TIMING_SDCS) 0]
-rename set_driving_cell {}
-rename set_driving_cell_skipped set_driving_cell
+foreach command {set_driving_cell set_load} {
+  rename $command {}
+  rename ${command}_skipped $command
+}
+
+# CLOCK EDGE
+# The edge that the top's tree delivers at a partition's clock pin, as in flow/timing_model.tcl: the slowest one in
+# top run 07 (u_partition_0, 71.8 ps at SS, 62.0 ps at TT, 58.4 ps at FF), rounded up to the next 5 ps. Before the
+# partition's tree is built its clocks are ideal, and the edge then moves only the model's clock tree path.
+set_input_transition [dict get {SS 75 TT 65 FF 60} $::env(CORNERS)] [get_ports core_clk]
 
 # MODEL
 set_wire_parasitics

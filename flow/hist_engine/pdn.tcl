@@ -18,6 +18,30 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# NORTH EDGE ROW
+# The top row's VSS rail would be centred on the die's north edge. The rail, its cuts and the pads of its via stacks
+# up to M5 then reached 9 to 23 nm past the outline, into whatever the chip places there. The row goes with its taps,
+# as the lowest row does at the south edge.
+set die_top [[$block getDieArea] yMax]
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  if {[$row_box yMax] != $die_top} {
+    continue
+  }
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box yMin] < [$row_box yMin] || [$box yMax] > [$row_box yMax] || [$box xMin] < [$row_box xMin]
+        || [$box xMax] > [$row_box xMax]} {
+      continue
+    }
+    if {[[$inst getMaster] getName] ne $::env(KIT_TAP_CELL)} {
+      error "[$inst getName] stands in the row on the north edge"
+    }
+    odb::dbInst_destroy $inst
+  }
+  odb::dbRow_destroy $row
+}
+
 # CORE GRID
 # Rails reach the M7 straps through M5 and M6 straps wherever the top has rows: the band, the north margin and the
 # side margins. M8 and M9 carry only power, and the M9 straps are the block's supply pins.
@@ -72,10 +96,12 @@ set m8_width 1.2
 set m8_offset [expr {fmod($sensor_centre_y - $m8_pitch / 4 - $m8_width / 2, $m8_pitch)}]
 add_pdn_stripe -grid top -layer M8 -width $m8_width -pitch $m8_pitch -spacing [expr {$m8_pitch / 2 - $m8_width}] \
   -offset $m8_offset
+# The M9 straps end on the north and south edges. Without -extend_to_boundary pdngen runs a core grid's vertical
+# straps half a rail width (9 nm) past the core area, which is the die here.
 set m9_pitch $::env(PDN_M9_PITCH_UM)
 set m9_width 1.6
 add_pdn_stripe -grid top -layer M9 -width $m9_width -pitch $m9_pitch -spacing [expr {$m9_pitch / 2 - $m9_width}] \
-  -offset [expr {$m9_pitch / 4}]
+  -offset [expr {$m9_pitch / 4}] -extend_to_boundary
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
@@ -111,12 +137,14 @@ add_pdn_connect -grid sensor -layers {M7 M8}
 pdngen
 
 # BLOCK SUPPLY PINS
-# pdngen also makes pin shapes of every strap and rail end on the die edge, so all but the M9 straps are removed.
+# pdngen also makes pin shapes of every strap and rail end on the die edge, the M9 straps' own ends included, so
+# every shape but the full-height M9 straps is removed.
+set die_height_dbu [[$block getDieArea] dy]
 foreach net {VDD VSS} {
   foreach bpin [[$block findBTerm $net] getBPins] {
     set edge_boxes {}
     foreach box [$bpin getBoxes] {
-      if {[[$box getTechLayer] getName] ne "M9"} {
+      if {[[$box getTechLayer] getName] ne "M9" || [$box getDY] != $die_height_dbu} {
         lappend edge_boxes $box
       }
     }
