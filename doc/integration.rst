@@ -10,11 +10,11 @@ the register port, both clocks, both resets, the sensor alarm and scan sit on
 the north edge. The interface note specifies the ports and registers cycle by
 cycle, and the plan gives the floorplan and clocking behind them.
 
-The block is not signed off. Its top level passes every check of the sign-off
-command but one (two M4 spacing markers, see Open items), and the partition is
-signed off. Figures below name the run that made them: top run 07 and
-partition run 07. Figures that a later top run will change (slack, drop,
-clock slew, insertion delay, the model's errors) are updated with that run.
+Both levels are signed off by the first clean ``make signoff`` (top run 09,
+partition run 07 reproduced, commit db11183). Figures below name the run that
+made them. Most were measured on top run 07, whose boundary timing, drop and
+pins run 09 matched closely (run 09 record); they are written again from the
+release run.
 
 Hand-off views
 --------------
@@ -232,8 +232,8 @@ mean arrival at the top's registers is 330 ps at SS and 186 ps at FF, and at
 the partitions' registers 346 ps and 198 ps. The chip's tree should treat the
 pin as a sink with that much insertion delay, so that the chip's registers
 beside the block are clocked together with the block's. The worst clock edge
-at a register pin of the top was 58.7 ps at TT in the sign-off run of top
-run 07, against the kit's 60 ps (see Open items).
+at a register pin of the top is 30.6 ps at TT in the sign-off run of top
+run 09 (39.6 ps at SS), against the kit's 60 ps.
 
 Budgets at the boundary
 -----------------------
@@ -679,16 +679,12 @@ The timing at the block's pins does not pass through an SRAM.
 Open items
 ----------
 
-- Two ``M4.S.2`` DRC markers in top run 07 lie between the M4 pin of
-  ``lit_in_valid`` (y = 88.572 um) and a VSS via pad 14 nm from it. The
-  scripts now stand the M5 pairs of the side margins 0.396 um in from the
-  edges, which takes effect in the next top run. That run rebuilds every stage
-  after the floorplan, so every figure here and the pin table will be written
-  again.
-- The worst clock edge at a register pin was 58.7 ps at TT in top run 07,
-  inside the kit's 60 ps but over the 54 ps to which flat timing now holds the
-  top's clock pins (the cost unit's clock gate read 70.9 ps). The scripts
-  build the tree to that figure from the next top run.
+- Top run 09, the first clean ``make signoff`` (commit db11183), is signed
+  off at both levels. The M4 spacing markers of top run 07 are gone: the M5
+  pairs of the side margins stand 0.396 um in from the edges, so their via
+  pads clear every side pin. The top's registers see at most 39.6 ps of clock
+  edge at SS and 30.6 ps at TT (58.7 ps at TT in run 07). The hand-off views
+  below come from that run's scripts, before the fixes that follow.
 - In top run 07 the abstract's M9 straps reach 9 nm past the south and north
   edges, and its obstructions, which span the bounding box of every shape,
   9 nm past the south edge and 23 nm past the north edge. pdngen runs a core
@@ -708,7 +704,9 @@ Open items
   The arcs through the partitions will still miss the 5 ps tolerance, by up
   to 27.2 ps at SS, until the top's tree drives the four partitions' clock
   pins with similar edges, and ``scan_out[8]`` reads 10.1 ps early at FF.
-- ``make signoff`` has not yet run in one piece from a clean checkout.
+- The fixes above came after top run 09 and have been run only as far as
+  the power grid and the views written again from run 07's databases. Release
+  1.0 needs one clean run with them.
 
 Verification of the views
 -------------------------

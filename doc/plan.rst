@@ -404,8 +404,37 @@ size up to the site width (0.054 um) and the row height (0.27 um).
        2.16 um north margin for the north port buffers.
 
 The block is 217.782 x 154.44 um, 1.41:1, against the specification's 3:2.
-The band's own utilisation comes out below 54% on the west side (41%) and
-overall (43%), because the east side sets its height.
+The east side sets the band's height, so the rest of the band is emptier.
+After placement the floorplan check reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Placed
+     - Routed
+     - Held to
+   * - Partition core
+     - 53.9%
+     - 56.1%
+     - 48.6% to 59.4%
+   * - Band east of the sensor
+     - 53.1%
+     - 57.7%
+     - 48.6% to 59.4%
+   * - Band west of the sensor
+     - 41.0%
+     - 45.3%
+     - at most 59.4%
+   * - Top, band and margins
+     - 43.1%
+     - 48.2%
+     - at most 59.4%
+
+The placed and routed figures come from top run 09 and partition run 07.
+The partition and the east side are held within a tenth of 54% either way.
+The west side and the top as a whole only carry what the east side leaves, so
+they are held from above.
 
 Static IR drop is shared out as 1.5% in the top, which covers the sensor's
 pins, and 1.0% in each partition. The specification's macro figures (32 x
@@ -429,6 +458,12 @@ Clock tree
   ends on one macro clock.
 - ``sensor_clk`` enters on the north edge above the sensor and has its own
   small tree.
+- The top's tree is built to 54 ps of clock edge at every register and clock
+  gate, a tenth under the kit's 60 ps at TT, at every corner, so that a
+  changed placement cannot tip it over. Leaves hold at most 12 registers
+  within 16 um, a leaf that still reads over 39 ps at SS on the placement
+  estimate gets a larger buffer, and a clock gate left on a branch gets a
+  buffer of its own. Flat timing holds the figure at SS, TT and FF.
 
 Flow
 ----

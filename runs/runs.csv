@@ -15,3 +15,4 @@ hist_engine,05,,signoff,50.0,0,-1.4,0,37,33634,first routed top (scripts landed 
 hist_engine,06,758e785,signoff,39.4,0,15.0,0,2,33634,second routed top; sign-off FAIL on port skew 52.8 ps, one clock pin at 68 ps, one pin short, IR 1.84% and 2.07% at the bank SRAMs, M4.S.2 at lit_in_valid; flat timing, scan and floorplan checks pass
 hist_engine,07,0828532,signoff,30.7,0,14.4,0,2,33634,third routed top; sign-off FAIL on drc only (M4.S.2 at lit_in_valid, 2 markers); IR 1.35%; recorded; own checks pass; flat setup +38.6 ps and hold +2.0 ps
 hist_engine,08,75ac616,signoff,43.8,0,15.0,0,,33634,0.2 um pins; stopped after a short of lit_in_valid to a VSS via pad and 85.9 ps clock slew at TT; flow's own extraction figures; pin length reverted
+hist_engine,09,db11183,signoff,39.4,0,14.2,0,0,33634,first clean make signoff from a fresh clone; SIGNOFF PASS at both levels (partition identical to run 07); 13 of 13 steps passed in 2 h 22 min; margin pairs 0.396 um in; tree at 30.6 ps TT; flat setup +34.5 ps and hold +4.0 ps; recorded
