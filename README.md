@@ -16,7 +16,7 @@ the cost unit, the register file and a thermal and supply sensor.
 commit db11183 (run 09, `runs/hist_engine_09_clean_signoff.rst`) rebuilt
 both levels from RTL to GDS and gave SIGNOFF PASS at `hist_partition` and at
 `hist_engine`, and every own check passed, with `signoff/pending` empty.
-Since then it lists one miss of the hand-off views' own check, below. The
+Since then it lists the hand-off views' own check and a slew miss of a later run, below. The
 RTL is frozen, and the outline is derived in the plan. Release 1.0, with the
 hand-off views and their check, has not been made yet; what stands open for
 it is listed below.
@@ -60,6 +60,9 @@ Open, and not part of the sign-off above:
   the commit that added them, `make signoff` also builds the hand-off folder
   and runs the view check, which stays a listed miss (`view_check` in
   `signoff/pending`) until the four partition clock pins see similar edges.
+- A full top run with those fixes (run 10, not clean) put the abstract
+  inside its outline but left two pins over the kit's 320 ps slew at SS
+  after the ECO's hold buffers on a merge net (listed in `signoff/pending`).
 - drc samples the die's windows (71 of 352). The side pins are cleared by
   construction (run 09 record).
 - Margins that stay thin: flat hold at FF +4.0 ps, partition drop 0.962% of
