@@ -44,7 +44,7 @@ esac
 # CELL MODELS
 # Yosys writes a model of every kit cell from its Liberty function, with
 # registers on nonblocking assignments, so that a zero-delay clock tree does
-# not race. The clock gate has no function there and comes from our own model.
+# not race. The clock gate has no function there and comes from the project's own model.
 if [ ! -s "$work/cells.v" ]; then
   script=""
   for lib in "$kit"/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_{R,L,SL}VT_SS_nldm_2*.lib.gz "$kit"/asap7sc7p5t_SEQ_{R,L,SL}VT_SS_nldm_220123.lib; do

@@ -26,7 +26,8 @@ step() {
   fi
 }
 
-# Only SIGNOFF PASS counts here.
+# Only SIGNOFF PASS counts here. The sign-off runs are release runs: nothing
+# may stand open in signoff/pending.
 signoff_pass() {
   signoff "$@" | tee /dev/stderr | tail -1 | grep -q "^SIGNOFF PASS"
 }
@@ -41,7 +42,7 @@ top_non_scan="u_core_reset_sync.* u_sensor_reset_sync.* core_reset_n_reg sensor_
 
 # PARTITION
 step partition_build make hist_partition-final THREADS="$THREADS"
-step partition_signoff signoff_pass run signoff/hist_partition.toml -j "$THREADS" --out build/signoff/hist_partition
+step partition_signoff signoff_pass run signoff/hist_partition.toml --release -j "$THREADS" --out build/signoff/hist_partition
 step partition_scan_chains env CHECK_DB=build/hist_partition/6_final.odb CHECK_CHAINS="$partition_chains" \
   CHECK_MAX_CHAIN_FLOPS="$partition_lengths" openroad -exit -no_init -python checks/scan_check.py
 step partition_scan_shift bash checks/scan_shift.sh build/hist_partition/6_final.v \
@@ -49,8 +50,9 @@ step partition_scan_shift bash checks/scan_shift.sh build/hist_partition/6_final
 
 # TOP LEVEL
 step top_build make hist_engine-gds THREADS="$THREADS"
+step layout_image make hist_engine-image
 step sensor_views make pm_sensor-views
-step top_signoff signoff_pass run signoff/hist_engine.toml -j "$THREADS" --out build/signoff/hist_engine
+step top_signoff signoff_pass run signoff/hist_engine.toml --release -j "$THREADS" --out build/signoff/hist_engine
 step top_scan_chains env CHECK_DB=build/hist_engine/6_final.odb CHECK_CHAINS="$top_chains" CHECK_NON_SCAN="$top_non_scan" \
   CHECK_MAX_CHAIN_FLOPS="$top_lengths" openroad -exit -no_init -python checks/scan_check.py
 step top_scan_shift bash checks/scan_shift.sh build/hist_engine/6_final.v \

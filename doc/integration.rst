@@ -56,7 +56,7 @@ integration reads them (see Verification of the views).
      - The same views of the partition, for flat timing and for an ECO.
    * - ``pm_sensor.lef``, ``pm_sensor_{slow,typical,fast}.lib``,
        ``pm_sensor.sv``, ``pm_sensor_stimulus.sv``
-     - The sensor views that we wrote from the power-management team's
+     - The sensor views that the project wrote from the power-management team's
        figures. The simulation model reads its readings and alarm from the
        package in ``pm_sensor_stimulus.sv``.
    * - ``fakeram7_64x28.sv``, ``fakeregfile_64x64.sv``
@@ -455,7 +455,7 @@ partition's views again and then the top's model from them.
   (``lit_in_ready``) and 57.9 ps at FF, so a hold check at the chip's
   registers against the model is optimistic by that much.
 
-We wrote both levels' models again with the new scripts from the final
+Both levels' models were written again with the new scripts from the final
 databases of top run 07 and partition run 07, the partition's first, and
 checked them against flat timing as ``make handoff-check`` does. The worst
 error of each group, model minus flat, is below. Setup and hold at
@@ -587,7 +587,7 @@ any time.
      - ``sensor_alarm`` falls at once, even with ``sensor_clk`` stopped. The
        other sensor-domain registers clear on ``sensor_clk`` edges.
 
-At power-up we assert both resets, start both clocks, hold each reset for its
+At power-up, assert both resets, start both clocks, hold each reset for its
 minimum length and release them in either order. Registers can be accessed
 once the core domain is out of reset. The block sends the current
 ``CTRL.sensor_en`` and ``SENSOR_TRIM`` to the sensor after each reset, so the
@@ -631,22 +631,22 @@ the final netlists (top run 07, partition run 07).
      - 34
      - no
 
-The shift procedure that we verified in a gate-level simulation of both final
-netlists is as follows:
+The shift procedure, as run in the gate-level simulation of both final
+netlists:
 
 - Hold ``core_rst_n`` and ``sensor_rst_n`` high and ``scan_en`` at 1 for the
   whole load or unload.
-- Run ``core_clk`` and ``sensor_clk`` at 200 MHz. We ran them on the same
-  edges.
-- Change ``scan_in`` away from the rising edge (we used the falling edge) and
+- Run ``core_clk`` and ``sensor_clk`` at 200 MHz. The simulation ran them on
+  the same edges.
+- Change ``scan_in`` away from the rising edge (the simulation used the falling edge) and
   read ``scan_out`` before the next rising edge.
 - A load or unload takes 1,046 shift cycles, 5.2 us. Shorter chains take
   leading fill bits.
 
 In shift the sensor macro's clock is stopped and ``sensor_alarm`` is held low.
 The SRAMs and the sensor are not scanned and have no bypass, so test patterns
-must treat their outputs as unknown. We have verified shift only, not
-capture.
+must treat their outputs as unknown. Shift has been simulated, capture
+has not.
 
 Sensor
 ------
@@ -664,7 +664,7 @@ Estimates
 ---------
 
 These figures rest on the SRAMs' typical-only views (``fakeregfile_64x64``,
-``fakeram7_64x28``, with 10% derates) or on the sensor views that we wrote,
+``fakeram7_64x28``, with 10% derates) or on the sensor views that the project wrote,
 and are estimates:
 
 - the slack of paths through the SRAMs inside the block, which are the
@@ -744,7 +744,7 @@ run's own, the outline item passed as well. ``HANDOFF_CHECK_FROM`` on the make
 command line points the check at another folder laid out as the hand-off,
 which it then reads as it is, without writing the hand-off folder first.
 
-We made it fail on a bad input by handing it the FF model as the SS one
+It was seen to fail on a bad input, the FF model handed over as the SS one
 (``HANDOFF_CHECK_MODELS`` on the make command line). The Liberty item then
 fails with ``written for 0.77 V 0.0 C, not SS (0.63 V 100 C)``, and every SS
 timing item fails, the register port among them with a setup error of
@@ -754,6 +754,6 @@ fails in the same way (-315.2 ps with the new models), and a folder that does
 not exist stops the check with an error.
 
 The check ran against the build of top run 07 without running any flow stage,
-but for the top's floorplan and power grid behind the abstract above, which we
-built in a folder of our own. It does not judge the GDS, which the sign-off
-command checks, nor the sensor's layout, which we do not have.
+but for the top's floorplan and power grid behind the abstract above, which
+were built in a separate folder. It does not judge the GDS, which the sign-off
+command checks, nor the sensor's layout, which the project does not have.

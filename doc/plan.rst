@@ -327,7 +327,7 @@ Sensor macro
 ------------
 
 ``pm_sensor`` is known only by its figures: 10 x 14 um, signal pins on M4 on
-its south edge, VDD and VSS on M5, 0.15 mA. We write its abstract (LEF with
+its south edge, VDD and VSS on M5, 0.15 mA. The project writes its abstract (LEF with
 M1 to M6 obstructed), its timing model (Liberty at SS, TT and FF, no power) and
 its simulation model. It is placed in the top within 30 um of the block's
 centre, keeps a 4 um halo free of cells, and no signal routes over it on M1 to
@@ -369,9 +369,9 @@ partitions' M6 pins and the block's supply pins are M9 straps.
 Outline
 ~~~~~~~
 
-The outline is fixed at RTL freeze. We derive it from the synthesised netlist
-at 54% utilisation in the partition and in the top band, and round every
-size up to the site width (0.054 um) and the row height (0.27 um).
+The outline is fixed at RTL freeze and derived from the synthesised netlist
+at 54% utilisation in the partition and in the top band, with every
+size rounded up to the site width (0.054 um) and the row height (0.27 um).
 
 .. list-table::
    :header-rows: 1
@@ -451,6 +451,13 @@ Clock tree
   in the band. The top tree drives the four partition clock pins, the top's
   registers and the bank memories, and serves each partition pin early by the
   insertion delay that the partition's timing view gives.
+- Each partition clock pin has a buffer of its own on the band's row nearest
+  the pin, in place of the tree buffer that reached it: a BUFx4f for the two
+  pins that face the band and a BUFx16f for the two across a partition from
+  it, so that all four see the same edge (about 21 ps at SS, 15 ps at TT and
+  13 ps at FF). The partition's timing model assumes that edge; with the
+  tree builder's own macro tree the edges ranged from 31.5 to 71.8 ps at SS,
+  and one model could not serve all four pins.
 - In a partition the memory clock pins hang on a tap ahead of the register
   leaves, so that they see the clock about 40 ps early. That covers the
   macro's 50 ps input hold against the lane registers without chains of hold
@@ -468,12 +475,12 @@ Clock tree
 Flow
 ----
 
-Our own Yosys and OpenROAD Tcl, one script per stage (synthesis, scan swap,
+The project's own Yosys and OpenROAD Tcl, one script per stage (synthesis, scan swap,
 floorplan and macros, power grid, placement and chain stitching, clock tree,
 repair, global route, detailed route, fill, ECO, GDS, timing views), each
 writing a database that the next reads, driven by make. The partition is built
 first and its views are written one corner per session, then the top. Scan
-flops are swapped and chains stitched by our own odb script, because the
+flops are swapped and chains stitched by the project's own odb script, because the
 tool's scan insertion fails on ASAP7.
 
 Scan chains

@@ -52,6 +52,51 @@ set max_wire {}
 if {[info exists ::env(REPAIR_MAX_WIRE_UM)]} {
   set max_wire [list -max_wire_length $::env(REPAIR_MAX_WIRE_UM)]
 }
+
+# A level may tighten the slew limit for this repair (ECO_MAX_SLEW_PS). A
+# net driven by a macro's output, whose driver cannot be sized, then gets a
+# buffer for all its loads on the row nearest the macro's pin on the side of
+# its loads, where its wire leaves the macro.
+if {[info exists ::env(ECO_MAX_SLEW_PS)]} {
+  set_max_transition $::env(ECO_MAX_SLEW_PS) [current_design]
+  set slew_buffers 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set loads {}
+      set worst 0
+      set load_y 0
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          set pin [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+          lappend loads $pin
+          set load_y [expr {$load_y + [lindex [$load getAvgXY] 2]}]
+          set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        }
+      }
+      if {$worst <= $::env(ECO_MAX_SLEW_PS) || ![llength $loads] || [llength [$net getBTerms]]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      set point [row_point_nearest $x $y [expr {$load_y / [llength $loads]}]]
+      if {$point eq ""} {
+        error "no row spans the pin [$inst getName]/[[$iterm getMTerm] getName]"
+      }
+      insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -load_pins $loads \
+        -location [list [expr {double([lindex $point 0]) / $dbu}] [expr {double([lindex $point 1]) / $dbu}]] \
+        -buffer_name eco_slew_$slew_buffers -net_name eco_slew_net_$slew_buffers
+      puts [format "ECO: %s at %.1f ps gets eco_slew_%d" [$net getName] $worst $slew_buffers]
+      incr slew_buffers
+    }
+  }
+  puts "ECO: $slew_buffers slew buffers on macro outputs"
+}
 repair_design {*}$max_wire
 repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 
@@ -110,9 +155,47 @@ dict for {name pins} $after {
 }
 puts "ECO: [llength $changed] nets to route again"
 global_route -end_incremental -congestion_report_file $level_dir/reports/6_5_congestion.rpt
+# The router stops after 16 iterations rather than its default 64. Where
+# violations are left, the nets in them lose their wires and are routed
+# again on the same guides, up to twice. In a trial on top run 10 with one
+# more buffer, one spacing marker against a partition's edge stood from the
+# 4th iteration to the 64th, which took 30 minutes.
+proc violation_nets {report} {
+  set nets {}
+  if {![file exists $report]} {
+    return $nets
+  }
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [[ord::get_db_block] findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial] && $name ni $nets} {
+        lappend nets $name
+      }
+    }
+  }
+  close $file
+  return $nets
+}
+
 if {[llength $changed]} {
   set_thread_count $::env(ROUTE_THREADS)
-  detailed_route -output_drc $level_dir/reports/6_5_route_drc.rpt -verbose 1
+  set drc_report $level_dir/reports/6_5_route_drc.rpt
+  detailed_route -output_drc $drc_report -droute_end_iter 16 -verbose 1
+  for {set round 1} {$round <= 2} {incr round} {
+    set stuck [violation_nets $drc_report]
+    if {![llength $stuck]} {
+      break
+    }
+    puts "ECO: round $round routes again the nets of the violations left: $stuck"
+    foreach name $stuck {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    detailed_route -output_drc $drc_report -droute_end_iter 16 -verbose 1
+  }
   check_antennas -report_file $level_dir/reports/6_5_antenna.rpt
 }
 

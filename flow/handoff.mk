@@ -12,7 +12,7 @@ handoff_level = $(1).gds:$(BUILD_DIR)/$(1)/6_final.gds $(1).lef:$(BUILD_DIR)/$(1
   $(1).v:$(BUILD_DIR)/$(1)/6_final.v $(1).spef:$(BUILD_DIR)/$(1)/6_final.spef \
   $(foreach sdc,$(call handoff_sdcs,$(1)),$(notdir $(sdc)):$(sdc))
 
-# The sensor views that we wrote, and the simulation models that the
+# The sensor views that the project wrote, and the simulation models that the
 # netlists need: the sensor's, the package that sets its readings, and the
 # two SRAMs'.
 handoff_sensor_views := $(filter views/pm_sensor%,$(hist_engine_MACRO_LEFS) \

@@ -173,5 +173,14 @@ hist_partition_GDS_ALLOW_EMPTY := fakeregfile_.*
 # The functional constraints, read without their port drivers and derates:
 # the top applies its own to the views.
 hist_partition_VIEWS_SDC := constraints/hist_partition.func.sdc
+# The edge at the clock pin, which the top's tree delivers through a buffer
+# of its own at each of the four pins: at global route in a trial on top run
+# 09's tree, 20.2 to 22.4 ps at SS, 14.8 to 16.0 ps at TT and 11.1 to 14.0 ps
+# at FF. The model assumes the middle of each range, so that it errs by at
+# most 1.5 ps of edge at any pin. A slower edge delays the partition's own
+# tree: with an ideal edge the model read 18 ps less insertion at SS than
+# with 48 ps.
+hist_partition_VIEWS_CLOCK_PORT := core_clk
+hist_partition_VIEWS_CLOCK_EDGE_PS := SS 21 TT 15 FF 13
 
 $(eval $(call flow_level_back,hist_partition))

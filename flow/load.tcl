@@ -77,3 +77,29 @@ proc read_constraints {sdc} {
     }
   }
 }
+
+# ROW POINT
+# The origin of a site on the rows that span x, for a cell that must stand
+# where a wire leaves a macro that has no rows around it: the row that adds
+# least to a wire from the point (x, y) to the row and on to the height
+# toward_y, where the wire's other end lies, and of those the nearest to the
+# point. Database units. Returns {} where no row spans x.
+proc row_point_nearest {x y toward_y} {
+  set best {}
+  set best_cost inf
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {$x < [$box xMin] || $x >= [$box xMax]} {
+      continue
+    }
+    set row_y [$box yMin]
+    set cost [list [expr {abs($row_y - $y) + abs($row_y - $toward_y)}] [expr {abs($row_y - $y)}]]
+    if {$best eq "" || [lindex $cost 0] < [lindex $best_cost 0]
+        || ([lindex $cost 0] == [lindex $best_cost 0] && [lindex $cost 1] < [lindex $best_cost 1])} {
+      set site [[$row getSite] getWidth]
+      set best [list [expr {[$box xMin] + ($x - [$box xMin]) / $site * $site}] $row_y]
+      set best_cost $cost
+    }
+  }
+  return $best
+}

@@ -21,16 +21,13 @@ foreach command {set_driving_cell set_timing_derate set_load} {
   rename ${command}_skipped $command
 }
 
-# PARTITION CLOCK EDGE
-# The top's tree drives each partition's clock pin with a real edge, and a
-# slower edge delays the partition's own tree (18 ps at SS with 48 ps rather
-# than an ideal edge). The figures are the slowest edge at a partition's clock
-# pin in top run 07, at u_partition_0 (71.8 ps at SS, 62.0 ps at TT, 58.4 ps
-# at FF), rounded up to the next 5 ps.
-set top $::env(SYNTH_TOP)
-if {$top eq "hist_partition"} {
-  set_input_transition [dict get {SS 75 TT 65 FF 60} $::env(CORNERS)] [get_ports core_clk]
+# CLOCK EDGE
+# A level whose clock pin is driven by a parent's tree with a known edge
+# names it per corner (VIEWS_CLOCK_EDGE_PS). A slower edge delays the
+# level's own tree, and an ideal one would make the model early.
+if {[info exists ::env(VIEWS_CLOCK_EDGE_PS)]} {
+  set_input_transition [dict get $::env(VIEWS_CLOCK_EDGE_PS) $::env(CORNERS)] [get_ports $::env(VIEWS_CLOCK_PORT)]
 }
 
 # MODEL
-write_timing_model -library_name ${top}_$::env(VIEW) -cell_name $top $level_dir/${top}_$::env(VIEW).lib
+write_timing_model -library_name $::env(SYNTH_TOP)_$::env(VIEW) -cell_name $::env(SYNTH_TOP) $level_dir/$::env(SYNTH_TOP)_$::env(VIEW).lib

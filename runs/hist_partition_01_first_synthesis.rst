@@ -18,11 +18,11 @@ memories:
 
 The plan estimated about 19,000 cells. The difference is in the logic, not in
 the function: the lane is 180 flops and an increment, and the merge chain and
-pass slice are plain registers and adders. We keep the measured count as the
-partition's planned size and size the die from it.
+pass slice are plain registers and adders. The measured count stays as the
+partition's planned size, and the die is sized from it.
 
 ABC's stock script built the lane's carry as a chain of OR3 gates, about
-990 ps from the memory clock to the forward register at SS before wires. Our
+990 ps from the memory clock to the forward register at SS before wires. The project's
 own delay script (strash, syn2, if, synch2, nf) gave about 740 ps for 7% more
 cell area, so the flow uses it.
 

@@ -4,7 +4,7 @@ hist_partition run 02: partition height for the block's outline
 With the partition 32.4 um high (118 rows) the block came out at
 195.75 x 168.48 um, 1.16:1, against the specification's outline of about 3:2.
 The height was set by 16 rows south of the lane SRAMs, which hold only a few
-cells, while the width follows from the utilisation. We lowered the partition
+cells, while the width follows from the utilisation. The partition was lowered
 to 106 rows, a die of 29.16 um, which still holds the 28.0 um SRAM with its
 0.27 um south keep-out and leaves two rows under it. At 54% the die becomes
 214.704 um wide, and the top's own floorplan then gives a block of
@@ -24,7 +24,7 @@ one horizontal layer over the SRAMs, carries 41% of its tracks instead of 32%,
 because the tiles are longer. Before repair at global route the lower one was
 closer to timing, and after repair both pass setup at SS with margin. The
 taller one still missed hold by 3.4 ps, which the later stages would have had
-to mend. We keep the lower partition.
+to mend. The lower partition stays.
 
 .. list-table::
    :header-rows: 1

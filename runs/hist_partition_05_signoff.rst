@@ -13,7 +13,7 @@ rows:
 
 At 29.16 um only five M6 pairs fit at 5.4 um, and the last one lies at
 24.8 um, 4.6 um below the top rows, where the SRAM clock buffers (BUFx16f,
-each switching 50 fF every cycle) sit beside the SRAMs' clock pins. We set
+each switching 50 fF every cycle) sit beside the SRAMs' clock pins. The flow sets
 the M6 pitch to 4.86 um (18 rows), which puts six pairs across the height
 again, the top one at 26.7 um, and rebuilt from the power grid. The drop fell
 to 0.962%, still at the same buffer, so most of what remains lies in the

@@ -10,7 +10,7 @@ the buffers that repair added, to its scan output, and holds the trace to the
 order that the flow stitched. The simulation (Icarus) uses cell models that
 Yosys writes from the kit's Liberty functions, with flops on nonblocking
 assignments, so that the zero-delay clock tree does not race. The clock gate,
-for which the Liberty has no function, uses our own model of the kit cell.
+for which the Liberty has no function, uses the project's own model of the kit cell.
 
 On the final netlist both chains pass:
 

@@ -276,6 +276,55 @@ foreach port $::env(CTS_CLOCK_PORTS) {
   }
 }
 puts "$gate_taps clock gates off the register leaves buffered"
+
+# PARTITION CLOCK PINS
+# One timing model serves all four partitions and assumes one clock edge at
+# its pin, so the four pins must see the same edge. The tree builder's macro
+# tree gave them 31.5 to 71.8 ps at SS in run 07, and the top's model then
+# missed flat timing by up to 29.6 ps on arcs through the partitions. Each
+# pin gets a buffer of its own on the row nearest the pin on the side of the
+# net's driver. The buffer takes the place in time of the tree buffer that
+# drove the pin, and is driven from that buffer's input: driven from the
+# pin's own net, it put the partitions' registers 7 to 27 ps after the top's
+# mean rather than 12 to 30 ps before it, and took 27 ps off the setup slack
+# after the tree (a trial top run before this change). Two pins face the
+# core band, and two lie across a partition from it, 32.7 um of wire away:
+# those take the stronger buffer, the others a weaker one, so that the edges
+# match (20.2 to 22.4 ps at SS, 14.8 to 16.0 at TT and 11.1 to 14.0 at FF at
+# global route in a trial on run 09's tree). The partition's timing model
+# assumes the edge that results.
+set partition_buffers 0
+foreach name [instances_of hist_partition] {
+  set iterm [[$block findInst $name] findITerm $::env(CTS_CLOCK_PORT)]
+  lassign [$iterm getAvgXY] found x y
+  set feeder [driver_of [$iterm getNet]]
+  lassign [$feeder getLocation] driver_x driver_y
+  set source_net [$iterm getNet]
+  if {[string match BUF* [[$feeder getMaster] getName]]} {
+    set source_net [[$feeder findITerm A] getNet]
+  }
+  set point [row_point_nearest $x $y $driver_y]
+  if {$point eq ""} {
+    error "no row spans the clock pin of $name"
+  }
+  if {abs([lindex $point 1] - $y) > $::env(CTS_PARTITION_FAR_UM) * $dbu} {
+    set master $::env(CTS_PARTITION_FAR_BUFFER)
+  } else {
+    set master $::env(CTS_PARTITION_NEAR_BUFFER)
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_clock_buffer]
+  set buffer_net [odb::dbNet_create $block ${name}_core_clk]
+  $buffer_net setSigType CLOCK
+  [$buffer findITerm A] connect $source_net
+  [$buffer findITerm Y] connect $buffer_net
+  $iterm connect $buffer_net
+  $buffer setLocation {*}$point
+  $buffer setPlacementStatus PLACED
+  incr partition_buffers
+  puts [format "%s: %s at (%.2f, %.2f) um, %.1f um from the pin" $name $master \
+    [um [lindex $point 0]] [um [lindex $point 1]] [um [expr {abs([lindex $point 1] - $y)}]]]
+}
+puts "$partition_buffers partition clock pins buffered"
 estimate_parasitics -placement
 
 set latencies [register_latencies]
@@ -431,6 +480,11 @@ unset_case_analysis $scan_enable
 repair_design -max_wire_length $::env(REPAIR_MAX_WIRE_UM)
 repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN_PS) -repair_tns 100
 repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN_PS)
+# Hold repair puts small buffers beside a path's driver, and one beside a
+# north-edge port drove 63 um of wire to its register across two partitions
+# in run 10. When the ECO routed that net again it read 28.5 fF rather than
+# 7.0 fF, and 328 ps at SS. The slew repair after hold sizes such buffers.
+repair_design -max_wire_length $::env(REPAIR_MAX_WIRE_UM)
 set_case_analysis 0 $scan_enable
 detailed_placement
 check_placement -verbose -report_file_name $level_dir/reports/6_1_check_placement.rpt

@@ -2,7 +2,7 @@
 # The partition is a hardened block. Synthesis keeps it as a black box, and
 # every later stage reads its abstract and its timing model for each corner.
 # These are the partition's own final views once all four exist, and until
-# then views that we write from its placed database (PARTITION VIEWS below).
+# then views written from its placed database (PARTITION VIEWS below).
 # The bank SRAM has a typical view only, which serves every corner with the
 # derate that the constraints put on it.
 hist_engine_CORNER_ROLES := SS:slow TT:typical FF:fast
@@ -157,6 +157,12 @@ hist_engine_CTS_BANK_TAP_BUFFER := BUFx12_ASAP7_75t_R
 hist_engine_CTS_GATE_TAP_BUFFER := BUFx4_ASAP7_75t_R
 hist_engine_CTS_LEAF_BUFFERS := BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R
 hist_engine_CTS_LEAF_SLEW_PS := 39
+# Each partition's clock pin gets a buffer of its own on the nearest row, the
+# stronger one where that row lies more than 10 um from the pin, across the
+# next partition, so that the four pins see the same edge.
+hist_engine_CTS_PARTITION_FAR_UM := 10
+hist_engine_CTS_PARTITION_FAR_BUFFER := BUFx16f_ASAP7_75t_R
+hist_engine_CTS_PARTITION_NEAR_BUFFER := BUFx4f_ASAP7_75t_R
 
 # REPAIR
 # At SS and FF together. The hold margin covers what extraction and the ECO's
@@ -189,6 +195,13 @@ hist_engine_FILL_CELLS := $(foreach vt,$(KIT_VTS),FILLER_ASAP7_75t_$(call vt_tag
 # misses left on the extracted layout get a buffer beside their endpoint.
 hist_engine_ECO_RCX_RULES := $(KIT_DIR)/rcx_patterns.rules
 hist_engine_ECO_HOLD_BUFFER := BUFx2_ASAP7_75t_R
+# A pin whose extracted slew reads over 280 ps at SS, seven eighths of the
+# kit's 320 ps, is repaired before the hold buffers go in: the hold buffers
+# and sign-off's own extraction took two pins in run 10 from under 320 ps to
+# 328 and 341 ps. A net that a partition drives, whose driver the top cannot
+# size, gets a buffer on the row nearest the partition's pin.
+hist_engine_ECO_MAX_SLEW_PS := 280
+hist_engine_ECO_SLEW_BUFFER := BUFx4_ASAP7_75t_R
 
 # GDS
 # The kit's layer map and cell layouts, and the partition's own GDS. The bank
@@ -255,7 +268,8 @@ $(hist_engine_INTERIM_VIEWS)/hist_partition.lef: flow/hist_engine/partition_abst
 	@mkdir -p $(dir $@)
 	$(call run_tool,$(BUILD_DIR)/hist_engine/logs/views_abstract.log,$(hist_partition.run) VIEWS_DIR=$(hist_engine_INTERIM_VIEWS) VIEWS_SOURCE=$(hist_engine_VIEWS_SOURCE) $(OPENROAD) -exit -no_init -threads $(THREADS) flow/hist_engine/partition_abstract.tcl)
 
-$(hist_engine_INTERIM_VIEWS)/hist_partition_%.lib: flow/hist_engine/partition_timing_model.tcl flow/load.tcl $(hist_engine_VIEWS_SOURCE) $(hist_partition_TIMING_SDCS)
+$(hist_engine_INTERIM_VIEWS)/hist_partition_%.lib: flow/hist_engine/partition_timing_model.tcl flow/load.tcl $(hist_engine_VIEWS_SOURCE) $(hist_partition_TIMING_SDCS) \
+    $(BUILD_DIR)/hist_partition/settings/VIEWS
 	@mkdir -p $(dir $@)
 	$(call run_tool,$(BUILD_DIR)/hist_engine/logs/views_timing_$*.log,$(hist_partition.run) CORNERS=$(patsubst %:$*,%,$(filter %:$*,$(hist_engine_CORNER_ROLES))) VIEWS_DIR=$(hist_engine_INTERIM_VIEWS) VIEWS_ROLE=$* VIEWS_SOURCE=$(hist_engine_VIEWS_SOURCE) $(OPENROAD) -exit -no_init -threads $(THREADS) flow/hist_engine/partition_timing_model.tcl)
 
@@ -322,6 +336,13 @@ hist_engine-ir-check: checks/sensor_ir.py $(BUILD_DIR)/hist_engine/6_final.odb
 
 hist_engine-checks: hist_engine-final-floorplan-check hist_engine-flat-timing hist_engine-vt-check hist_engine-ir-check
 
-$(BUILD_DIR)/hist_engine/reports/layout.png: flow/hist_engine/layout_image.tcl $(BUILD_DIR)/hist_engine/6_final.odb
-	$(call run_tool,$(BUILD_DIR)/hist_engine/logs/layout_image.log,$(hist_engine.run) IMAGE_DB=$(BUILD_DIR)/hist_engine/6_final.odb IMAGE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -no_splash -gui flow/hist_engine/layout_image.tcl)
+# LAYOUT PICTURE
+# Drawn from the block's final GDS: the partitions' and the top's cells, and
+# the outlines of the lane SRAMs, bank SRAMs and sensor, which are empty
+# cells in the GDS, from their abstracts. doc/layout.png is this file.
+$(BUILD_DIR)/hist_engine/reports/layout.png: flow/hist_engine/layout_gds_image.py $(BUILD_DIR)/hist_engine/6_final.gds
+	@mkdir -p $(dir $@)
+	$(call run_tool,$(BUILD_DIR)/hist_engine/logs/layout_image.log,env IMAGE_GDS=$(BUILD_DIR)/hist_engine/6_final.gds \
+	  IMAGE_LEFS='$(KIT_DIR)/lef/fakeregfile_64x64.lef $(KIT_DIR)/lef/fakeram7_64x28.lef views/pm_sensor.lef' \
+	  IMAGE_PNG=$(abspath $@) IMAGE_WIDTH=900 QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/hist_engine/layout_gds_image.py)
 hist_engine-image: $(BUILD_DIR)/hist_engine/reports/layout.png

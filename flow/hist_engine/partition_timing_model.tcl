@@ -27,10 +27,10 @@ foreach command {set_driving_cell set_load} {
 }
 
 # CLOCK EDGE
-# The edge that the top's tree delivers at a partition's clock pin, as in flow/timing_model.tcl: the slowest one in
-# top run 07 (u_partition_0, 71.8 ps at SS, 62.0 ps at TT, 58.4 ps at FF), rounded up to the next 5 ps. Before the
-# partition's tree is built its clocks are ideal, and the edge then moves only the model's clock tree path.
-set_input_transition [dict get {SS 75 TT 65 FF 60} $::env(CORNERS)] [get_ports core_clk]
+# The edge that the top's tree delivers at a partition's clock pin, as in
+# flow/timing_model.tcl. Before the partition's tree is built its clocks are
+# ideal, and the edge then moves only the model's clock tree path.
+set_input_transition [dict get $::env(VIEWS_CLOCK_EDGE_PS) $::env(CORNERS)] [get_ports $::env(VIEWS_CLOCK_PORT)]
 
 # MODEL
 set_wire_parasitics
