@@ -103,7 +103,25 @@ repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -skip_bu
 # Hold, for the same reason, by one buffer beside each endpoint that falls
 # short of the margin at either corner, which repair_timing would leave early
 # (RSZ-0064).
+#
+# A level may keep the nets that a macro drives as they are routed
+# (ECO_KEEP_MACRO_NETS): an endpoint on such a net that meets hold, if short
+# of the margin, keeps it. The incremental router sends a rerouted net that
+# crosses a partition round it: in top run 11 seven partition outputs read 46
+# to 93 ps of slew at SS before the ECO and 360 to 403 ps after it, where a
+# hold buffer had taken a merge register's place at the far end.
+proc macro_driven {pin} {
+  set net [sta::sta_to_db_net [$pin net]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set added 0
+set kept 0
 set endpoints {}
 foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
     -slack_max $::env(REPAIR_HOLD_MARGIN_PS)] {
@@ -112,6 +130,12 @@ foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endp
     continue
   }
   lappend endpoints [get_full_name $pin]
+  if {[info exists ::env(ECO_KEEP_MACRO_NETS)] && [$path_end slack] >= 0 && [macro_driven $pin]} {
+    puts [format "ECO: %s keeps its macro-driven net at %.1f ps of hold slack" [get_full_name $pin] \
+      [expr {[$path_end slack] * 1e12}]]
+    incr kept
+    continue
+  }
   set inst [sta::sta_to_db_inst [$pin instance]]
   lassign [$inst getLocation] x y
   set name [get_full_name $pin]
@@ -120,7 +144,7 @@ foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endp
     -buffer_name eco_hold_$added -net_name eco_hold_net_$added
   incr added
 }
-puts "ECO: $added hold buffers"
+puts "ECO: $added hold buffers, $kept endpoints on macro-driven nets kept"
 
 # LEGALISATION
 # Cells that stand already are locked, so that only the new and the resized

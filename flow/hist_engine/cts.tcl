@@ -33,7 +33,12 @@ puts "[llength $repeaters] repeaters removed from the margins"
 # Every port but the clocks gets a buffer at its pin, which the legaliser
 # moves into the margin beside it. The port keeps its own net, which carries
 # the port's name in the netlist, and the cells move to a new one. A port
-# already served by a lone buffer, such as a stitched scan output, keeps it.
+# already served by a lone buffer, such as a stitched scan output, keeps it,
+# and the buffer moves to the pin too: left beside the chain's last register
+# in the band, the buffer of scan_out[8] drove 27.8 fF of wire to the north
+# edge, 124 ps of edge at the pin at SS, and the block's timing model, whose
+# output arcs cannot follow such a wire, read its clock-to-output 7 to 8 ps
+# early (top run 11).
 # The buffers are made in the database, since the tool's insert_buffer
 # crashes on this netlist and its buffer_ports skips inputs under case
 # analysis, such as scan_en.
@@ -46,7 +51,14 @@ set buffer_master [[ord::get_db] findMaster $::env(CTS_PORT_BUFFER)]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   set net [$bterm getNet]
-  if {[$bterm getSigType] ne "SIGNAL" || $name in $::env(CTS_CLOCK_PORTS) || ![llength [$net getITerms]] || [lone_buffer $bterm]} {
+  if {[$bterm getSigType] ne "SIGNAL" || $name in $::env(CTS_CLOCK_PORTS) || ![llength [$net getITerms]]} {
+    continue
+  }
+  if {[lone_buffer $bterm]} {
+    set buffer [[lindex [$net getITerms] 0] getInst]
+    lassign [$bterm getFirstPinLocation] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
     continue
   }
   set base [string map {[ _ ] {}} $name]

@@ -195,13 +195,16 @@ hist_engine_FILL_CELLS := $(foreach vt,$(KIT_VTS),FILLER_ASAP7_75t_$(call vt_tag
 # misses left on the extracted layout get a buffer beside their endpoint.
 hist_engine_ECO_RCX_RULES := $(KIT_DIR)/rcx_patterns.rules
 hist_engine_ECO_HOLD_BUFFER := BUFx2_ASAP7_75t_R
-# A pin whose extracted slew reads over 280 ps at SS, seven eighths of the
-# kit's 320 ps, is repaired before the hold buffers go in: the hold buffers
-# and sign-off's own extraction took two pins in run 10 from under 320 ps to
-# 328 and 341 ps. A net that a partition drives, whose driver the top cannot
-# size, gets a buffer on the row nearest the partition's pin.
-hist_engine_ECO_MAX_SLEW_PS := 280
+# A net that a partition drives, whose driver the top cannot size, and whose
+# extracted slew reads over the kit's 320 ps at SS, gets a buffer on the row
+# nearest the partition's pin (merge_data[68] read 341 ps in run 10). The
+# ECO leaves every other net that a partition drives as it is routed, and
+# adds no hold buffer on one whose endpoint meets hold: the incremental
+# router took such nets round the partitions in run 11, from 46 to 93 ps of
+# slew to 360 to 403 ps.
+hist_engine_ECO_MAX_SLEW_PS := 320
 hist_engine_ECO_SLEW_BUFFER := BUFx4_ASAP7_75t_R
+hist_engine_ECO_KEEP_MACRO_NETS := 1
 
 # GDS
 # The kit's layer map and cell layouts, and the partition's own GDS. The bank
@@ -285,9 +288,16 @@ $(BUILD_DIR)/hist_engine/hist_engine.lef: flow/abstract.tcl flow/load.tcl $(BUIL
     $(BUILD_DIR)/hist_engine/settings/VIEWS
 	$(call run_tool,$(BUILD_DIR)/hist_engine/logs/7_abstract.log,$(hist_engine.run) $(hist_engine.openroad) flow/abstract.tcl)
 
-$(BUILD_DIR)/hist_engine/hist_engine_%.lib: flow/timing_model.tcl flow/load.tcl $(BUILD_DIR)/hist_engine/6_final.odb \
-    $(BUILD_DIR)/hist_engine/6_final.spef $(hist_engine_VIEWS_SDC) $(BUILD_DIR)/hist_engine/settings/VIEWS
-	$(call run_tool,$(BUILD_DIR)/hist_engine/logs/7_timing_$*.log,$(hist_engine.run) CORNERS=$(VIEW_CORNER_$*) VIEW=$* $(hist_engine.openroad) flow/timing_model.tcl)
+# The timing model comes from flat timing of both levels, each corner in a
+# session of its own (flow/hist_engine/block_timing_model.tcl).
+$(BUILD_DIR)/hist_engine/hist_engine_%.lib: flow/hist_engine/block_timing_model.tcl $(BUILD_DIR)/hist_engine/6_final.v \
+    $(BUILD_DIR)/hist_engine/6_final.spef $(BUILD_DIR)/hist_partition/6_final.v $(BUILD_DIR)/hist_partition/6_final.spef \
+    $(hist_engine_VIEWS_SDC) $(BUILD_DIR)/hist_engine/settings/VIEWS
+	$(call run_tool,$(BUILD_DIR)/hist_engine/logs/7_timing_$*.log,env BLOCK_LIBS='$(call flat_libs,$(VIEW_CORNER_$*))' \
+	  BLOCK_TOP_NETLIST=$(BUILD_DIR)/hist_engine/6_final.v BLOCK_TOP_SPEF=$(BUILD_DIR)/hist_engine/6_final.spef \
+	  BLOCK_PARTITION_NETLIST=$(BUILD_DIR)/hist_partition/6_final.v BLOCK_PARTITION_SPEF=$(BUILD_DIR)/hist_partition/6_final.spef \
+	  BLOCK_SDC=$(hist_engine_VIEWS_SDC) BLOCK_VIEW=$* BLOCK_LIB=$@ \
+	  $(STA) -no_init -no_splash -threads $(THREADS) -exit flow/hist_engine/block_timing_model.tcl)
 
 .PHONY: hist_engine-handoff
 hist_engine-handoff: $(BUILD_DIR)/hist_engine/6_final.gds $(BUILD_DIR)/hist_engine/6_final.v $(BUILD_DIR)/hist_engine/6_final.spef \
