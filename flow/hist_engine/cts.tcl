@@ -34,11 +34,14 @@ puts "[llength $repeaters] repeaters removed from the margins"
 # moves into the margin beside it. The port keeps its own net, which carries
 # the port's name in the netlist, and the cells move to a new one. A port
 # already served by a lone buffer, such as a stitched scan output, keeps it,
-# and the buffer moves to the pin too: left beside the chain's last register
-# in the band, the buffer of scan_out[8] drove 27.8 fF of wire to the north
-# edge, 124 ps of edge at the pin at SS, and the block's timing model, whose
-# output arcs cannot follow such a wire, read its clock-to-output 7 to 8 ps
-# early (top run 11).
+# but for the top's own scan ports: the buffer that scan stitching left
+# beside the last register of a chain drove scan_out[8]'s 27.8 fF of wire to
+# the north edge, with 124 ps of edge at the pin at SS, and the block's
+# timing model, whose output arcs cannot follow such a wire, read its
+# clock-to-output 7 to 8 ps early (top run 11). Those ports get a port
+# buffer at the pin as well. Moving the lone buffers to their pins instead
+# moved 45 buffers of other outputs out of the band, and repeaters that the
+# repair then put on their wires over the partitions could not be legalised.
 # The buffers are made in the database, since the tool's insert_buffer
 # crashes on this netlist and its buffer_ports skips inputs under case
 # analysis, such as scan_en.
@@ -54,11 +57,7 @@ foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ne "SIGNAL" || $name in $::env(CTS_CLOCK_PORTS) || ![llength [$net getITerms]]} {
     continue
   }
-  if {[lone_buffer $bterm]} {
-    set buffer [[lindex [$net getITerms] 0] getInst]
-    lassign [$bterm getFirstPinLocation] found x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+  if {[lone_buffer $bterm] && [lsearch -exact [concat {*}$::env(SCAN_CHAINS)] $name] < 0} {
     continue
   }
   set base [string map {[ _ ] {}} $name]
