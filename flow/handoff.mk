@@ -90,3 +90,13 @@ handoff-check: $(if $(HANDOFF_CHECK_FROM),,handoff) checks/view_check.tcl
 	  VIEW_TOP_NETLIST=$(handoff_check_from)/hist_engine.v VIEW_TOP_SPEF=$(handoff_check_from)/hist_engine.spef \
 	  VIEW_PARTITION_NETLIST=$(handoff_check_from)/hist_partition.v VIEW_PARTITION_SPEF=$(handoff_check_from)/hist_partition.spef \
 	  $(OPENROAD) -exit -no_init -threads $(THREADS) checks/view_check.tcl
+
+# BOUNDARY TABLE
+# The integration notes' tables of flat timing at the block's pins, from the
+# per-port slacks that the view check's flat sessions write.
+.PHONY: handoff-boundary-table
+handoff-boundary-table: flow/boundary_table.py
+	@test -f $(HANDOFF_CHECK_DIR)/flat.SS.ports -a -f $(HANDOFF_CHECK_DIR)/flat.FF.ports \
+	  || { echo "run make handoff-check first: no flat sessions in $(HANDOFF_CHECK_DIR)"; exit 1; }
+	env BOUNDARY_CHECK_DIR=$(HANDOFF_CHECK_DIR) BOUNDARY_TABLE_OUT=$(BUILD_DIR)/handoff_boundary_table.rst \
+	  $(PYTHON_EXE) flow/boundary_table.py

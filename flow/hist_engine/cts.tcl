@@ -382,7 +382,11 @@ foreach iterm $bank_pins {
 
 # A bank SRAM on the leaf net itself slowed that leaf's edges past the
 # kit's 60 ps at TT, so the SRAMs of each chosen leaf get a buffer of their
-# own beside the leaf buffer, driven from the same branch.
+# own, driven from the same branch. The buffer stands at the middle of its
+# SRAMs' clock pins: beside the leaf buffer, one drove two SRAM clock pins
+# (57 fF) over 33 um of wire, and after the ECO's detailed route had moved
+# that wire the pins saw a 143 ps edge at FF and missed hold by 4.5 ps in flat
+# timing (top run 12).
 set tap_master [[ord::get_db] findMaster $::env(CTS_BANK_TAP_BUFFER)]
 dict for {net iterms} $chosen {
   set leaf ""
@@ -398,7 +402,14 @@ dict for {net iterms} $chosen {
   foreach iterm $iterms {
     $iterm connect $tap_net
   }
-  $tap setLocation {*}[$leaf getLocation]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  $tap setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
   $tap setPlacementStatus PLACED
 }
 estimate_parasitics -placement
@@ -491,11 +502,6 @@ unset_case_analysis $scan_enable
 repair_design -max_wire_length $::env(REPAIR_MAX_WIRE_UM)
 repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN_PS) -repair_tns 100
 repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN_PS)
-# Hold repair puts small buffers beside a path's driver, and one beside a
-# north-edge port drove 63 um of wire to its register across two partitions
-# in run 10. When the ECO routed that net again it read 28.5 fF rather than
-# 7.0 fF, and 328 ps at SS. The slew repair after hold sizes such buffers.
-repair_design -max_wire_length $::env(REPAIR_MAX_WIRE_UM)
 set_case_analysis 0 $scan_enable
 detailed_placement
 check_placement -verbose -report_file_name $level_dir/reports/6_1_check_placement.rpt
