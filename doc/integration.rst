@@ -10,11 +10,12 @@ the register port, both clocks, both resets, the sensor alarm and scan sit on
 the north edge. The interface note specifies the ports and registers cycle by
 cycle, and the plan gives the floorplan and clocking behind them.
 
-Both levels are signed off by the first clean ``make signoff`` (top run 09,
-partition run 07 reproduced, commit db11183). Figures below name the run that
-made them. Most were measured on top run 07, whose boundary timing, drop and
-pins run 09 matched closely (run 09 record); they are written again from the
-release run.
+Both levels were signed off by the first clean ``make signoff`` (top run 09,
+partition run 07 reproduced, commit db11183). The scripts have changed since
+(see Open items), and release 1.0 waits for a clean run of them. Figures
+below name the run that made them: the boundary timing comes from top run 12,
+most others from top run 07, whose drop and pins run 09 matched closely
+(run 09 record).
 
 Hand-off views
 --------------
@@ -318,22 +319,36 @@ out at 16 ps at SS and 12 ps at FF (mean register arrivals above), inside the
 Timing model
 ------------
 
-Each Liberty file is written by ``write_timing_model`` in a session that
-loads one corner, from the final database and its SPEF and the functional
-constraints. The flow turns ``set_driving_cell``, ``set_timing_derate`` and
-``set_load`` into no-ops while it reads those constraints, so no driving cell,
-derate or output load is folded into the arcs. The clock tree's insertion
-delay is in every arc. Arcs through a partition come from the partition's own
-model, written the same way with a real edge at its clock pin: 75 ps at SS,
-65 ps at TT and 60 ps at FF. These are the slowest edges that the top's tree
-delivered at a partition's clock pin in top run 07 (71.8, 62.0 and 58.4 ps at
-``u_partition_0``), rounded up to the next 5 ps.
+Each Liberty file of the block is written by ``write_timing_model`` in
+``sta``, in a session that loads one corner, from flat timing of both
+levels: the top's final netlist and SPEF, with the partition's final netlist
+and SPEF read under each of the four instances, and the functional
+constraints (``flow/hist_engine/block_timing_model.tcl``). The flow turns
+``set_driving_cell``, ``set_timing_derate`` and ``set_load`` into no-ops
+while it reads those constraints, so no driving cell, derate or output load
+is folded into the arcs. The clock tree's insertion delay is in every arc.
+Arcs through a partition follow the partition's own cells at the clock and
+data edges that the top delivers to each instance.
+
+The partition's own model, ``hist_partition_{slow,typical,fast}.lib``, is
+written from the partition alone, for an ECO or another use of the
+partition; the block's model does not read it. It assumes the edge that the
+top's tree delivers at the partition's clock pin, 21 ps at SS, 15 ps at TT
+and 13 ps at FF: each of the four pins has a buffer of its own, placed and
+sized so that the four see the same edge (19.3 to 21.9 ps at SS in top run
+11, against 31.5 to 71.8 ps from the tree builder's own macro tree in run
+07). Its setup and hold checks are scalars taken with ideal edges at the data
+pins. Where the top delivers a slow edge to a partition input, as on the
+scan inputs, which cross other partitions, the partition's model reads setup
+short: written from the top with the partition's model, the block's model
+missed flat timing by up to 16.7 ps at SS at ``scan_in[3]`` (top run 11).
 
 Flat timing of both netlists gives these figures at the pins, with an ideal
 edge at ``core_clk`` and at each input, 5 fF on each output, and neither
-derate nor uncertainty (top run 07). Setup and hold are the time that data
-must arrive before and stay after the clock edge at the ``core_clk`` pin. A
-negative setup time means that data may arrive after that edge.
+derate nor uncertainty (top run 12, from the view check's flat sessions,
+written by ``make handoff-boundary-table``). Setup and hold are the time that
+data must arrive before and stay after the clock edge at the ``core_clk``
+pin. A negative setup time means that data may arrive after that edge.
 
 .. list-table::
    :header-rows: 1
@@ -345,39 +360,35 @@ negative setup time means that data may arrive after that edge.
      - Setup, FF
      - Hold, FF
    * - ``lit_in_valid``, ``lit_in_data``
-     - 21.8 ps
-     - 252.4 ps
-     - 1.8 ps
-     - 154.3 ps
+     - 4.0 ps
+     - 233.0 ps
+     - -14.0 ps
+     - 144.6 ps
    * - ``lit_out_ready``
-     - 47.6 ps
-     - 187.4 ps
-     - 25.1 ps
-     - 113.1 ps
+     - 29.2 ps
+     - 208.7 ps
+     - 10.3 ps
+     - 130.9 ps
    * - ``hist_ready``
-     - 72.8 ps
-     - 212.4 ps
-     - 31.9 ps
-     - 127.7 ps
+     - 63.9 ps
+     - 232.9 ps
+     - 6.7 ps
+     - 144.3 ps
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata[15:0]``
-     - -103.4 ps
-     - 223.2 ps
-     - -76.3 ps
-     - 134.7 ps
+     - -171.1 ps
+     - 236.4 ps
+     - -102.2 ps
+     - 149.8 ps
    * - ``scan_in[9:0]``
-     - -51.6 ps
-     - 236.1 ps
-     - -45.2 ps
-     - 145.6 ps
+     - -77.5 ps
+     - 266.3 ps
+     - -64.3 ps
+     - 154.3 ps
    * - ``scan_in[10]`` (``sensor_clk``)
-     - -27.3 ps
-     - 71.5 ps
-     - -20.2 ps
-     - 44.0 ps
-
-``reg_wdata[31:16]`` is not read. The resets need no timing from the chip, since
-the block bounds their assertion to one core period and their synchronisers
-retime the release (see Resets).
+     - 2.6 ps
+     - 31.4 ps
+     - -11.2 ps
+     - 32.3 ps
 
 .. list-table::
    :header-rows: 1
@@ -389,176 +400,68 @@ retime the release (see Resets).
      - Latest, FF
      - Earliest, FF
    * - ``lit_in_ready``
-     - 676.5 ps
-     - 571.2 ps
-     - 362.7 ps
-     - 309.4 ps
+     - 747.1 ps
+     - 581.6 ps
+     - 426.9 ps
+     - 316.4 ps
    * - ``lit_out_valid``, ``lit_out_data``
-     - 632.2 ps
-     - 516.4 ps
-     - 337.3 ps
-     - 275.9 ps
+     - 609.2 ps
+     - 515.6 ps
+     - 333.7 ps
+     - 276.3 ps
    * - ``hist_valid``, ``hist_data``
-     - 575.9 ps
-     - 471.9 ps
-     - 294.9 ps
-     - 249.2 ps
+     - 571.0 ps
+     - 499.5 ps
+     - 305.0 ps
+     - 269.4 ps
    * - ``reg_ack``, ``reg_rdata``
-     - 700.5 ps
-     - 465.3 ps
-     - 401.0 ps
-     - 250.6 ps
+     - 704.6 ps
+     - 454.3 ps
+     - 439.5 ps
+     - 248.5 ps
    * - ``scan_out[9:0]``
-     - 669.7 ps
-     - 475.0 ps
-     - 361.5 ps
-     - 258.3 ps
+     - 660.7 ps
+     - 534.0 ps
+     - 347.1 ps
+     - 291.2 ps
    * - ``scan_out[10]`` (``sensor_clk``)
-     - 316.6 ps
-     - 298.6 ps
+     - 349.5 ps
+     - 319.0 ps
+     - 181.0 ps
      - 171.9 ps
-     - 162.7 ps
    * - ``sensor_alarm`` (``sensor_clk``)
-     - 420.0 ps
-     - 380.9 ps
-     - 219.7 ps
-     - 199.6 ps
+     - 407.7 ps
+     - 370.3 ps
+     - 211.8 ps
+     - 192.7 ps
+
+``reg_wdata[31:16]`` is not read. The resets need no timing from the chip,
+since the block bounds their assertion to one core period and their
+synchronisers retime the release (see Resets).
 
 The model must agree with these figures within 5 ps at every pin, in either
 direction. ``make handoff-check`` gives the model and flat timing the same
-conditions, so what differs is the model's own error: scalar checks that
-cannot follow the edge at a partition's clock pin, a clock-to-output table
-interpolated over load, and the partition's model in place of its netlist.
-The partition is repaired with 5 ps of hold margin, which covers what
-extraction and flat timing take back from the flow's own figures, so the
-model may differ from flat timing by as much. A larger error either hides a miss from the chip (an optimistic
-hold or clock-to-output figure) or costs the chip part of its period.
+conditions, so what differs is the model's own error: a clock-to-output
+table interpolated over load, where a wire follows the last cell. The
+partition is repaired with 5 ps of hold margin, which covers what extraction
+and flat timing take back from the flow's own figures, so the model may
+differ from flat timing by as much. A larger error either hides a miss from
+the chip (an optimistic hold or clock-to-output figure) or costs the chip
+part of its period.
 
-The models of top run 07 miss that tolerance in three ways. The scripts now
-correct the first two, from the next top run, whose flow writes the
-partition's views again and then the top's model from them.
+In top run 12 every item of the check passed. Every arc through a partition
+agreed within 0.2 ps, and the largest errors were at the register port's
+outputs, whose buffers stand in the band and drive the wire to the north
+edge: ``reg_rdata[11]`` read 3.9 ps early at SS and 4.9 ps at FF. Written
+from the top with the partition's model, as before, the block's model had
+missed by up to 16.7 ps (top run 11).
 
-- The clock-to-output arcs counted the 5 fF output load twice.
-  ``at_mean_arrival`` times the design while the constraints are read, so
-  with ``set_load`` in place ``write_timing_model`` kept delays that already
-  held the 5 fF, and its load tables added the chip's load on top. At the
-  top's own outputs the arcs read 10.3 to 10.6 ps late at SS and 4.6 to
-  4.7 ps at FF. Both levels' models are now written without ``set_load``.
-- The partition's model was written with an ideal edge at its clock pin.
-  Timed alone, the partition clocks its registers 17.7 ps later at SS with a
-  48 ps edge than with an ideal one, so every arc through a partition was off
-  by about that much. At the stream inputs the model's hold time was 21.1 ps
-  short at SS and 12.4 ps at FF. The partition's model now carries the edges
-  given above.
-- A model holds one clock-to-output delay, the latest. The earliest
-  clock-to-output in the table above is up to 115.7 ps earlier at SS
-  (``lit_in_ready``) and 57.9 ps at FF, so a hold check at the chip's
-  registers against the model is optimistic by that much.
-
-Both levels' models were written again with the new scripts from the final
-databases of top run 07 and partition run 07, the partition's first, and
-checked them against flat timing as ``make handoff-check`` does. The worst
-error of each group, model minus flat, is below. Setup and hold at
-``hist_ready``, at the register port and at the resets agreed within 0.1 ps
-before and after.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 32 17 17 17 17
-
-   * - Ports, arc
-     - SS, run 07
-     - SS, new scripts
-     - FF, run 07
-     - FF, new scripts
-   * - ``lit_in_data``, setup
-     - +17.8 ps
-     - -24.6 ps
-     - +10.6 ps
-     - -12.9 ps
-   * - ``lit_in_data``, hold
-     - -21.1 ps
-     - +21.9 ps
-     - -12.4 ps
-     - +11.9 ps
-   * - ``lit_in_ready``, clock to output
-     - +10.3 ps
-     - -0.2 ps
-     - +4.6 ps
-     - -0.2 ps
-   * - ``lit_out_ready``, setup
-     - +17.6 ps
-     - -9.4 ps
-     - +10.2 ps
-     - -4.5 ps
-   * - ``lit_out_ready``, hold
-     - -7.4 ps
-     - +19.5 ps
-     - -4.1 ps
-     - +10.5 ps
-   * - ``lit_out_data``, clock to output
-     - +18.6 ps
-     - +17.6 ps
-     - +7.8 ps
-     - +9.8 ps
-   * - ``hist_valid``, ``hist_data``, clock to output
-     - +10.6 ps
-     - -0.4 ps
-     - +4.7 ps
-     - -0.4 ps
-   * - ``reg_ack``, ``reg_rdata``, clock to output
-     - +10.4 ps
-     - -3.8 ps
-     - +4.7 ps
-     - -4.8 ps
-   * - ``scan_in``, setup
-     - +13.4 ps
-     - -27.2 ps
-     - +8.3 ps
-     - -16.3 ps
-   * - ``scan_in``, hold
-     - -17.0 ps
-     - +24.8 ps
-     - -10.1 ps
-     - +15.5 ps
-   * - ``scan_out``, clock to output
-     - +11.9 ps
-     - +14.5 ps
-     - +5.7 ps
-     - -10.1 ps
-   * - ``sensor_alarm``, clock to output
-     - +10.4 ps
-     - -0.2 ps
-     - +4.7 ps
-     - -0.2 ps
-
-The top's own outputs now agree within 4.8 ps, except ``scan_out[8]``, which
-reads 8.6 ps early at SS and 10.1 ps at FF. Its buffer drives a long wire to
-the pin (a 123 ps edge there at SS), which the model's load table does not
-follow. The second count of the load hid this before.
-
-The arcs through the partitions still miss, by up to 27.2 ps, for two reasons
-that the scripts cannot remove:
-
-- One model serves four partitions, and the top's tree drives their clock
-  pins with different edges at SS: 31.5 and 34.0 ps at P2 and P3, 67.4 and
-  71.8 ps at P1 and P0, whose pins share a net with the cost unit's clock
-  gate. The partition clocks its registers about 14 ps later with the slow
-  edge than with the fast one. With the slowest edge in the model, its hold
-  and clock-to-output figures are at most 2.2 ps optimistic, and its setup
-  times at the inputs of P2 and P3 read short by up to 24.6 ps at the stream
-  inputs and 27.2 ps at ``scan_in[4]``. With a 50 ps edge instead, the worst error at SS
-  falls to 18.7 ps, but clock-to-output at P0 and P1 then reads up to
-  10.1 ps early.
-- The model's setup and hold checks are scalars, taken with an ideal edge at
-  the partition's data pins, while the top's port buffers give the stream
-  inputs edges of 14 to 21 ps at SS. Timed alone, the partition's setup time
-  at a stream input grows by 7 ps and its hold time shrinks by 7 ps with a
-  20 ps edge.
-
-Until the top's tree drives the four partitions' clock pins with similar
-edges, the chip should time the paths through the partitions flat, with both
-netlists and SPEF files, or use the figures in the two tables above.
+A model holds one clock-to-output delay, the latest. At ``lit_in_ready``,
+a single pin, the earliest clock-to-output comes 166 ps before the latest at
+SS and 110 ps at FF, and across the register port's outputs the spread
+reaches 250 ps at SS, so a hold check at the chip's registers against the
+model is optimistic by as much. The chip should take the earliest figures
+from the table, or time the block flat with both netlists and SPEF files.
 
 Resets
 ------
@@ -679,34 +582,23 @@ The timing at the block's pins does not pass through an SRAM.
 Open items
 ----------
 
-- Top run 09, the first clean ``make signoff`` (commit db11183), is signed
-  off at both levels. The M4 spacing markers of top run 07 are gone: the M5
-  pairs of the side margins stand 0.396 um in from the edges, so their via
-  pads clear every side pin. The top's registers see at most 39.6 ps of clock
-  edge at SS and 30.6 ps at TT (58.7 ps at TT in run 07). The hand-off views
-  below come from that run's scripts, before the fixes that follow.
-- In top run 07 the abstract's M9 straps reach 9 nm past the south and north
-  edges, and its obstructions, which span the bounding box of every shape,
-  9 nm past the south edge and 23 nm past the north edge. pdngen runs a core
-  grid's vertical straps half a rail width past the core area, which is the
-  die here. The top row's VSS rail lay centred on the north edge, so the
-  rail, its cuts and the pads of its via stacks up to M5 reached 9 to 23 nm
-  outside, and pdngen stretched the VSS M5 straps over those pads. The power
-  grid script now ends the M9 straps on the edges and removes the row on the
-  north edge, with its taps, before it builds the grid. The north margin
-  keeps six of its seven rows, and the 31 buffers that stood in the removed
-  row in top run 07 move south. The power grid database of the new script
-  has no shape outside the outline, and an abstract written from it passes
-  the view check's outline item. This takes effect from the next top run.
-- The timing models of top run 07 have the errors described under Timing
-  model, up to 21.1 ps at SS. The scripts now leave ``set_load`` out and give
-  the partition's model the edge of the top's tree, from the next top run.
-  The arcs through the partitions will still miss the 5 ps tolerance, by up
-  to 27.2 ps at SS, until the top's tree drives the four partitions' clock
-  pins with similar edges, and ``scan_out[8]`` reads 10.1 ps early at FF.
-- The fixes above came after top run 09 and have been run only as far as
-  the power grid and the views written again from run 07's databases. Release
-  1.0 needs one clean run with them.
+- The last signed-off build is the clean run 09 (commit db11183). Its
+  hand-off views carry the errors that the view check found then (arcs
+  through the partitions up to 21.1 ps off flat timing at SS).
+- Since then the scripts give each partition clock pin a buffer of its own
+  (one edge at all four pins), write the block's model from flat timing,
+  keep the ECO off the nets that a partition drives, end the M9 straps on
+  the outline, and give the top's scan ports a port buffer at the pin. On the
+  layout of top run 12 (not clean) the view check passed every item and
+  electrical passed, but sign-off missed setup by 3.0 ps at SS on
+  ``merge_data[50]`` and flat timing missed hold by 4.5 ps at FF at a bank
+  SRAM; the run 12 record gives both causes, which commit 5bc1639 addresses.
+  Release 1.0 waits for a clean run that passes.
+- The worst edge at a bank SRAM's clock pin was 80.1 ps at SS in run 09 and
+  162.8 ps in run 12, within the kit's 320 ps slew limit but over the 60 ps
+  that the kit sets for register clock pins at TT.
+- A model holds one clock-to-output delay per pin, the latest (see Timing
+  model).
 
 Verification of the views
 -------------------------
@@ -730,17 +622,33 @@ session that does not run.
   under the same constraints, against the 5 ps tolerance above. The earliest
   clock-to-output of each group is printed beside the model's.
 
-On the views of top run 07 and partition run 07 the check passed 32 items and
-failed 20: the outline item and the model items described above (12 at SS, 7
-at FF). Every Liberty file read cleanly, and at the inputs of the register
-port, at ``hist_ready`` and at the resets the model agreed with flat timing
-within 0.1 ps.
+Results by run, items failed of 52:
 
-With both levels' models written again by the new scripts from the same
-databases, it passed 36 items and failed 16: the outline item and the model
-items described under Timing model (8 at SS, 7 at FF). With an abstract
-written from the power grid database of the new grid script in place of the
-run's own, the outline item passed as well. ``HANDOFF_CHECK_FROM`` on the make
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Views
+     - Failed
+     - What
+   * - top run 07
+     - 20
+     - the outline, arcs through the partitions up to 21.1 ps off at SS, the
+       output load counted twice (10.3 to 10.6 ps at SS)
+   * - top run 10
+     - 14
+     - arcs through the partitions (clock pins at 31.5 to 71.8 ps of edge),
+       ``scan_out[8]``
+   * - top run 11
+     - 9
+     - arcs through the partitions (one edge at all four clock pins, but
+       scalar checks at the partition's data pins), ``scan_out[8]``; 2 with
+       the block's model written from flat timing
+   * - top run 12
+     - 0
+     - worst error 4.9 ps, ``reg_rdata[11]`` clock to output at FF
+
+Every Liberty file read cleanly in each. ``HANDOFF_CHECK_FROM`` on the make
 command line points the check at another folder laid out as the hand-off,
 which it then reads as it is, without writing the hand-off folder first.
 
@@ -753,7 +661,5 @@ folder with the FF model under the SS name, named by ``HANDOFF_CHECK_FROM``,
 fails in the same way (-315.2 ps with the new models), and a folder that does
 not exist stops the check with an error.
 
-The check ran against the build of top run 07 without running any flow stage,
-but for the top's floorplan and power grid behind the abstract above, which
-were built in a separate folder. It does not judge the GDS, which the sign-off
-command checks, nor the sensor's layout, which the project does not have.
+It does not judge the GDS, which the sign-off command checks, nor the
+sensor's layout, which the project does not have.

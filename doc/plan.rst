@@ -483,6 +483,14 @@ first and its views are written one corner per session, then the top. Scan
 flops are swapped and chains stitched by the project's own odb script, because the
 tool's scan insertion fails on ASAP7.
 
+The ECO on the routed database, extracted, sizes cells for setup and puts a
+hold buffer beside each endpoint short of the 15 ps margin, then routes the
+changed nets again. At the top it leaves the nets that a partition drives as
+routed where their endpoints meet hold, since the incremental router, unlike
+the top's global route, does not keep them on M7 over the partitions. The
+block's timing model is written from flat timing of both levels, one corner
+per session; the partition's from the partition alone.
+
 Scan chains
 -----------
 
