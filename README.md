@@ -12,14 +12,20 @@ the cost unit, the register file and a thermal and supply sensor.
 
 ![hist_engine layout](doc/layout.png)
 
-**Both levels are signed off.** One `make signoff` from a fresh clone at
-commit db11183 (run 09, `runs/hist_engine_09_clean_signoff.rst`) rebuilt
-both levels from RTL to GDS and gave SIGNOFF PASS at `hist_partition` and at
-`hist_engine`, and every own check passed, with `signoff/pending` empty.
-Since then it lists the hand-off views' own check and a slew miss of a later run, below. The
-RTL is frozen, and the outline is derived in the plan. Release 1.0, with the
-hand-off views and their check, has not been made yet; what stands open for
-it is listed below.
+*The final GDS of run 09 (commit db11183), drawn by `make hist_engine-image`
+(`flow/hist_engine/layout_gds_image.py`): the four partitions (white
+outlines) with their cells in green and their eight lane SRAMs each in
+orange; the band between them with the top's cells in teal, the eight bank
+SRAMs in blue and the sensor in red inside its halo. The SRAMs and the sensor
+are empty cells in the GDS and are drawn at the sizes their abstracts give.*
+
+**Both levels were signed off** by one `make signoff` from a fresh clone at
+commit db11183 (run 09, `runs/hist_engine_09_clean_signoff.rst`), which
+rebuilt both levels from RTL to GDS and gave SIGNOFF PASS at `hist_partition`
+and at `hist_engine` with every own check passing. The hand-off views and
+their own check came after it, and the scripts have changed since (below).
+Release 1.0 has not been made: it waits for a clean run of the current
+scripts that passes.
 
 ## Targets and results
 
@@ -48,25 +54,24 @@ identical to partition run 07.
 | Scan | chains stitched by location, lengths as the plan gives | 11 chains shift intact; 860 and 861 flops a partition chain, 1,046 a top core chain, 34 the sensor chain; 5.2 us a load at 200 MHz | hist_engine 09, `checks/scan_shift.sh`, `checks/scan_check.py` |
 | Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at both levels | run 09 |
 
-Open, and not part of the sign-off above:
+Since run 09, and not part of the sign-off above:
 
-- The hand-off views' own check (`make handoff-check`) fails on the timing
-  models. Their clock-to-output arcs counted the 5 fF output load twice, and
-  the partition's model assumes one edge at its clock pin where the top's
-  tree delivers 31 to 72 ps (run 07 figures), which puts arcs through a
-  partition up to 21 ps off flat timing. Fixes to the model scripts and to
-  the abstract's overhang past the outline (M9 straps 9 nm, north rail pads
-  23 nm) came after run 09 and have not yet been through a full run. From
-  the commit that added them, `make signoff` also builds the hand-off folder
-  and runs the view check, which stays a listed miss (`view_check` in
-  `signoff/pending`) until the four partition clock pins see similar edges.
-- A full top run with those fixes (run 10, not clean) put the abstract
-  inside its outline but left two pins over the kit's 320 ps slew at SS
-  after the ECO's hold buffers on a merge net (listed in `signoff/pending`).
+- The hand-off views' own check (`make handoff-check`) passed every item on
+  top run 12 (not clean): the block's timing model is written from flat
+  timing of both levels, and each partition clock pin has a buffer of its
+  own, so all four see the same edge (19.3 to 21.9 ps at SS). On run 09's
+  views it failed 20 items.
+- Top run 12 passed electrical (the ECO no longer reroutes the nets that a
+  partition drives, which had put seven pins over the kit's 320 ps in
+  run 11), but missed sign-off setup by 3.0 ps at SS on `merge_data[50]` and
+  flat hold by 4.5 ps at FF at a bank SRAM. Commit 5bc1639 removes the tree
+  stage's slew repair after hold repair, whose repeaters took `merge_data[50]`
+  round a partition, and puts each bank SRAM clock tap beside its SRAMs. It
+  has not yet been through a full run of its own.
 - drc samples the die's windows (71 of 352). The side pins are cleared by
   construction (run 09 record).
-- Margins that stay thin: flat hold at FF +4.0 ps, partition drop 0.962% of
-  its 1.0%, top plus partition 2.31% of 2.5% per rail.
+- Margins that stay thin: partition drop 0.962% of its 1.0%, top plus
+  partition 2.31% of 2.5% per rail (run 09).
 
 ## Building and testing
 
