@@ -13,7 +13,7 @@ cycle, and the plan gives the floorplan and clocking behind them.
 Both levels were signed off by the first clean ``make signoff`` (top run 09,
 partition run 07 reproduced, commit db11183). The scripts have changed since
 (see Open items), and release 1.0 waits for a clean run of them. Figures
-below name the run that made them: the boundary timing comes from top run 12,
+below name the run that made them: the boundary timing comes from top run 13,
 most others from top run 07, whose drop and pins run 09 matched closely
 (run 09 record).
 
@@ -345,7 +345,7 @@ missed flat timing by up to 16.7 ps at SS at ``scan_in[3]`` (top run 11).
 
 Flat timing of both netlists gives these figures at the pins, with an ideal
 edge at ``core_clk`` and at each input, 5 fF on each output, and neither
-derate nor uncertainty (top run 12, from the view check's flat sessions,
+derate nor uncertainty (top run 13, from the view check's flat sessions,
 written by ``make handoff-boundary-table``). Setup and hold are the time that
 data must arrive before and stay after the clock edge at the ``core_clk``
 pin. A negative setup time means that data may arrive after that edge.
@@ -360,35 +360,35 @@ pin. A negative setup time means that data may arrive after that edge.
      - Setup, FF
      - Hold, FF
    * - ``lit_in_valid``, ``lit_in_data``
-     - 4.0 ps
-     - 233.0 ps
-     - -14.0 ps
-     - 144.6 ps
+     - 29.7 ps
+     - 231.5 ps
+     - 2.1 ps
+     - 143.1 ps
    * - ``lit_out_ready``
-     - 29.2 ps
-     - 208.7 ps
-     - 10.3 ps
-     - 130.9 ps
+     - 76.9 ps
+     - 186.6 ps
+     - 44.3 ps
+     - 113.6 ps
    * - ``hist_ready``
-     - 63.9 ps
-     - 232.9 ps
-     - 6.7 ps
-     - 144.3 ps
+     - 52.6 ps
+     - 224.1 ps
+     - 8.3 ps
+     - 134.4 ps
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata[15:0]``
-     - -171.1 ps
-     - 236.4 ps
-     - -102.2 ps
-     - 149.8 ps
+     - -91.8 ps
+     - 243.8 ps
+     - -37.2 ps
+     - 146.9 ps
    * - ``scan_in[9:0]``
-     - -77.5 ps
-     - 266.3 ps
-     - -64.3 ps
-     - 154.3 ps
+     - -52.6 ps
+     - 229.6 ps
+     - -44.7 ps
+     - 139.8 ps
    * - ``scan_in[10]`` (``sensor_clk``)
-     - 2.6 ps
-     - 31.4 ps
-     - -11.2 ps
-     - 32.3 ps
+     - 33.2 ps
+     - 1.6 ps
+     - 9.3 ps
+     - 12.6 ps
 
 .. list-table::
    :header-rows: 1
@@ -400,40 +400,40 @@ pin. A negative setup time means that data may arrive after that edge.
      - Latest, FF
      - Earliest, FF
    * - ``lit_in_ready``
-     - 747.1 ps
-     - 581.6 ps
-     - 426.9 ps
-     - 316.4 ps
+     - 779.5 ps
+     - 579.5 ps
+     - 442.2 ps
+     - 314.7 ps
    * - ``lit_out_valid``, ``lit_out_data``
-     - 609.2 ps
-     - 515.6 ps
-     - 333.7 ps
-     - 276.3 ps
+     - 638.7 ps
+     - 513.8 ps
+     - 359.6 ps
+     - 274.8 ps
    * - ``hist_valid``, ``hist_data``
-     - 571.0 ps
-     - 499.5 ps
-     - 305.0 ps
-     - 269.4 ps
+     - 565.5 ps
+     - 490.7 ps
+     - 297.1 ps
+     - 259.6 ps
    * - ``reg_ack``, ``reg_rdata``
-     - 704.6 ps
-     - 454.3 ps
-     - 439.5 ps
-     - 248.5 ps
+     - 705.5 ps
+     - 459.9 ps
+     - 444.2 ps
+     - 251.7 ps
    * - ``scan_out[9:0]``
-     - 660.7 ps
-     - 534.0 ps
-     - 347.1 ps
-     - 291.2 ps
+     - 661.1 ps
+     - 532.1 ps
+     - 360.0 ps
+     - 283.6 ps
    * - ``scan_out[10]`` (``sensor_clk``)
-     - 349.5 ps
-     - 319.0 ps
-     - 181.0 ps
-     - 171.9 ps
+     - 375.6 ps
+     - 349.4 ps
+     - 197.5 ps
+     - 188.4 ps
    * - ``sensor_alarm`` (``sensor_clk``)
-     - 407.7 ps
-     - 370.3 ps
-     - 211.8 ps
-     - 192.7 ps
+     - 414.7 ps
+     - 372.4 ps
+     - 215.5 ps
+     - 193.5 ps
 
 ``reg_wdata[31:16]`` is not read. The resets need no timing from the chip,
 since the block bounds their assertion to one core period and their
@@ -449,17 +449,17 @@ differ from flat timing by as much. A larger error either hides a miss from
 the chip (an optimistic hold or clock-to-output figure) or costs the chip
 part of its period.
 
-In top run 12 every item of the check passed. Every arc through a partition
+In top run 13 every item of the check passed. Every arc through a partition
 agreed within 0.2 ps, and the largest errors were at the register port's
 outputs, whose buffers stand in the band and drive the wire to the north
-edge: ``reg_rdata[11]`` read 3.9 ps early at SS and 4.9 ps at FF. Written
+edge: ``reg_rdata[11]`` read 3.8 ps early at SS and 4.8 ps at FF. Written
 from the top with the partition's model, as before, the block's model had
 missed by up to 16.7 ps (top run 11).
 
 A model holds one clock-to-output delay, the latest. At ``lit_in_ready``,
-a single pin, the earliest clock-to-output comes 166 ps before the latest at
-SS and 110 ps at FF, and across the register port's outputs the spread
-reaches 250 ps at SS, so a hold check at the chip's registers against the
+a single pin, the earliest clock-to-output comes 200 ps before the latest at
+SS and 128 ps at FF, and across the register port's outputs the spread
+reaches 246 ps at SS, so a hold check at the chip's registers against the
 model is optimistic by as much. The chip should take the earliest figures
 from the table, or time the block flat with both netlists and SPEF files.
 
@@ -587,16 +587,19 @@ Open items
   through the partitions up to 21.1 ps off flat timing at SS).
 - Since then the scripts give each partition clock pin a buffer of its own
   (one edge at all four pins), write the block's model from flat timing,
-  keep the ECO off the nets that a partition drives, end the M9 straps on
-  the outline, and give the top's scan ports a port buffer at the pin. On the
-  layout of top run 12 (not clean) the view check passed every item and
-  electrical passed, but sign-off missed setup by 3.0 ps at SS on
-  ``merge_data[50]`` and flat timing missed hold by 4.5 ps at FF at a bank
-  SRAM; the run 12 record gives both causes, which commit 5bc1639 addresses.
-  Release 1.0 waits for a clean run that passes.
-- The worst edge at a bank SRAM's clock pin was 80.1 ps at SS in run 09 and
-  162.8 ps in run 12, within the kit's 320 ps slew limit but over the 60 ps
-  that the kit sets for register clock pins at TT.
+  keep the ECO off the nets that a partition drives where their endpoints
+  meet hold, end the M9 straps on the outline, put each bank SRAM clock tap
+  beside its SRAMs, and give the top's scan ports a port buffer at the pin.
+  Top run 13 (commit 5bc1639, not clean) gave SIGNOFF PASS and passed the
+  view check on every item, but missed flat timing's hold at FF by 0.5 ps at
+  ``u_merge_adder.input_data_q[259]_reg``, an endpoint that the ECO kept on
+  its partition-driven net with 12.2 ps of slack in the top's own timing.
+  The partition's model holds one clock-to-output delay, the latest, so the
+  top's own timing is optimistic on partition-launched hold paths, here by
+  12.7 ps. Release 1.0 waits for that to be closed and for a clean run.
+- The worst edge at a macro's clock pin was 80.1 ps at SS in run 09 (a bank
+  SRAM) and 72.2 ps in run 13 (the sensor), within the kit's 320 ps slew
+  limit but over the 60 ps that the kit sets for register clock pins at TT.
 - A model holds one clock-to-output delay per pin, the latest (see Timing
   model).
 
@@ -645,8 +648,11 @@ Results by run, items failed of 52:
        scalar checks at the partition's data pins), ``scan_out[8]``; 2 with
        the block's model written from flat timing
    * - top run 12
+     - void
+     - read run 11's SPEF with run 12's netlist (run 12 record)
+   * - top run 13
      - 0
-     - worst error 4.9 ps, ``reg_rdata[11]`` clock to output at FF
+     - worst error 4.8 ps, ``reg_rdata[11]`` clock to output at FF
 
 Every Liberty file read cleanly in each. ``HANDOFF_CHECK_FROM`` on the make
 command line points the check at another folder laid out as the hand-off,

@@ -23,12 +23,19 @@ What changed since run 11
 Results
 -------
 
+**Correction.** The make command of this run built the final database and
+GDS but not the final SPEF (``hist_engine-gds`` does not need it), and the
+folder kept run 11's ``6_final.spef``. The view check and flat timing below
+read run 12's netlist with run 11's parasitics, so their figures are void;
+the sign-off command extracts the layout itself, and its results stand. Run
+13 repeated both on the right files.
+
 The ECO kept four merge endpoints on partition nets (hold slack 12.2 to
 14.9 ps at FF), added 44 hold buffers and no slew buffer, and routed 90 nets
 again, clean after 6 iterations.
 
-**View check: every item passed.** The largest errors, model minus flat, are
-at the register port's outputs, whose buffers stand in the band:
+**View check (void, see above): every item passed.** The largest errors,
+model minus flat, were at the register port's outputs:
 
 .. code-block:: text
 
@@ -48,7 +55,7 @@ passed but one:
 
    fail setup/func/SS: -0.002979 ns (at least 0), u_partition_0/merge_data[50] to u_merge_adder.input_data_q[50]_reg/D; 1 of 4793 endpoints miss, by 0.002979 ns in all
 
-**Flat timing failed hold at FF** by 4.5 ps at the inputs of one bank SRAM
+**Flat timing (void, see above) failed hold at FF** by 4.5 ps at the inputs of one bank SRAM
 (``u_bank_0.gen_ram[1]``, ``wd_in[0]``), and nine endpoints missed in all.
 Setup held by 33.2 ps at SS. The worst clock edges were 45.8 / 40.4 /
 38.8 ps at the top's registers (SS / TT / FF), 57.9 / 43.8 / 40.5 ps at the
@@ -64,9 +71,10 @@ wires over 200 um and put 86 repeaters on them; legalisation moves a repeater
 placed over a partition into a margin. Run 09's tree stage, without that
 repair, found two long wires. The repair is removed (commit 5bc1639).
 
-**Bank SRAM hold.** The tap buffer for ``gen_ram[1]`` of both banks stood
-beside its leaf buffer and drove the two SRAM clock pins, 57 fF, over 33 um.
-Before the ECO the pins saw the clock at 233.5 ps with a 91 ps edge at FF, and
-the hold slack was +27.0 ps; the ECO's detailed route moved that wire, and
-after it they saw 258.0 ps with a 143 ps edge. The tap buffer now stands at
-the middle of its SRAMs' clock pins (commit 5bc1639).
+**Bank SRAM taps.** The tap buffer for ``gen_ram[1]`` of both banks stood
+beside its leaf buffer and drove the two SRAM clock pins, 57 fF, over 33 um,
+a 91 ps edge at FF on this run's own parasitics before the ECO (hold slack
++27.0 ps there). The 143 ps edge and the hold miss above came from run 11's
+wiring of that net, read against this run's netlist. A tap so far from its
+SRAMs is still a weak point, so the tap buffer now stands at the middle of
+its SRAMs' clock pins (commit 5bc1639).

@@ -25,7 +25,7 @@ rebuilt both levels from RTL to GDS and gave SIGNOFF PASS at `hist_partition`
 and at `hist_engine` with every own check passing. The hand-off views and
 their own check came after it, and the scripts have changed since (below).
 Release 1.0 has not been made: it waits for a clean run of the current
-scripts that passes.
+scripts that passes every check, own checks included (below).
 
 ## Targets and results
 
@@ -56,18 +56,19 @@ identical to partition run 07.
 
 Since run 09, and not part of the sign-off above:
 
-- The hand-off views' own check (`make handoff-check`) passed every item on
-  top run 12 (not clean): the block's timing model is written from flat
-  timing of both levels, and each partition clock pin has a buffer of its
-  own, so all four see the same edge (19.3 to 21.9 ps at SS). On run 09's
-  views it failed 20 items.
-- Top run 12 passed electrical (the ECO no longer reroutes the nets that a
-  partition drives, which had put seven pins over the kit's 320 ps in
-  run 11), but missed sign-off setup by 3.0 ps at SS on `merge_data[50]` and
-  flat hold by 4.5 ps at FF at a bank SRAM. Commit 5bc1639 removes the tree
-  stage's slew repair after hold repair, whose repeaters took `merge_data[50]`
-  round a partition, and puts each bank SRAM clock tap beside its SRAMs. It
-  has not yet been through a full run of its own.
+- Top run 13 (commit 5bc1639, not clean) gave SIGNOFF PASS at `hist_engine`
+  (setup +47.5 ps at SS, hold +8.1 ps at FF) and passed the hand-off views'
+  own check (`make handoff-check`) on every item, which run 09's views failed
+  on 20. The block's timing model is now written from flat timing of both
+  levels, each partition clock pin has a buffer of its own (all four see
+  19.3 to 21.9 ps at SS), and the ECO no longer reroutes the nets that a
+  partition drives, which had put seven pins over the kit's 320 ps in run 11
+  (records in `runs/`).
+- Run 13 misses flat timing's hold at FF by 0.5 ps, at a merge register fed
+  by a partition. The top's own timing reads that path through the
+  partition's model, whose clock-to-output holds only the latest delay, and
+  saw 12.2 ps of slack; the ECO left the net alone on that figure. Release
+  1.0 waits for this to be closed and for a clean run.
 - drc samples the die's windows (71 of 352). The side pins are cleared by
   construction (run 09 record).
 - Margins that stay thin: partition drop 0.962% of its 1.0%, top plus
