@@ -103,7 +103,9 @@ Other targets:
 | `make handoff-check` | the block's views as integration reads them: abstract pins, Liberty in OpenSTA and Yosys, timing model against flat timing |
 | `make pm_sensor-views` | the committed sensor views written again by their generators, which the top's sign-off run compares |
 | `make hist_engine-checks` | the top's own checks: final floorplan, flat timing, SLVT share, drop at the sensor's pins |
-| `make signoff` | every level from RTL to GDS, the sign-off command and the own checks; fails where any fails |
+| `make hist_engine-image` | the layout picture (`doc/layout.png`) drawn from the block's final GDS |
+| `make handoff-boundary-table` | the integration notes' tables of flat timing at the pins, from the view check's flat sessions |
+| `make signoff` | every level from RTL to GDS, the sign-off command with `--release` (nothing may stand open in `signoff/pending`), the layout picture, the hand-off and every own check; fails where any fails |
 
 The own checks cover what the sign-off command does not measure (the plan's
 outline, utilisation, sensor placement and keep-out, pins, channels, layers,
