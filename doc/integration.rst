@@ -590,8 +590,10 @@ Open items
   keep the ECO off the nets that a partition drives where their endpoints
   meet hold, end the M9 straps on the outline, put each bank SRAM clock tap
   beside its SRAMs, and give the top's scan ports a port buffer at the pin.
-  Top run 13 (commit 5bc1639, not clean) gave SIGNOFF PASS and passed the
-  view check on every item, but missed flat timing's hold at FF by 0.5 ps at
+  Top run 13 (commit 5bc1639, not clean) and the clean run 14 of the same
+  commit gave SIGNOFF PASS (run 14 with ``--release`` at both levels) and
+  passed the view check on every item, but missed flat timing's hold at FF
+  by 0.5 ps at
   ``u_merge_adder.input_data_q[259]_reg``, an endpoint that the ECO kept on
   its partition-driven net with 12.2 ps of slack in the top's own timing.
   The partition's model holds one clock-to-output delay, the latest, so the

@@ -64,8 +64,11 @@ Since run 09, and not part of the sign-off above:
   19.3 to 21.9 ps at SS), and the ECO no longer reroutes the nets that a
   partition drives, which had put seven pins over the kit's 320 ps in run 11
   (records in `runs/`).
-- Run 13 misses flat timing's hold at FF by 0.5 ps, at a merge register fed
-  by a partition. The top's own timing reads that path through the
+- A clean `make signoff` of 5bc1639 (run 14, 2 h 34 min) reproduced run 13:
+  SIGNOFF PASS with `--release` at both levels, 15 of 16 steps passed, the
+  view check passed 52 of 52 items.
+- Runs 13 and 14 miss flat timing's hold at FF by 0.5 ps, at a merge register
+  fed by a partition. The top's own timing reads that path through the
   partition's model, whose clock-to-output holds only the latest delay, and
   saw 12.2 ps of slack; the ECO left the net alone on that figure. Release
   1.0 waits for this to be closed and for a clean run.
