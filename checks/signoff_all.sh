@@ -58,7 +58,8 @@ step top_scan_chains env CHECK_DB=build/hist_engine/6_final.odb CHECK_CHAINS="$t
 step top_scan_shift bash checks/scan_shift.sh build/hist_engine/6_final.v \
   build/hist_engine/5_2_scan_chains.txt build/hist_engine/scan_shift \
   build/hist_partition/6_final.v build/hist_partition/5_2_scan_chains.txt
-step top_checks make hist_engine-checks THREADS="$THREADS"
+# -k: a failed check leaves the others to run and report.
+step top_checks make -k hist_engine-checks THREADS="$THREADS"
 step top_handoff make hist_engine-handoff handoff THREADS="$THREADS"
 step view_check make handoff-check THREADS="$THREADS"
 step four_state_netlist make four-state-netlist

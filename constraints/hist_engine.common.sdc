@@ -13,6 +13,17 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram7_64x28 */pm_sensor}]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_64x28 */pm_sensor}]
 
+# The partition's timing model holds one delay per clock-to-output arc, taken
+# from the late analysis. The early analysis of the same path, through the
+# same register, is 3.3 to 5.3% shorter (partition run 07, 288 output edges at
+# SS, TT and FF), so the top's hold checks read partition-launched data too
+# late. An early derate of 0.89 on the model's arcs stands for the global 0.95
+# times the worst ratio, 0.947 at SS, with one point to spare. Flat timing
+# times the partition's own cells and has no such cell to derate.
+if {[llength [get_lib_cells -quiet */hist_partition]]} {
+  set_timing_derate -early -cell_delay 0.89 [get_lib_cells */hist_partition]
+}
+
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
