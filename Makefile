@@ -75,6 +75,9 @@ define run_tool
 endef
 
 # flow_level NAME: the stages of one level, from RTL through detailed placement.
+# A level's mode SDCs and the common SDC that they source, for prerequisites.
+sdc_files = $($(1)_TIMING_SDCS) $(subst .func.,.common.,$(filter %.func.sdc,$($(1)_TIMING_SDCS)))
+
 define flow_level
 
 $$(foreach stage,SYNTH SCAN FLOORPLAN PDN PLACE TIMING,$$(call write_settings,$(BUILD_DIR)/$(1)/settings/$$(stage),$$(call stage_text,$(1),$$(stage))))
@@ -92,13 +95,13 @@ $(BUILD_DIR)/$(1)/3_floorplan.odb: $$($(1)_FLOORPLAN_SCRIPT) flow/load.tcl $(BUI
 $(BUILD_DIR)/$(1)/4_pdn.odb: $$($(1)_PDN_SCRIPT) flow/load.tcl $(BUILD_DIR)/$(1)/3_floorplan.odb $(BUILD_DIR)/$(1)/settings/PDN
 	$$(call run_tool,$(BUILD_DIR)/$(1)/logs/4_pdn.log,$$($(1).run) $(OPENROAD) -exit -no_init -threads $(THREADS) $$($(1)_PDN_SCRIPT))
 
-$(BUILD_DIR)/$(1)/5_1_global_place.odb: flow/place.tcl flow/load.tcl $(BUILD_DIR)/$(1)/4_pdn.odb $$($(1)_TIMING_SDCS) $(BUILD_DIR)/$(1)/settings/PLACE $(BUILD_DIR)/$(1)/settings/TIMING
+$(BUILD_DIR)/$(1)/5_1_global_place.odb: flow/place.tcl flow/load.tcl $(BUILD_DIR)/$(1)/4_pdn.odb $$(call sdc_files,$(1)) $(BUILD_DIR)/$(1)/settings/PLACE $(BUILD_DIR)/$(1)/settings/TIMING
 	$$(call run_tool,$(BUILD_DIR)/$(1)/logs/5_1_global_place.log,$$($(1).run) $(OPENROAD) -exit -no_init -threads $(THREADS) flow/place.tcl)
 
 $(BUILD_DIR)/$(1)/5_2_scan_stitch.odb: flow/scan_stitch.tcl flow/load.tcl $(BUILD_DIR)/$(1)/5_1_global_place.odb $(BUILD_DIR)/$(1)/settings/SCAN
 	$$(call run_tool,$(BUILD_DIR)/$(1)/logs/5_2_scan_stitch.log,$$($(1).run) $(OPENROAD) -exit -no_init -threads $(THREADS) flow/scan_stitch.tcl)
 
-$(BUILD_DIR)/$(1)/5_3_detail_place.odb: flow/detail_place.tcl flow/load.tcl $(BUILD_DIR)/$(1)/5_2_scan_stitch.odb $$($(1)_TIMING_SDCS) $(BUILD_DIR)/$(1)/settings/PLACE $(BUILD_DIR)/$(1)/settings/TIMING
+$(BUILD_DIR)/$(1)/5_3_detail_place.odb: flow/detail_place.tcl flow/load.tcl $(BUILD_DIR)/$(1)/5_2_scan_stitch.odb $$(call sdc_files,$(1)) $(BUILD_DIR)/$(1)/settings/PLACE $(BUILD_DIR)/$(1)/settings/TIMING
 	$$(call run_tool,$(BUILD_DIR)/$(1)/logs/5_3_detail_place.log,$$($(1).run) $(OPENROAD) -exit -no_init -threads $(THREADS) flow/detail_place.tcl)
 
 .PHONY: $(1)-synth $(1)-scan $(1)-floorplan $(1)-pdn $(1)-global-place $(1)-place $(1)-ci-flow $(1)-openroad $(1)-clean
@@ -113,7 +116,7 @@ $(1)-place: $(BUILD_DIR)/$(1)/5_3_detail_place.odb
 # the supplies of the placed database. It runs on the legalised database,
 # because the power grid check counts cells that are off their rows as
 # unconnected, and the chains are stitched by then.
-$(1)-ci-flow: $(BUILD_DIR)/$(1)/5_3_detail_place.odb flow/check_flow.tcl flow/load.tcl $$($(1)_TIMING_SDCS)
+$(1)-ci-flow: $(BUILD_DIR)/$(1)/5_3_detail_place.odb flow/check_flow.tcl flow/load.tcl $$(call sdc_files,$(1))
 	@for sdc in $$($(1)_TIMING_SDCS); do \
 	  log=$(BUILD_DIR)/$(1)/logs/check_flow.$$$$(basename $$$$sdc .sdc).log; \
 	  echo "[check_flow] $$$$sdc"; \
@@ -141,11 +144,11 @@ $$(foreach stage,REPAIR CTS ROUTE FILL ECO GDS VIEWS,$$(call write_settings,$(BU
 $(1).repair = $$($(1).run) CORNERS='$$(strip $$($(1)_REPAIR_CORNERS))'
 $(1).openroad = $(OPENROAD) -exit -no_init -threads $(THREADS)
 
-$(BUILD_DIR)/$(1)/6_1_cts.odb: flow/cts.tcl flow/load.tcl flow/report.tcl $(BUILD_DIR)/$(1)/5_3_detail_place.odb $$($(1)_TIMING_SDCS) \
+$(BUILD_DIR)/$(1)/6_1_cts.odb: flow/cts.tcl flow/load.tcl flow/report.tcl $(BUILD_DIR)/$(1)/5_3_detail_place.odb $$(call sdc_files,$(1)) \
     $(BUILD_DIR)/$(1)/settings/CTS $(BUILD_DIR)/$(1)/settings/REPAIR $(BUILD_DIR)/$(1)/settings/TIMING
 	$$(call run_tool,$(BUILD_DIR)/$(1)/logs/6_1_cts.log,$$($(1).repair) $$($(1).openroad) flow/cts.tcl)
 
-$(BUILD_DIR)/$(1)/6_2_global_route.odb: flow/global_route.tcl flow/load.tcl flow/report.tcl $(BUILD_DIR)/$(1)/6_1_cts.odb $$($(1)_TIMING_SDCS) \
+$(BUILD_DIR)/$(1)/6_2_global_route.odb: flow/global_route.tcl flow/load.tcl flow/report.tcl $(BUILD_DIR)/$(1)/6_1_cts.odb $$(call sdc_files,$(1)) \
     $(BUILD_DIR)/$(1)/settings/ROUTE $(BUILD_DIR)/$(1)/settings/REPAIR
 	$$(call run_tool,$(BUILD_DIR)/$(1)/logs/6_2_global_route.log,$$($(1).repair) $$($(1).openroad) flow/global_route.tcl)
 
@@ -157,11 +160,11 @@ $(BUILD_DIR)/$(1)/6_4_fill.odb: flow/fill.tcl flow/load.tcl $(BUILD_DIR)/$(1)/6_
 
 # Extraction runs in a session of its own, since it rewrites the wires in
 # memory and a router after it would see them broken.
-$(BUILD_DIR)/$(1)/%.spef: flow/extract.tcl flow/load.tcl flow/report.tcl $(BUILD_DIR)/$(1)/%.odb $$($(1)_TIMING_SDCS) $(BUILD_DIR)/$(1)/settings/ECO
+$(BUILD_DIR)/$(1)/%.spef: flow/extract.tcl flow/load.tcl flow/report.tcl $(BUILD_DIR)/$(1)/%.odb $$(call sdc_files,$(1)) $(BUILD_DIR)/$(1)/settings/ECO
 	$$(call run_tool,$(BUILD_DIR)/$(1)/logs/$$*_extract.log,$$($(1).repair) EXTRACT_NAME=$$* $$($(1).openroad) flow/extract.tcl)
 
 $(BUILD_DIR)/$(1)/6_final.odb $(BUILD_DIR)/$(1)/6_final.v $(BUILD_DIR)/$(1)/6_final.def &: \
-    flow/eco.tcl flow/load.tcl flow/report.tcl $(BUILD_DIR)/$(1)/6_4_fill.odb $(BUILD_DIR)/$(1)/6_4_fill.spef $$($(1)_TIMING_SDCS) \
+    flow/eco.tcl flow/load.tcl flow/report.tcl $(BUILD_DIR)/$(1)/6_4_fill.odb $(BUILD_DIR)/$(1)/6_4_fill.spef $$(call sdc_files,$(1)) \
     $(BUILD_DIR)/$(1)/settings/ECO $(BUILD_DIR)/$(1)/settings/REPAIR $(BUILD_DIR)/$(1)/settings/ROUTE $(BUILD_DIR)/$(1)/settings/FILL
 	$$(call run_tool,$(BUILD_DIR)/$(1)/logs/6_5_eco.log,$$($(1).repair) $$($(1).openroad) flow/eco.tcl)
 
@@ -172,7 +175,7 @@ $(BUILD_DIR)/$(1)/$(1).lef: flow/abstract.tcl flow/load.tcl $(BUILD_DIR)/$(1)/6_
 	$$(call run_tool,$(BUILD_DIR)/$(1)/logs/7_abstract.log,$$($(1).run) $$($(1).openroad) flow/abstract.tcl)
 
 $(BUILD_DIR)/$(1)/$(1)_%.lib: flow/timing_model.tcl flow/load.tcl $(BUILD_DIR)/$(1)/6_final.odb $(BUILD_DIR)/$(1)/6_final.spef \
-    $$($(1)_VIEWS_SDC) $(BUILD_DIR)/$(1)/settings/VIEWS
+    $$(call sdc_files,$(1)) $(BUILD_DIR)/$(1)/settings/VIEWS
 	$$(call run_tool,$(BUILD_DIR)/$(1)/logs/7_timing_$$*.log,$$($(1).run) CORNERS=$$(VIEW_CORNER_$$*) VIEW=$$* $$($(1).openroad) flow/timing_model.tcl)
 
 .PHONY: $(1)-cts $(1)-global-route $(1)-route $(1)-fill $(1)-eco $(1)-gds $(1)-views $(1)-final

@@ -223,13 +223,13 @@ hist_engine.repair = $(hist_engine.run) CORNERS='$(strip $(hist_engine_REPAIR_CO
 hist_engine.openroad = $(OPENROAD) -exit -no_init -threads $(THREADS)
 
 $(BUILD_DIR)/hist_engine/6_1_cts.odb: flow/hist_engine/cts.tcl flow/hist_engine/top_common.tcl flow/load.tcl flow/report.tcl \
-    $(BUILD_DIR)/hist_engine/5_3_detail_place.odb $(hist_engine_TIMING_SDCS) \
+    $(BUILD_DIR)/hist_engine/5_3_detail_place.odb $(call sdc_files,hist_engine) \
     $(BUILD_DIR)/hist_engine/settings/CTS $(BUILD_DIR)/hist_engine/settings/REPAIR $(BUILD_DIR)/hist_engine/settings/TIMING \
     $(BUILD_DIR)/hist_engine/settings/ROUTE
 	$(call run_tool,$(BUILD_DIR)/hist_engine/logs/6_1_cts.log,$(hist_engine.repair) $(hist_engine.openroad) flow/hist_engine/cts.tcl)
 
 $(BUILD_DIR)/hist_engine/6_2_global_route.odb: flow/hist_engine/global_route.tcl flow/load.tcl flow/report.tcl \
-    $(BUILD_DIR)/hist_engine/6_1_cts.odb $(hist_engine_TIMING_SDCS) $(BUILD_DIR)/hist_engine/settings/ROUTE
+    $(BUILD_DIR)/hist_engine/6_1_cts.odb $(call sdc_files,hist_engine) $(BUILD_DIR)/hist_engine/settings/ROUTE
 	$(call run_tool,$(BUILD_DIR)/hist_engine/logs/6_2_global_route.log,$(hist_engine.repair) $(hist_engine.openroad) flow/hist_engine/global_route.tcl)
 
 $(BUILD_DIR)/hist_engine/6_3_detail_route.odb: flow/detail_route.tcl flow/load.tcl \
@@ -241,13 +241,13 @@ $(BUILD_DIR)/hist_engine/6_4_fill.odb: flow/fill.tcl flow/load.tcl $(BUILD_DIR)/
 
 # Extraction runs in a session of its own, since it rewrites the wires in
 # memory.
-$(BUILD_DIR)/hist_engine/%.spef: flow/extract.tcl flow/load.tcl flow/report.tcl $(BUILD_DIR)/hist_engine/%.odb $(hist_engine_TIMING_SDCS) \
+$(BUILD_DIR)/hist_engine/%.spef: flow/extract.tcl flow/load.tcl flow/report.tcl $(BUILD_DIR)/hist_engine/%.odb $(call sdc_files,hist_engine) \
     $(BUILD_DIR)/hist_engine/settings/ECO
 	$(call run_tool,$(BUILD_DIR)/hist_engine/logs/$*_extract.log,$(hist_engine.repair) EXTRACT_NAME=$* $(hist_engine.openroad) flow/extract.tcl)
 
 $(BUILD_DIR)/hist_engine/6_final.odb $(BUILD_DIR)/hist_engine/6_final.def $(BUILD_DIR)/hist_engine/6_final.v &: \
     flow/eco.tcl flow/load.tcl flow/report.tcl $(BUILD_DIR)/hist_engine/6_4_fill.odb $(BUILD_DIR)/hist_engine/6_4_fill.spef \
-    $(hist_engine_TIMING_SDCS) $(BUILD_DIR)/hist_engine/settings/ECO $(BUILD_DIR)/hist_engine/settings/REPAIR \
+    $(call sdc_files,hist_engine) $(BUILD_DIR)/hist_engine/settings/ECO $(BUILD_DIR)/hist_engine/settings/REPAIR \
     $(BUILD_DIR)/hist_engine/settings/ROUTE $(BUILD_DIR)/hist_engine/settings/FILL
 	$(call run_tool,$(BUILD_DIR)/hist_engine/logs/6_5_eco.log,$(hist_engine.repair) $(hist_engine.openroad) flow/eco.tcl)
 
@@ -271,7 +271,7 @@ $(hist_engine_INTERIM_VIEWS)/hist_partition.lef: flow/hist_engine/partition_abst
 	@mkdir -p $(dir $@)
 	$(call run_tool,$(BUILD_DIR)/hist_engine/logs/views_abstract.log,$(hist_partition.run) VIEWS_DIR=$(hist_engine_INTERIM_VIEWS) VIEWS_SOURCE=$(hist_engine_VIEWS_SOURCE) $(OPENROAD) -exit -no_init -threads $(THREADS) flow/hist_engine/partition_abstract.tcl)
 
-$(hist_engine_INTERIM_VIEWS)/hist_partition_%.lib: flow/hist_engine/partition_timing_model.tcl flow/load.tcl $(hist_engine_VIEWS_SOURCE) $(hist_partition_TIMING_SDCS) \
+$(hist_engine_INTERIM_VIEWS)/hist_partition_%.lib: flow/hist_engine/partition_timing_model.tcl flow/load.tcl $(hist_engine_VIEWS_SOURCE) $(call sdc_files,hist_partition) \
     $(BUILD_DIR)/hist_partition/settings/VIEWS
 	@mkdir -p $(dir $@)
 	$(call run_tool,$(BUILD_DIR)/hist_engine/logs/views_timing_$*.log,$(hist_partition.run) CORNERS=$(patsubst %:$*,%,$(filter %:$*,$(hist_engine_CORNER_ROLES))) VIEWS_DIR=$(hist_engine_INTERIM_VIEWS) VIEWS_ROLE=$* VIEWS_SOURCE=$(hist_engine_VIEWS_SOURCE) $(OPENROAD) -exit -no_init -threads $(THREADS) flow/hist_engine/partition_timing_model.tcl)
@@ -292,7 +292,7 @@ $(BUILD_DIR)/hist_engine/hist_engine.lef: flow/abstract.tcl flow/load.tcl $(BUIL
 # session of its own (flow/hist_engine/block_timing_model.tcl).
 $(BUILD_DIR)/hist_engine/hist_engine_%.lib: flow/hist_engine/block_timing_model.tcl $(BUILD_DIR)/hist_engine/6_final.v \
     $(BUILD_DIR)/hist_engine/6_final.spef $(BUILD_DIR)/hist_partition/6_final.v $(BUILD_DIR)/hist_partition/6_final.spef \
-    $(hist_engine_VIEWS_SDC) $(BUILD_DIR)/hist_engine/settings/VIEWS
+    $(call sdc_files,hist_engine) $(BUILD_DIR)/hist_engine/settings/VIEWS
 	$(call run_tool,$(BUILD_DIR)/hist_engine/logs/7_timing_$*.log,env BLOCK_LIBS='$(call flat_libs,$(VIEW_CORNER_$*))' \
 	  BLOCK_TOP_NETLIST=$(BUILD_DIR)/hist_engine/6_final.v BLOCK_TOP_SPEF=$(BUILD_DIR)/hist_engine/6_final.spef \
 	  BLOCK_PARTITION_NETLIST=$(BUILD_DIR)/hist_partition/6_final.v BLOCK_PARTITION_SPEF=$(BUILD_DIR)/hist_partition/6_final.spef \
@@ -328,7 +328,7 @@ hist_engine-final-floorplan-check: $(BUILD_DIR)/hist_engine/6_final.odb checks/f
 	  $(OPENROAD) -exit -no_init -threads $(THREADS) -python checks/floorplan_check.py
 
 hist_engine-flat-timing: checks/flat_timing.tcl $(BUILD_DIR)/hist_engine/6_final.v $(BUILD_DIR)/hist_engine/6_final.spef \
-    $(BUILD_DIR)/hist_partition/6_final.v $(BUILD_DIR)/hist_partition/6_final.spef $(hist_engine_TIMING_SDCS)
+    $(BUILD_DIR)/hist_partition/6_final.v $(BUILD_DIR)/hist_partition/6_final.spef $(call sdc_files,hist_engine)
 	env FLAT_OUT=$(hist_engine_FLAT_DIR) FLAT_CLOCK_SLEW_PS=$(hist_engine_CLOCK_SLEW_BAR_PS) \
 	  FLAT_LIBS_SS='$(call flat_libs,SS)' FLAT_LIBS_TT='$(call flat_libs,TT)' FLAT_LIBS_FF='$(call flat_libs,FF)' \
 	  FLAT_TOP_NETLIST=$(BUILD_DIR)/hist_engine/6_final.v FLAT_TOP_SPEF=$(BUILD_DIR)/hist_engine/6_final.spef \
