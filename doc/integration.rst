@@ -225,7 +225,14 @@ Clocks and modes
 
 ``scan_en`` selects the mode and is held at 0 in ``func``. Both modes use
 30 ps of setup and 8 ps of hold uncertainty, 5% derates on cells and nets,
-and 10% on the SRAMs and the sensor, whose views are typical only.
+and 10% on the SRAMs and the sensor, whose views are typical only. Where the
+top is timed with the partition's model, the model's arcs take an early
+derate of 0.89 instead of 0.95: a model holds each clock-to-output from the
+late analysis, and the early analysis of the same path inside the partition
+is 3.3 to 5.3% shorter (288 output edges of partition run 07 at SS, TT and
+FF), so 0.95 times the worst ratio, 0.947, is 0.90, and 0.89 keeps one point
+in hand. Flat timing times the partition's own cells and needs no such
+derate.
 
 The block's tree starts at the ``core_clk`` pin, so the clock reaches the
 registers late. In flat timing of top run 07 with an ideal edge at the pin, the

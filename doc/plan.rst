@@ -268,7 +268,10 @@ Clocks and resets
 
 Mode ``func`` holds ``scan_en`` at 0 and mode ``shift`` holds it at 1. Both
 use 30 ps of setup and 8 ps of hold uncertainty, 5% derates early and late,
-and 10% on the macros that have only a typical view.
+and 10% on the macros that have only a typical view. At the top, the
+partition's timing model takes an early derate of 0.89 on its arcs, since a
+model holds each clock-to-output delay from the late analysis only (derived in
+the integration notes, Clocks and modes).
 
 - Each domain has a reset synchroniser (two flops with asynchronous clear).
   ASAP7's scan flops have no asynchronous reset, so every other flop resets
