@@ -10,12 +10,13 @@ the register port, both clocks, both resets, the sensor alarm and scan sit on
 the north edge. The interface note specifies the ports and registers cycle by
 cycle, and the plan gives the floorplan and clocking behind them.
 
-Both levels were signed off by the first clean ``make signoff`` (top run 09,
-partition run 07 reproduced, commit db11183). The scripts have changed since
-(see Open items), and release 1.0 waits for a clean run of them. Figures
-below name the run that made them: the boundary timing comes from top run 13,
-most others from top run 07, whose drop and pins run 09 matched closely
-(run 09 record).
+These notes go with release 1.0, commit 569425c, built and signed off by
+one clean ``make signoff`` from a fresh clone (top run 16, with partition
+run 07 reproduced) and handed over by ``make handoff`` (see the release
+note). Figures below name the run that made them: the boundary timing, the
+drop, the power and the view check come from the release run, and the pin
+positions from top run 07, which the release run repeats exactly. Clock
+arrivals name top run 07.
 
 Hand-off views
 --------------
@@ -110,7 +111,8 @@ and reach 0.084 um into the block, the stream data pins and ``core_clk``
 
 Positions below are pin centres along their edge, from the south end of the
 west and east edges and from the west end of the north edge, taken from the
-routed top of top run 07 (``make handoff-pin-table`` writes the table again).
+routed top of top run 07 (``make handoff-pin-table`` writes the table again;
+on the release run's database it writes the same table).
 The stream slices of each partition lie level with that partition, and a
 slice of the mirrored partitions P2 and P3 runs downwards. The pin placer
 chose the order of the histogram, register and scan bits, and the abstract
@@ -179,7 +181,7 @@ to the partition's worst point bounds the drop at a partition cell.
    * - Top, against its 1.5% share
      - 1.35%
      - 1.09%
-     - top run 07
+     - top run 16
    * - Partition, against its 1.0% share
      - 0.962%
      - 0.881%
@@ -194,12 +196,12 @@ to the partition's worst point bounds the drop at a partition cell.
      -
    * - Sensor supply pins, against 1.5%
      - 0.04% (0.26 mV)
-     - 0.04% (0.30 mV)
-     - top run 07
+     - 0.04% (0.31 mV)
+     - top run 16
 
 If the specification's 2.5% counts from the chip's bumps, the chip's grid may
 drop no more than 1.3 mV on VDD up to the block's straps. The block draws
-264.7 mW in the workload run (top run 07), about 380 mA at 0.7 V. That figure
+264.9 mW in the workload run (top run 16), about 380 mA at 0.7 V. That figure
 adds 1.2 mW per lane SRAM to the power that its Liberty already gives, so it
 is high.
 
@@ -240,8 +242,8 @@ mean arrival at the top's registers is 330 ps at SS and 186 ps at FF, and at
 the partitions' registers 346 ps and 198 ps. The chip's tree should treat the
 pin as a sink with that much insertion delay, so that the chip's registers
 beside the block are clocked together with the block's. The worst clock edge
-at a register pin of the top is 30.6 ps at TT in the sign-off run of top
-run 09 (39.6 ps at SS), against the kit's 60 ps.
+at a register pin of the top is 40.7 ps at TT in the sign-off run of top
+run 16 (46.2 ps at SS in its flat timing), against the kit's 60 ps.
 
 Budgets at the boundary
 -----------------------
@@ -352,10 +354,13 @@ missed flat timing by up to 16.7 ps at SS at ``scan_in[3]`` (top run 11).
 
 Flat timing of both netlists gives these figures at the pins, with an ideal
 edge at ``core_clk`` and at each input, 5 fF on each output, and neither
-derate nor uncertainty (top run 13, from the view check's flat sessions,
+derate nor uncertainty (top run 16, the release run, from the view check's
+flat sessions,
 written by ``make handoff-boundary-table``). Setup and hold are the time that
 data must arrive before and stay after the clock edge at the ``core_clk``
 pin. A negative setup time means that data may arrive after that edge.
+
+.. Written by flow/boundary_table.py from build/handoff_check.
 
 .. list-table::
    :header-rows: 1
@@ -367,35 +372,35 @@ pin. A negative setup time means that data may arrive after that edge.
      - Setup, FF
      - Hold, FF
    * - ``lit_in_valid``, ``lit_in_data``
-     - 29.7 ps
-     - 231.5 ps
-     - 2.1 ps
-     - 143.1 ps
+     - 31.9 ps
+     - 232.4 ps
+     - 1.7 ps
+     - 144.0 ps
    * - ``lit_out_ready``
-     - 76.9 ps
-     - 186.6 ps
-     - 44.3 ps
-     - 113.6 ps
+     - 78.2 ps
+     - 187.4 ps
+     - 45.3 ps
+     - 114.5 ps
    * - ``hist_ready``
-     - 52.6 ps
-     - 224.1 ps
-     - 8.3 ps
-     - 134.4 ps
+     - 35.3 ps
+     - 230.6 ps
+     - 3.3 ps
+     - 138.4 ps
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata[15:0]``
-     - -91.8 ps
-     - 243.8 ps
-     - -37.2 ps
-     - 146.9 ps
+     - -79.6 ps
+     - 241.4 ps
+     - -32.6 ps
+     - 146.1 ps
    * - ``scan_in[9:0]``
-     - -52.6 ps
-     - 229.6 ps
-     - -44.7 ps
-     - 139.8 ps
+     - -53.8 ps
+     - 232.8 ps
+     - -45.6 ps
+     - 132.4 ps
    * - ``scan_in[10]`` (``sensor_clk``)
-     - 33.2 ps
-     - 1.6 ps
-     - 9.3 ps
-     - 12.6 ps
+     - 30.1 ps
+     - 4.5 ps
+     - 7.2 ps
+     - 14.5 ps
 
 .. list-table::
    :header-rows: 1
@@ -407,40 +412,40 @@ pin. A negative setup time means that data may arrive after that edge.
      - Latest, FF
      - Earliest, FF
    * - ``lit_in_ready``
-     - 779.5 ps
-     - 579.5 ps
-     - 442.2 ps
-     - 314.7 ps
+     - 770.7 ps
+     - 579.8 ps
+     - 433.0 ps
+     - 315.1 ps
    * - ``lit_out_valid``, ``lit_out_data``
-     - 638.7 ps
-     - 513.8 ps
-     - 359.6 ps
-     - 274.8 ps
+     - 625.9 ps
+     - 514.7 ps
+     - 349.1 ps
+     - 275.6 ps
    * - ``hist_valid``, ``hist_data``
-     - 565.5 ps
-     - 490.7 ps
-     - 297.1 ps
-     - 259.6 ps
+     - 566.5 ps
+     - 490.8 ps
+     - 299.8 ps
+     - 260.2 ps
    * - ``reg_ack``, ``reg_rdata``
-     - 705.5 ps
-     - 459.9 ps
-     - 444.2 ps
-     - 251.7 ps
+     - 699.0 ps
+     - 457.3 ps
+     - 435.9 ps
+     - 250.5 ps
    * - ``scan_out[9:0]``
-     - 661.1 ps
-     - 532.1 ps
-     - 360.0 ps
-     - 283.6 ps
+     - 670.6 ps
+     - 532.9 ps
+     - 366.6 ps
+     - 284.4 ps
    * - ``scan_out[10]`` (``sensor_clk``)
-     - 375.6 ps
-     - 349.4 ps
-     - 197.5 ps
-     - 188.4 ps
+     - 374.1 ps
+     - 347.8 ps
+     - 196.4 ps
+     - 187.4 ps
    * - ``sensor_alarm`` (``sensor_clk``)
-     - 414.7 ps
-     - 372.4 ps
-     - 215.5 ps
-     - 193.5 ps
+     - 409.5 ps
+     - 365.0 ps
+     - 212.4 ps
+     - 189.9 ps
 
 ``reg_wdata[31:16]`` is not read. The resets need no timing from the chip,
 since the block bounds their assertion to one core period and their
@@ -456,10 +461,11 @@ differ from flat timing by as much. A larger error either hides a miss from
 the chip (an optimistic hold or clock-to-output figure) or costs the chip
 part of its period.
 
-In top run 13 every item of the check passed. Every arc through a partition
-agreed within 0.2 ps, and the largest errors were at the register port's
-outputs, whose buffers stand in the band and drive the wire to the north
-edge: ``reg_rdata[11]`` read 3.8 ps early at SS and 4.8 ps at FF. Written
+In the release run (top run 16), as in run 13, every item of the check
+passed. Every arc through a partition agreed within 0.3 ps, and the largest
+errors were at the register port's outputs, whose buffers stand in the band
+and drive the wire to the north edge: ``reg_rdata[11]`` read 3.8 ps early at
+SS and 4.8 ps at FF. Written
 from the top with the partition's model, as before, the block's model had
 missed by up to 16.7 ps (top run 11).
 
@@ -579,7 +585,7 @@ and are estimates:
 
 - the slack of paths through the SRAMs inside the block, which are the
   partition's critical paths,
-- the power (264.7 mW) and the current drawn,
+- the power (264.9 mW, top run 16) and the current drawn,
 - every static drop figure above, the sensor's pins included,
 - the timing of the sensor interface, whose views carry the same figures at
   every corner.
@@ -589,28 +595,32 @@ The timing at the block's pins does not pass through an SRAM.
 Open items
 ----------
 
-- The last signed-off build is the clean run 09 (commit db11183). Its
-  hand-off views carry the errors that the view check found then (arcs
-  through the partitions up to 21.1 ps off flat timing at SS).
-- Since then the scripts give each partition clock pin a buffer of its own
-  (one edge at all four pins), write the block's model from flat timing,
-  keep the ECO off the nets that a partition drives where their endpoints
-  meet hold, end the M9 straps on the outline, put each bank SRAM clock tap
-  beside its SRAMs, and give the top's scan ports a port buffer at the pin.
-  Top run 13 (commit 5bc1639, not clean) and the clean run 14 of the same
-  commit gave SIGNOFF PASS (run 14 with ``--release`` at both levels) and
-  passed the view check on every item, but missed flat timing's hold at FF
-  by 0.5 ps at
-  ``u_merge_adder.input_data_q[259]_reg``, an endpoint that the ECO kept on
-  its partition-driven net with 12.2 ps of slack in the top's own timing.
-  The partition's model holds one clock-to-output delay, the latest, so the
-  top's own timing is optimistic on partition-launched hold paths, here by
-  12.7 ps. Release 1.0 waits for that to be closed and for a clean run.
-- The worst edge at a macro's clock pin was 80.1 ps at SS in run 09 (a bank
-  SRAM) and 72.2 ps in run 13 (the sensor), within the kit's 320 ps slew
-  limit but over the 60 ps that the kit sets for register clock pins at TT.
-- A model holds one clock-to-output delay per pin, the latest (see Timing
-  model).
+Release 1.0 (commit 569425c, top run 16) passed every sign-off check with
+``--release`` at both levels and every own check, so nothing below misses a
+bar. These items stand with their figures:
+
+- Thin margins: the partition's drop is 0.962% of its 1.0% share (partition
+  run 07), and a partition cell's worst drop, top and partition added, 2.31%
+  of 2.5% on VDD. Flat hold at FF is +5.9 ps, at a scan input inside a
+  partition; the partition's own setup is +15.3 ps at SS. The view check's
+  largest error, 4.8 ps at ``reg_rdata[11]``, is close to its 5 ps tolerance.
+- A model holds one clock-to-output delay per pin, from the late analysis
+  (see Timing model). The chip should take the earliest figures from the
+  table above, or time the block flat with both netlists and SPEF files.
+  Inside the block, the top's constraints derate the partition's model early
+  by 0.89 for the same reason (see Clocks and modes).
+- The sensor's clock pin sees a 75.2 ps edge at SS in flat timing of the
+  release run (46.8 ps at TT, within the kit's 60 ps there, and within its
+  320 ps slew limit at every corner).
+- The sign-off command's DRC deck runs on a sample of the die's windows (71
+  of 352 in the release run). Two further samples of 71 windows on the same
+  layout (seeds 2 and 3, run on top run 15's GDS, whose DEF and netlist equal
+  the release run's) passed as well; the samples may overlap, and the rest of
+  the die was not run through the deck.
+- Power, drop and the paths through the SRAMs rest on typical-only views
+  (see Estimates).
+- The GDS holds empty cells for the SRAMs and the sensor; their layouts are
+  merged by the chip.
 
 Verification of the views
 -------------------------
@@ -662,6 +672,10 @@ Results by run, items failed of 52:
    * - top run 13
      - 0
      - worst error 4.8 ps, ``reg_rdata[11]`` clock to output at FF
+   * - top run 16 (release)
+     - 0
+     - worst error 4.8 ps, ``reg_rdata[11]`` clock to output at FF; arcs
+       through the partitions within 0.3 ps
 
 Every Liberty file read cleanly in each. ``HANDOFF_CHECK_FROM`` on the make
 command line points the check at another folder laid out as the hand-off,

@@ -22,3 +22,4 @@ hist_engine,12,9a52059,signoff,-3.0,-3.0,,0,,33634,flat-written block model and 
 hist_engine,13,5bc1639,signoff,47.5,0,8.1,0,0,33634,not clean; SIGNOFF PASS (30 checks) in a --record run; view check passes (worst 4.8 ps); flat hold FAIL -0.5 ps at FF on a partition-driven merge endpoint that the ECO kept (partition model holds the latest clock-to-output only)
 hist_engine,14,5bc1639,signoff,47.5,0,8.1,0,0,33634,clean make signoff from a fresh clone (2 h 34 min); SIGNOFF PASS with --release at both levels; 15 of 16 steps pass; own flat timing fails hold at FF by 0.5 ps (same as run 13); view check 52 of 52
 hist_engine,15,569425c,signoff,49.6,0,10.2,0,0,33634,not clean (partition from run 07); early derate 0.89 on the partition model at the top; SIGNOFF PASS with --release (31 checks); flat timing passes (setup +35.2 ps SS, hold +5.9 ps FF); view check 52 of 52; floorplan, SLVT and sensor drop pass
+hist_engine,16,569425c,signoff,49.6,0,10.2,0,0,33634,release 1.0: clean make signoff from a fresh clone (2 h 24 min) then make handoff; 16 of 16 steps; SIGNOFF PASS with --release at both levels; flat timing passes (hold +5.9 ps FF); view check 52 of 52; same netlist and DEF as run 15

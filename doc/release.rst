@@ -1,0 +1,227 @@
+Release 1.0
+===========
+
+Release 1.0 of ``hist_engine`` is commit 569425c. It was built and signed
+off by one clean run, top run 16, and its hand-off views come from the same
+run.
+
+The run
+-------
+
+A fresh clone of the repository at 569425c, with ``build/`` linked to an
+empty folder and an empty ``HOME``, ran:
+
+.. code-block:: text
+
+   make signoff THREADS=6     16 steps, 16 passed, 8,618 s (2 h 24 min)
+   make handoff THREADS=6     28 files in build/handoff with MANIFEST.txt
+
+``make signoff`` builds both levels from RTL to GDS, runs the sign-off
+command with ``--release`` on each (nothing may stand open in
+``signoff/pending``), draws the layout picture, builds the hand-off views and
+runs every own check. It exits non-zero if any step fails. The partition came
+out identical to partition run 07 (same figures at sign-off), and the top's
+netlist and DEF equal those of top run 15, the development run of the same
+constraints (``runs/hist_engine_15_partition_derate.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 30 20
+
+   * - Step
+     - Result
+     - Time
+   * - Partition, RTL to GDS and views
+     - pass
+     - 1,797 s
+   * - Partition sign-off, ``--release``
+     - SIGNOFF PASS, 29 checks
+     - 383 s
+   * - Partition scan chains, scan shift
+     - pass
+     - 18 s
+   * - Top, RTL to GDS
+     - pass
+     - 3,818 s
+   * - Layout picture, sensor views
+     - pass
+     - 7 s
+   * - Top sign-off, ``--release``
+     - SIGNOFF PASS, 31 checks
+     - 1,668 s
+   * - Top scan chains, scan shift
+     - pass
+     - 145 s
+   * - Top own checks: final floorplan, flat timing, SLVT, sensor drop
+     - pass
+     - 333 s
+   * - Hand-off views, view check
+     - pass, 52 of 52 items
+     - 187 s
+   * - Four-state on both netlists and on RTL, formal
+     - pass
+     - 262 s
+
+The sign-off command's verdicts:
+
+.. code-block:: text
+
+   SIGNOFF PASS hist_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS hist_engine: 31 passed; not applicable: frozen, antenna, faults
+
+The record check compared the top's figures with ``runs/signoff.csv`` as
+committed at 569425c (top run 13's figures) and passed.
+
+Figures against the targets
+---------------------------
+
+Every figure is from top run 16 unless the row names another run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 28 48
+
+   * - Target
+     - Specification
+     - Release 1.0
+   * - Core clock, partition
+     - 1.0 GHz at SS, every mode and corner
+     - setup +15.3 ps at SS, hold +5.7 ps at FF (sign-off)
+   * - Core clock, top
+     - 1.0 GHz at SS, every mode and corner
+     - setup +49.6 ps at SS, hold +10.2 ps at FF (sign-off, partitions by
+       their timing models)
+   * - Flat timing, both levels
+     - every target, sensor interface included
+     - func setup +35.2 ps at SS, hold +5.9 ps at FF and +14.1 ps at TT;
+       shift hold +5.9 ps at FF; every sensor path met
+       (``checks/flat_timing.tcl``)
+   * - Clock edge
+     - kit's 60 ps at TT; the plan's 54 ps at every corner for the top's
+       tree
+     - top registers 46.2, 40.7 and 39.1 ps at SS, TT and FF; partition
+       registers 57.9, 43.8 and 40.5 ps; none of the top's clock pins over
+       54 ps
+   * - Throughput inside a block
+     - 32 bytes a cycle, no stall
+     - 0 stall cycles (bench ``workload``)
+   * - Block-end stall
+     - at most 80 cycles
+     - 72 cycles
+   * - Pass-through latency
+     - constant, at most 6 cycles
+     - 4 cycles, asserted for every beat
+   * - Cost pass
+     - at most 512 cycles
+     - 149 cycles (polling bound)
+   * - Outline
+     - about 3:2 at 54%, fixed at RTL freeze
+     - 217.782 x 154.44 um, 1.41:1; partition 214.704 x 29.16 um
+   * - Utilisation
+     - 54%
+     - routed: top 49.1% of its placeable area, band east of the sensor
+       58.4%, west 45.6%, partition 56.1% (within 48.6% to 59.4%)
+   * - Channels between partitions
+     - at most 12 um
+     - 3.24 um, no cells
+   * - Sensor
+     - within 30 um of the centre, 4 um halo, no signal on M1 to M6 over it
+     - 20.1 um, halo empty, R0, none of 17,350 routed nets over it
+   * - Partition size
+     - about 19,000 cells, 8 macros
+     - 9,944 cells at synthesis, 10,534 in the final layout (the count is the
+       specification's estimate)
+   * - Top size
+     - about 15,000 cells, 9 macros
+     - 13,256 cells at synthesis, 16,302 in the final layout
+   * - SLVT share
+     - at most 32% at each level
+     - top 1.2%, partition 0.6%
+   * - Static drop
+     - 2.5% per rail, 1.5% at the sensor's pins
+     - top 1.35% (VDD) and 1.09% (VSS) of its 1.5% share; partition 0.962%
+       and 0.881% of its 1.0%; sensor pins 0.04% (estimates on typical-only
+       SRAM views)
+   * - Power
+     - estimate only
+     - 264.9 mW in the workload run (typical-only SRAM views)
+   * - Scan
+     - chains stitched by location, the plan's lengths
+     - 11 chains shift intact in simulation of the final netlists: 860 and
+       861 flops a partition chain, 1,046 a top core chain, 34 the sensor
+       chain
+   * - Hand-off views
+     - model within the notes' 5 ps of flat timing
+     - 52 of 52 items; worst error 4.8 ps (``reg_rdata[11]`` at FF)
+   * - Sign-off
+     - SIGNOFF PASS at every level
+     - SIGNOFF PASS at both levels with ``--release``
+
+What changed for this release
+-----------------------------
+
+Runs 13 and 14 (commit 5bc1639) passed sign-off but missed flat timing's hold
+at FF by 0.5 ps at a merge register fed by a partition. A partition's timing
+model holds each clock-to-output delay from the late analysis, while the
+early analysis of the same path is 3.3 to 5.3% shorter, so the top read
+partition-launched hold paths late. The top's constraints now derate the
+partition's model early by 0.89 (derived in the integration notes, Clocks and
+modes), and the tree stage's hold repair covers those paths before routing.
+Flat hold at FF went from -0.5 to +5.9 ps, and the worst flat hold endpoint
+moved inside a partition.
+
+What was run and what was not
+-----------------------------
+
+Run: the sign-off command's every check at both levels (function, bench,
+coverage and mutants, gate-level simulation, equivalence, structure,
+crossings, placement, macros, grid, routing, power, static drop, DRC, LVS by
+tracing, timing at every corner and mode, electrical, constraints, levels,
+record); the own checks (final floorplan, flat timing of both levels at SS,
+TT and FF in both modes, SLVT share, drop at the sensor's pins, scan chain
+structure, scan shift simulation of all 11 chains, four-state reset
+simulation on RTL and on both final netlists, the lane forwarding proof,
+the hand-off views' check).
+
+Not run, or run in part:
+
+- DRC ran on a sample of the die's windows: 71 of 352 at the top, 36 of 66
+  at the partition. At the top, two further samples
+  of 71 (seeds 2 and 3, on top run 15's GDS, whose DEF and netlist equal the
+  release run's) passed too; the samples may overlap, and the remaining
+  windows were not checked.
+- The sign-off command applied no antenna check (the kit has no antenna
+  rules), froze nothing and had no fault list, so ``frozen``, ``antenna`` and
+  ``faults`` are not applicable; at the partition, ``rebuilt`` and
+  ``levels`` have nothing to judge.
+- LVS traces the GDS's metal and vias to the cells' pins; the kit has no LVS
+  deck, so no device was extracted, and at the top the partition was traced
+  to its pins only (its own run traced its inside).
+- Equivalence and the RTL comparison ran with ``scan_en`` at 0; scan mode is
+  covered by the scan shift simulation instead.
+- Drop is static; no dynamic drop or electromigration analysis was run (the
+  kit gives no current limits).
+- No ATPG or fault simulation was run.
+- The SRAMs and the sensor have typical-only views, so power, drop and the
+  paths through them are estimates; the sensor's layout is not in the GDS.
+
+Open items
+----------
+
+The integration notes list them with their figures (Open items). None misses
+a bar: the thin margins (partition drop 0.962% of 1.0%, flat hold +5.9 ps at
+FF, view check 4.8 of 5 ps), the model's single clock-to-output per pin, the
+sensor's 75.2 ps clock edge at SS, the sampled DRC and the estimates above.
+
+Building the release again
+--------------------------
+
+.. code-block:: text
+
+   git checkout 569425c
+   make signoff THREADS=6
+   make handoff
+
+The flow repeats exactly at a fixed thread count: runs 15 and 16 gave the
+same netlist and DEF. Later work changes the released design only through a
+new release, with a clean run of its own.
