@@ -70,7 +70,12 @@ The sign-off command's verdicts:
    SIGNOFF PASS hist_engine: 31 passed; not applicable: frozen, antenna, faults
 
 The record check compared the top's figures with ``runs/signoff.csv`` as
-committed at 569425c (top run 13's figures) and passed.
+committed at 569425c (top run 13's figures) and passed. After the run, a
+``signoff run signoff/hist_engine.toml --record`` on the release build (its
+own output folder; SIGNOFF PASS, 30 checks, record not applicable in a
+recording run) wrote the release's figures into ``runs/signoff.csv``, which
+later runs are compared with. The partition's figures there were already
+partition run 07's, which the release run repeated.
 
 Figures against the targets
 ---------------------------

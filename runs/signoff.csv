@@ -4,19 +4,19 @@ hist_engine,bench_cost_pass_cycles,149
 hist_engine,bench_cycles,5211
 hist_engine,bench_in_block_stall_cycles,0
 hist_engine,bench_pass_latency_cycles,4
-hist_engine,cell_area_um2,2310.65
+hist_engine,cell_area_um2,2318.16
 hist_engine,core_area_um2,33634.3
 hist_engine,die_area_um2,33634.3
 hist_engine,excepted_endpoints,152
 hist_engine,exceptions,18
-hist_engine,hold_slack_ns,0.008071
+hist_engine,hold_slack_ns,0.010196
 hist_engine,max_delays_ns,6
 hist_engine,period_ns,1
-hist_engine,power_mw,264.913
-hist_engine,setup_slack_ns,0.04754
+hist_engine,power_mw,264.916
+hist_engine,setup_slack_ns,0.049588
 hist_engine,synth_cells,13256
 hist_engine,timed_endpoints,10360
-hist_engine,wire_length_um,95774.9
+hist_engine,wire_length_um,96297.2
 hist_partition,bench_cycles,4801
 hist_partition,cell_area_um2,1522.49
 hist_partition,core_area_um2,6144.83

@@ -99,6 +99,7 @@ Other targets:
 | `make hist_engine-checks` | the top's own checks: final floorplan, flat timing, SLVT share, drop at the sensor's pins |
 | `make hist_engine-image` | the layout picture (`doc/layout.png`) drawn from the block's final GDS |
 | `make handoff-boundary-table` | the integration notes' tables of flat timing at the pins, from the view check's flat sessions |
+| `make handoff-pin-table` | the integration notes' table of pin positions, from the block's final database |
 | `make signoff` | every level from RTL to GDS, the sign-off command with `--release` (nothing may stand open in `signoff/pending`), the layout picture, the hand-off and every own check; fails where any fails |
 
 The own checks cover what the sign-off command does not measure (the plan's
@@ -110,6 +111,16 @@ fail once on a bad input (doc/verification.rst).
 `make signoff` was run in one piece from a fresh clone at 569425c (run 16,
 release 1.0). It took 2 h 24 min with `THREADS=6`, and `make handoff` after
 it wrote the 28 hand-off files.
+
+To build the release from a fresh clone, in this order:
+
+    make ci                     # function checks and the early flow checks, about 15 min
+    make signoff THREADS=6      # both levels to GDS, sign-off with --release, every own check, about 2.5 h
+    make handoff                # the hand-off views into build/handoff/, with MANIFEST.txt
+
+`make handoff-check`, `make hist_engine-image` and the two table targets then
+read what these built. `THREADS` sets each tool's thread count (default 4;
+release 1.0 was built with 6), and results repeat exactly at a fixed count.
 
 `build/` holds every result and is never committed.
 
