@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 of ``hist_engine`` is commit 569425c. It was built and signed
+Release 1.0 of ``hist_engine`` is commit 569425c, tagged ``release-1.0``. It was built and signed
 off by one clean run, top run 16, and its hand-off views come from the same
 run.
 
@@ -223,7 +223,7 @@ Building the release again
 
 .. code-block:: text
 
-   git checkout 569425c
+   git checkout release-1.0
    make signoff THREADS=6
    make handoff
 

@@ -446,7 +446,10 @@ These run outside the benches. Each was seen to fail once on a bad input.
      - the first routed top (hist_engine run 05), whose scan input missed
        setup by 21.4 ps at SS and a bank address hold by 1.4 ps at FF;
        top run 07, whose sensor registers reached 58.7 ps and the cost unit's
-       clock gate 70.9 ps at TT
+       clock gate 70.9 ps at TT; top runs 13 and 14, whose hold at FF missed
+       by 0.5 ps at a merge register fed by a partition, which the top's own
+       timing and the sign-off command, reading the partition's model, had
+       passed
    * - ``checks/vt_share.py``
      - SLVT share of the standard cells at each level, at most 32%
      - partition database copy with 4,000 cells swapped to their SLVT

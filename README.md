@@ -20,9 +20,9 @@ the eight bank SRAMs in blue and the sensor in red inside its halo. The SRAMs
 and the sensor are empty cells in the GDS and are drawn at the sizes their
 abstracts give.*
 
-**Release 1.0 is commit 569425c.** One clean run from a fresh clone (top run
-16, `runs/hist_engine_16_release_1_0.rst`) ran `make signoff` and then
-`make handoff`: SIGNOFF PASS with `--release` at `hist_partition` and at
+**Release 1.0 is commit 569425c** (tag `release-1.0`). One clean run from a
+fresh clone (top run 16, `runs/hist_engine_16_release_1_0.rst`) ran
+`make signoff` and then `make handoff`: SIGNOFF PASS with `--release` at `hist_partition` and at
 `hist_engine`, and every own check passed (16 of 16 steps, 2 h 24 min with
 `THREADS=6`). The release note, `doc/release.rst`, gives its figures against
 every target, what was run and what was not, and the open items; the
