@@ -215,6 +215,8 @@ include formal/formal.mk
 .PHONY: ci
 ci:
 	THREADS=$(THREADS) bash checks/ci_suite.sh
+.PHONY: size-breakdown
+size-breakdown: ; python3 flow/synth_breakdown.py --build $(BUILD_DIR) --out $(BUILD_DIR)/size_breakdown.rst
 
 # SIGN-OFF
 # Every level from RTL to GDS, the sign-off command at each level, and the

@@ -231,8 +231,9 @@ bits leave margin and the 32-bit result cannot overflow. The pass takes
 specification's 512. The unit sits behind a clock gate that is open only during
 a pass and in reset.
 
-``COST_LANES`` is set after the first synthesis of the top to bring the top
-nearest its 15,000-cell estimate.
+``COST_LANES`` is 2. Top run 01 synthesised the top at 1, 2 and 4 lanes, and
+2 brought it nearest the specification's estimate of about 15,000 cells. The
+top's measured size is given under Size.
 
 Histogram banks
 ---------------
@@ -339,6 +340,403 @@ M6.
 ASAP7 is a FinFET process, so a macro with transistors can be mirrored but
 never turned by 90 degrees. The sensor is placed at R0, which with its halo
 needs 18 um of width and 22 um of height in the top's band.
+
+Size
+----
+
+The block is smaller than the specification's estimate. As placed it holds
+58,438 standard cells and 41 macros, against about 91,000 cells and 41 macros.
+The macros are as specified: eight lane SRAMs in each partition, and the eight
+bank SRAMs and the sensor in the top. The outline below is derived from the
+synthesised netlists, so it already rests on these figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 28 22 22
+
+   * - Level
+     - Specification's estimate
+     - At synthesis
+     - As placed
+   * - ``hist_partition``
+     - about 19,000 cells, 8 macros
+     - 9,944 cells
+     - 10,534 cells
+   * - ``hist_engine``, top alone
+     - about 15,000 cells, 9 macros
+     - 13,256 cells
+     - 16,302 cells
+   * - Block, four partitions and the top
+     - about 91,000 cells, 41 macros
+     - 53,032 cells
+     - 58,438 cells
+
+The figures come from release 1.0 (commit 569425c). The top's are from top
+run 16, and the partition's from partition run 07, which run 16 rebuilt with
+the same figures. Cell counts leave out tap and fill cells, as the SLVT check
+and the release note do. The tap cells add 1,892 in each partition and
+2,888 in the top, 10,456 in the block.
+
+Breakdown by unit
+~~~~~~~~~~~~~~~~~
+
+``make size-breakdown`` (``flow/synth_breakdown.py``) counts the cells of each
+unit in the synthesised netlists and what placement, the clock tree and repair
+added in the final ones. It fails if its totals differ from the synthesis
+reports, cell type by cell type, or if the final netlist and DEF disagree.
+It writes ``build/size_breakdown.rst``, and the tables below are its output
+on the release 1.0 build of top run 16. Cells are sorted into units as
+follows:
+
+- A flop or macro goes by its instance name, which keeps the RTL hierarchy
+  (``u_cost_unit.``, ``gen_lane[3].u_lane.``). Yosys names a flop after the
+  net that it drives, which after flattening is sometimes the net's name in
+  the parent or in the receiving module. A lane's ``merge_word`` flops, for
+  example, are registers of the merge control. The script lists those names
+  with the unit that holds the register.
+- A cell without a name goes by the net that it drives, where that net kept
+  a name, and otherwise to the unit of most of its loads. A tie goes to the
+  unit higher in the table.
+- A cell whose loads lead to more than one unit is counted once, as above,
+  and also in the Shared column.
+- A cell that fits no rule is counted as unassigned. There are none.
+
+The lanes and their forwarding share most of their logic. About 1,800 cells,
+the count select and the increment, feed both the word written to the lane
+SRAM and the forward register, and most of them are counted in the lanes.
+Forwarding alone holds 1,796 cells in each partition, and the lanes and
+forwarding together 4,588, about 574 cells for each lane. The outputs of the
+bank mux's read selection keep no name after synthesis, so its read cells are
+counted in the cost unit and the histogram output, whose registers they load.
+
+.. Written by make size-breakdown (flow/synth_breakdown.py) from build/.
+
+``hist_partition`` at synthesis:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - Unit
+     - Flops
+     - Logic
+     - Buffers, inverters
+     - Standard cells
+     - Shared
+     - Macros
+   * - Lanes
+     - 280
+     - 1,881
+     - 402
+     - 2,563
+     - 1,585
+     - 8
+   * - Forwarding
+     - 520
+     - 1,336
+     - 169
+     - 2,025
+     - 229
+     - 0
+   * - Merge control
+     - 29
+     - 27
+     - 20
+     - 76
+     - 2
+     - 0
+   * - Merge chain
+     - 500
+     - 2,673
+     - 415
+     - 3,588
+     - 4
+     - 0
+   * - Pass-through
+     - 391
+     - 985
+     - 311
+     - 1,687
+     - 0
+     - 0
+   * - Reset
+     - 1
+     - 0
+     - 0
+     - 1
+     - 0
+     - 0
+   * - Scan
+     - 0
+     - 2
+     - 2
+     - 4
+     - 0
+     - 0
+   * - Unassigned
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - Total
+     - 1,721
+     - 6,904
+     - 1,319
+     - 9,944
+     - 1,820
+     - 8
+
+``hist_engine`` at synthesis:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - Unit
+     - Flops
+     - Logic
+     - Buffers, inverters
+     - Standard cells
+     - Shared
+     - Macros
+   * - Partitions
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 4
+   * - Merge adder
+     - 675
+     - 2,355
+     - 360
+     - 3,390
+     - 33
+     - 0
+   * - Banks and bank mux
+     - 0
+     - 123
+     - 10
+     - 133
+     - 8
+     - 8
+   * - Cost unit
+     - 937
+     - 4,951
+     - 1,088
+     - 6,976
+     - 13
+     - 0
+   * - Histogram output
+     - 266
+     - 1,065
+     - 219
+     - 1,550
+     - 10
+     - 0
+   * - Register file
+     - 88
+     - 250
+     - 66
+     - 404
+     - 24
+     - 0
+   * - Sensor interface
+     - 86
+     - 149
+     - 97
+     - 332
+     - 2
+     - 1
+   * - Stream control
+     - 8
+     - 23
+     - 13
+     - 44
+     - 2
+     - 0
+   * - Block control
+     - 74
+     - 278
+     - 53
+     - 405
+     - 10
+     - 0
+   * - Resets
+     - 5
+     - 6
+     - 5
+     - 16
+     - 0
+     - 0
+   * - Scan
+     - 0
+     - 3
+     - 3
+     - 6
+     - 0
+     - 0
+   * - Unassigned
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - Total
+     - 2,139
+     - 9,203
+     - 1,914
+     - 13,256
+     - 102
+     - 13
+
+Final layouts (fill cells left out):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Cells
+     - ``hist_partition``
+     - ``hist_engine``
+     - Block, four partitions and the top
+   * - Standard cells at synthesis
+     - 9,944
+     - 13,256
+     - 53,032
+   * - Synthesis cells removed
+     - -399
+     - -810
+     - -2,406
+   * - Clock tree buffers and inverters
+     - 120
+     - 244
+     - 724
+   * - Hold buffers
+     - 179
+     - 854
+     - 1,570
+   * - Port buffers
+     - 215
+     - 678
+     - 1,538
+   * - Repair buffers
+     - 475
+     - 2,080
+     - 3,980
+   * - Other added cells
+     - 0
+     - 0
+     - 0
+   * - Standard cells as placed
+     - 10,534
+     - 16,302
+     - 58,438
+   * - Tap cells, not counted above
+     - 1,892
+     - 2,888
+     - 10,456
+
+The added cells are identified by the names that the tools give them. The
+synthesis cells removed are buffers that Yosys put in and the flow took out,
+and the ties on ``scan_out`` that the stitched chains replace.
+
+Where the estimate and the design part
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification gives totals only, so we compare by function. Every function
+that it names has a unit with cells in the tables above, and the macro count
+matches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 30 24
+
+   * - Function
+     - Unit
+     - Cells at synthesis
+   * - Literal stream in and out, 32 bytes a cycle, valid and ready
+     - Stream control (top)
+     - 44
+   * - Literals passed east unchanged at a fixed latency
+     - Pass-through (each partition)
+     - 4 x 1,687
+   * - 32 byte lanes, each counting into its own 64x64 SRAM by
+       read-modify-write through the write mask
+     - Lanes
+     - 4 x 2,563, 32 SRAMs
+   * - Forwarding of in-flight words
+     - Forwarding
+     - 4 x 2,025
+   * - Read and clear of the lane SRAMs at block end, sums sent four
+       symbols a cycle
+     - Merge control and merge chain
+     - 4 x 3,664
+   * - Sum of the four partitions and the block total N
+     - Merge adder
+     - 3,390
+   * - Two ping-pong banks of four 64x28 SRAMs
+     - Banks and bank mux
+     - 133, 8 SRAMs
+   * - Histogram stream east, 96 bits, four counts a beat
+     - Histogram output
+     - 1,550
+   * - Shannon cost from a leading-zero count and a log table
+     - Cost unit
+     - 6,976
+   * - Register port with block size, enables, sensor trim and results
+     - Register file
+     - 404
+   * - Block length, merge start and bank ownership
+     - Block control
+     - 405
+   * - Sensor readings, alarm and trim on the 50 MHz sensor clock
+     - Sensor interface
+     - 332, the sensor macro
+   * - Resets of both clock domains
+     - Reset (partition), resets (top)
+     - 4 x 1, 16
+   * - Scan shift
+     - Scan
+     - 4 x 4, 6
+
+Scan adds almost nothing at synthesis because the flops are swapped for scan
+flops one for one after synthesis and the chains are stitched after
+placement.
+
+The partition is 10,534 cells as placed, against about 19,000. The
+specification does not say how its estimate was formed. These choices keep
+the partition small:
+
+- The logic around each lane SRAM is small. A lane has 35 flops in its
+  three-stage pipe and 65 in its forward path, and about 574 cells with its
+  logic.
+- Forwarding is one 64-bit register, a 6-bit compare and a word select in each
+  lane. One entry is enough because a write two or more cycles earlier has
+  landed before the read edge (see Lane).
+- The lane only ever adds one, so each carry is a wide AND of the bits below
+  it rather than an adder.
+- The clear at block end shares the lane's write path. A clear selects no
+  field and writes the zero word through the same increment, and the merge
+  address enters through the lane's own L1 address register.
+- The merge chain adds in 17 to 19 bits, as wide as the sums of two to eight
+  lanes need. The 21-bit counts are formed once, in the top.
+- The pass-through holds data only. Of its 391 flops, 384 are the three
+  stages, the two buffer entries and the head register. Its valid bit is kept
+  once, in the top's stream control.
+
+Placement adds 590 cells to the partition, mostly port and repair buffers.
+
+The top is 13,256 cells at synthesis, under its estimate of about 15,000, and
+16,302 as placed, 1,302 over it. The cost unit is over half of the top at
+synthesis. Placement adds the buffering that the block-level wiring needs:
+678 port buffers, 2,080 repair buffers on long and heavily loaded nets,
+854 hold buffers and 244 clock tree cells, less the 810 synthesis cells that
+the flow removed. The top alone is over its estimate, and the block as a whole
+is 32,562 cells under.
 
 Partitions and floorplan
 ------------------------
