@@ -76,6 +76,16 @@ proc write_wrapper {path} {
   close $file
 }
 
+# The early and the late model of a corner.
+proc corner_models {corner} {
+  foreach {name early late} $::env(VIEW_MODELS) {
+    if {$name eq $corner} {
+      return [list $early $late]
+    }
+  }
+  error "no models for $corner"
+}
+
 # TIMING SESSION
 proc run_session {session corner} {
   global out
@@ -100,10 +110,21 @@ proc run_session {session corner} {
       read_spef -path [get_full_name $partition] $::env(VIEW_PARTITION_SPEF)
     }
   } else {
+    # The pair as the chip reads it, the early model for the min analysis
+    # and the late one for the max analysis.
+    lassign [corner_models $corner] early late
     write_wrapper $out/hist_engine_view.$corner.v
-    read_liberty [dict get $::env(VIEW_MODELS) $corner]
+    read_liberty -min $early
+    read_liberty -max $late
     read_verilog $out/hist_engine_view.$corner.v
     link_design hist_engine_view
+    if {$session eq "pair"} {
+      foreach library [get_libs *] {
+        set name [get_name $library]
+        puts "LIBRARY $name [llength [get_lib_cells -quiet $name/hist_engine]]"
+      }
+      return
+    }
   }
   boundary_constraints
 
@@ -246,7 +267,11 @@ if {$master eq "NULL"} {
 }
 
 # LIBERTY
-foreach {corner lib} [concat $::env(VIEW_MODELS) $::env(VIEW_LIBERTY)] {
+set libraries {}
+foreach {corner early late} $::env(VIEW_MODELS) {
+  lappend libraries $corner $early $corner $late
+}
+foreach {corner lib} [concat $libraries $::env(VIEW_LIBERTY)] {
   set problems {}
   if {[catch {exec env VIEW_SESSION=liberty VIEW_CORNER=$corner VIEW_LIB=$lib $::env(VIEW_STA) -no_init -no_splash -exit [info script] 2>@1} log] \
       || [regexp -line {^(Error|Warning).*$} $log line]} {
@@ -267,12 +292,38 @@ foreach {corner lib} [concat $::env(VIEW_MODELS) $::env(VIEW_LIBERTY)] {
   verdict [expr {![llength $problems]}] "liberty [file tail $lib] as $corner: [expr {[llength $problems] ? [join $problems {; }] : "OpenSTA and Yosys read it, $volts V $degrees C"}]"
 }
 
+# OpenSTA pairs the cells of the min and max libraries by name and warns where
+# their arcs differ. A cell of another name in either file is ignored without
+# a warning, so the session lists each library's cells.
+foreach {corner early late} $::env(VIEW_MODELS) {
+  set problems {}
+  if {[catch {exec env VIEW_SESSION=pair VIEW_CORNER=$corner $::env(VIEW_STA) -no_init -no_splash -exit [info script] 2>@1} log] \
+      || [regexp -line {^(Error|Warning).*$} $log line]} {
+    lappend problems "OpenSTA: [expr {[info exists line] ? $line : [lindex [split $log \n] end]}]"
+  }
+  unset -nocomplain line
+  set libraries [regexp -all -inline -line {^LIBRARY (\S+) (\d+)$} $log]
+  set names [lmap {- name cells} $libraries {set name}]
+  if {[llength $names] != 2 || [lindex $names 0] eq [lindex $names 1]} {
+    lappend problems "libraries read: [expr {[llength $names] ? [join $names {, }] : "none"}], not two of different names"
+  } else {
+    foreach {- name cells} $libraries {
+      if {$cells != 1} {
+        lappend problems "$name holds no cell hist_engine"
+      }
+    }
+  }
+  verdict [expr {![llength $problems]}] "liberty pair [file tail $early] (min) and [file tail $late] (max) as $corner:\
+    [expr {[llength $problems] ? [join $problems {; }] : "one cell hist_engine from [join $names { and }]"}]"
+}
+
 # TIMING MODEL
-# The model's setup and hold margins and clock-to-output delays at each port,
-# against flat timing of both netlists with their parasitics. An error is
-# model minus flat, so a positive one is pessimistic. The model has one
-# clock-to-output delay, the latest, and the earliest from flat timing is
-# reported beside it.
+# Flat timing of both netlists with their parasitics against the pair, read
+# as the chip reads it. The max analysis takes setup and the latest
+# clock-to-output from the late model, and the min analysis hold and the
+# earliest clock-to-output from the early one. An error is the model's
+# pessimism: model minus flat, but flat minus model for the earliest
+# clock-to-output.
 set groups {
   "west stream" {lit_in_valid lit_in_data lit_in_ready}
   "east stream" {lit_out_valid lit_out_data lit_out_ready}
@@ -282,6 +333,8 @@ set groups {
   "sensor alarm" {sensor_alarm}
   "resets" {core_rst_n sensor_rst_n}
 }
+set arc_names {setup "setup (late model)" hold "hold (early model)" latest "clock-to-output, latest (late model)"
+  earliest "clock-to-output, earliest (early model)"}
 # A slack of INF means that no path is timed.
 proc timed {slack} {
   expr {[string is double -strict $slack] && ![string match -nocase *inf* $slack]}
@@ -305,7 +358,6 @@ foreach corner {SS FF} {
   }
   if {![dict exists $slacks $corner flat] || ![dict exists $slacks $corner model]} continue
 
-  set earliest {}
   foreach {group names} $groups {
     set results {}
     dict for {name flat} [dict get $slacks $corner flat] {
@@ -314,23 +366,23 @@ foreach corner {SS FF} {
       set period [dict get $periods [port_clock $name]]
       lassign $flat direction flat_max flat_min
       lassign $model - model_max model_min
+
+      # Each figure is offset + sign x slack, and the error's sign makes it
+      # the model's pessimism.
       if {$direction eq "input"} {
-        set arcs [list setup $period $flat_max $model_max hold 0 $flat_min $model_min]
+        set arcs [list setup $period -1 1 $flat_max $model_max hold 0 -1 1 $flat_min $model_min]
       } else {
-        set arcs [list clock-to-output $period $flat_max $model_max]
-        if {[timed $flat_min]} {
-          dict lappend earliest $group [list $flat_min $name]
-        }
+        set arcs [list latest $period -1 1 $flat_max $model_max earliest 0 1 -1 $flat_min $model_min]
       }
-      foreach {arc offset flat_slack model_slack} $arcs {
-        set values [lmap slack [list $flat_slack $model_slack] {expr {[timed $slack] ? $offset - $slack : "none"}}]
+      foreach {arc offset sign pessimism flat_slack model_slack} $arcs {
+        set values [lmap slack [list $flat_slack $model_slack] {expr {[timed $slack] ? $offset + $sign * $slack : "none"}}]
         lassign $values flat_value model_value
         if {$flat_value eq "none" && $model_value eq "none"} continue
-        set error [expr {"none" in $values ? "none" : $model_value - $flat_value}]
+        set error [expr {"none" in $values ? "none" : $pessimism * ($model_value - $flat_value)}]
         dict lappend results $arc [list $error $name $model_value $flat_value]
       }
     }
-    foreach arc {setup hold clock-to-output} {
+    foreach {arc arc_name} $arc_names {
       if {![dict exists $results $arc]} continue
       set items [dict get $results $arc]
       set missing [lsearch -all -inline -index 0 $items none]
@@ -340,7 +392,7 @@ foreach corner {SS FF} {
           set worst $item
         }
       }
-      set text "$corner $group $arc, [llength $items] pin[expr {[llength $items] > 1 ? "s" : ""}]: "
+      set text "$corner $group $arc_name, [llength $items] pin[expr {[llength $items] > 1 ? "s" : ""}]: "
       if {[llength $missing]} {
         append text "no arc in [expr {[lindex $missing 0 2] eq "none" ? "the model" : "flat timing"}] at [sample [lmap item $missing {lindex $item 1}]]"
       } else {
@@ -348,11 +400,6 @@ foreach corner {SS FF} {
       }
       verdict [expr {![llength $missing] && abs([lindex $worst 0]) <= $tolerance}] $text
     }
-  }
-  dict for {group items} $earliest {
-    lassign [lindex [lsort -real -index 0 $items] 0] value name
-    set model_value [expr {[dict get $periods [port_clock $name]] - [lindex [dict get $slacks $corner model $name] 1]}]
-    puts [format "NOTE  %s %s earliest clock-to-output %.1f ps at %s in flat timing, %.1f ps in the model" $corner $group $value $name $model_value]
   }
 }
 

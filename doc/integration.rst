@@ -16,7 +16,8 @@ run 07 reproduced) and handed over by ``make handoff`` (see the release
 note). Figures below name the run that made them: the boundary timing, the
 drop, the power and the view check come from the release run, and the pin
 positions from top run 07, which the release run repeats exactly. Clock
-arrivals name top run 07.
+arrivals name top run 07. The early timing models were written after the
+release from the release run's netlists and SPEF files (see Timing models).
 
 Hand-off views
 --------------
@@ -42,8 +43,11 @@ integration reads them (see Verification of the views).
      - Abstract with the pins below. Every layer from M1 to M9 is obstructed
        over the whole block, so nothing of the chip is routed across it.
    * - ``hist_engine_{slow,typical,fast}.lib``
-     - Timing model at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
-       (0.77 V, 0 C), see Timing model.
+     - Late timing model at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
+       (0.77 V, 0 C), see Timing models.
+   * - ``hist_engine_{slow,typical,fast}_early.lib``
+     - Early timing model of the same corner, read with the late one as the
+       min and max library of one cell.
    * - ``hist_engine.v``, ``hist_partition.v``
      - Final netlists. The top instantiates ``hist_partition`` four times as
        ``u_partition_0`` (north) to ``u_partition_3`` (south).
@@ -225,15 +229,15 @@ Clocks and modes
      - 200 MHz
      - asynchronous to ``core_clk``, has its own tree
 
-``scan_en`` selects the mode and is held at 0 in ``func``. Both modes use
-30 ps of setup and 8 ps of hold uncertainty, 5% derates on cells and nets,
-and 10% on the SRAMs and the sensor, whose views are typical only. Where the
-top is timed with the partition's model, the model's arcs take an early
-derate of 0.89 instead of 0.95: a model holds each clock-to-output from the
-late analysis, and the early analysis of the same path inside the partition
-is 3.3 to 5.3% shorter (288 output edges of partition run 07 at SS, TT and
-FF), so 0.95 times the worst ratio, 0.947, is 0.90, and 0.89 keeps one point
-in hand. Flat timing times the partition's own cells and needs no such
+``scan_en`` selects the mode and is held at 0 in ``func``. Both modes use 30
+ps of setup and 8 ps of hold uncertainty, 5% derates on cells and nets, and
+10% on the SRAMs and the sensor, whose views are typical only. Where the top
+is timed with the partition's model, the model's arcs take an early derate of
+0.89 instead of 0.95: the partition's model holds each clock-to-output from
+the late analysis, and the early analysis of the same path inside the
+partition is 3.3 to 5.3% shorter (288 output edges of partition run 07 at SS,
+TT and FF), so 0.95 times the worst ratio, 0.947, is 0.90, and 0.89 keeps one
+point in hand. Flat timing times the partition's own cells and needs no such
 derate.
 
 The block's tree starts at the ``core_clk`` pin, so the clock reaches the
@@ -325,32 +329,67 @@ met setup by 2,256 ps and hold by 2.0 ps. The offset between the trees came
 out at 16 ps at SS and 12 ps at FF (mean register arrivals above), inside the
 30 ps allowed.
 
-Timing model
-------------
+Timing models
+-------------
 
-Each Liberty file of the block is written by ``write_timing_model`` in
-``sta``, in a session that loads one corner, from flat timing of both
-levels: the top's final netlist and SPEF, with the partition's final netlist
-and SPEF read under each of the four instances, and the functional
-constraints (``flow/hist_engine/block_timing_model.tcl``). The flow turns
+Each corner has two Liberty files of the block, a late model
+(``hist_engine_fast.lib``) and an early model (``hist_engine_fast_early.lib``),
+and likewise for ``slow`` and ``typical``. Both are written in one ``sta``
+session that loads that corner alone, from flat timing of both levels: the
+top's final netlist and SPEF, with the partition's final netlist and SPEF read
+under each of the four instances, and the functional constraints
+(``flow/hist_engine/block_timing_model.tcl``). The flow turns
 ``set_driving_cell``, ``set_timing_derate`` and ``set_load`` into no-ops
 while it reads those constraints, so no driving cell, derate or output load
 is folded into the arcs. The clock tree's insertion delay is in every arc.
 Arcs through a partition follow the partition's own cells at the clock and
-data edges that the top delivers to each instance.
+data edges that the top delivers to each instance. The make function
+``block_models`` writes the same pair, under the same names, from any folder
+that holds a final netlist and SPEF of the top, such as an ECO's.
+
+``write_timing_model`` writes the late model, whose clock-to-output arcs
+hold the latest arrival at each pin. It takes them from the late analysis
+only. The same session then writes the early model as a copy of the late one
+in which every clock-to-output table is moved by the earliest arrival at its
+pin less the latest, for rise and fall apart. Before it moves a table, the
+session checks that the table gives back flat timing's latest arrival at the
+pin's own load within 0.1 ps, and it stops otherwise. We keep the rest of the
+file as it is:
+
+- Setup and hold are the same in both files. The late analysis already sets
+  each setup time from the latest data and the early analysis each hold time
+  from the earliest.
+- The output transition tables of both files come from the late analysis.
+- The clock tree arcs are the same in both files.
+
+The chip reads each corner's pair as the min and max library of one cell:
+
+.. code-block:: tcl
+
+   read_liberty -min hist_engine_fast_early.lib
+   read_liberty -max hist_engine_fast.lib
+
+OpenSTA then takes setup and the latest clock-to-output from the late file,
+and hold and the earliest clock-to-output from the early file. The two
+libraries are named ``hist_engine_fast`` and ``hist_engine_fast_early``, and
+both hold the cell ``hist_engine`` with the same arcs. A flow that reads one
+file per analysis should time setup against the late file and hold against
+the early one. The late models written this way equal release 1.0's files
+byte for byte.
 
 The partition's own model, ``hist_partition_{slow,typical,fast}.lib``, is
-written from the partition alone, for an ECO or another use of the
-partition; the block's model does not read it. It assumes the edge that the
-top's tree delivers at the partition's clock pin, 21 ps at SS, 15 ps at TT
-and 13 ps at FF: each of the four pins has a buffer of its own, placed and
-sized so that the four see the same edge (19.3 to 21.9 ps at SS in top run
-11, against 31.5 to 71.8 ps from the tree builder's own macro tree in run
-07). Its setup and hold checks are scalars taken with ideal edges at the data
-pins. Where the top delivers a slow edge to a partition input, as on the
-scan inputs, which cross other partitions, the partition's model reads setup
-short: written from the top with the partition's model, the block's model
-missed flat timing by up to 16.7 ps at SS at ``scan_in[3]`` (top run 11).
+written from the partition alone, for an ECO or another use of the partition;
+the block's models do not read it. It holds the latest clock-to-output only,
+like any file that ``write_timing_model`` writes. It assumes the edge that the
+top's tree delivers at the partition's clock pin, 21 ps at SS, 15 ps at TT and
+13 ps at FF: each of the four pins has a buffer of its own, placed and sized
+so that the four see the same edge (19.3 to 21.9 ps at SS in top run 11,
+against 31.5 to 71.8 ps from the tree builder's own macro tree in run 07). Its
+setup and hold checks are scalars taken with ideal edges at the data pins.
+Where the top delivers a slow edge to a partition input, as on the scan
+inputs, which cross other partitions, the partition's model reads setup short:
+written from the top with the partition's model, the block's model missed flat
+timing by up to 16.7 ps at SS at ``scan_in[3]`` (top run 11).
 
 Flat timing of both netlists gives these figures at the pins, with an ideal
 edge at ``core_clk`` and at each input, 5 fF on each output, and neither
@@ -451,10 +490,12 @@ pin. A negative setup time means that data may arrive after that edge.
 since the block bounds their assertion to one core period and their
 synchronisers retime the release (see Resets).
 
-The model must agree with these figures within 5 ps at every pin, in either
-direction. ``make handoff-check`` gives the model and flat timing the same
-conditions, so what differs is the model's own error: a clock-to-output
-table interpolated over load, where a wire follows the last cell. The
+Each model must agree with these figures within 5 ps at every pin, in either
+direction: the late model on setup and the latest clock-to-output, the early
+model on hold and the earliest clock-to-output. ``make handoff-check`` gives
+the models and flat timing the same conditions, so what differs is the
+model's own error: a clock-to-output table interpolated over load, where a
+wire follows the last cell. The
 partition is repaired with 5 ps of hold margin, which covers what extraction
 and flat timing take back from the flow's own figures, so the model may
 differ from flat timing by as much. A larger error either hides a miss from
@@ -469,12 +510,67 @@ SS and 4.8 ps at FF. Written
 from the top with the partition's model, as before, the block's model had
 missed by up to 16.7 ps (top run 11).
 
-A model holds one clock-to-output delay, the latest. At ``lit_in_ready``,
-a single pin, the earliest clock-to-output comes 200 ps before the latest at
-SS and 128 ps at FF, and across the register port's outputs the spread
-reaches 246 ps at SS, so a hold check at the chip's registers against the
-model is optimistic by as much. The chip should take the earliest figures
-from the table, or time the block flat with both netlists and SPEF files.
+The pairs written from the release 1.0 build (top run 16) passed every item
+as well. The late models gave the figures above. The early models agreed
+within 0.5 ps everywhere but at the register port's outputs, where the same
+wire makes ``reg_rdata[11]`` read 4.2 ps early at SS and 4.9 ps at FF, which
+is on the safe side for hold. At ``reg_rdata[29]`` at FF the early model reads
+248.5 ps against 250.5 ps in flat timing, where the late model alone gave
+352.2 ps.
+
+Where the early and late figures part
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register port's outputs and ``lit_in_ready`` are gated with the core
+reset (``reg_rdata = read_data_q & {32{reset_n}}``, ``reg_ack = ack_q &
+reset_n`` and ``lit_in_ready = enable_q & block_open & reset_n``), and
+``reset_n`` is the output of the core reset synchroniser, the register
+``core_reset_n_reg``. At all 34 of these pins, at SS and at FF, the latest
+path starts at ``core_reset_n_reg`` and runs through the reset's buffer tree
+to the gate, and the earliest starts at the data register
+(``u_register_file.read_data_q[n]_reg``, ``u_register_file.ack_q_reg`` or
+``block_open_reg``). The two paths meet at that gate and share it and the
+output buffer after it. The reset only changes when ``core_rst_n`` asserts or
+its release comes through the synchroniser, but both are real arcs and the
+models hold both ends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 12 12 42
+
+   * - Pin, corner
+     - Latest
+     - Earliest
+     - Spread
+     - Where the late path loses time
+   * - ``reg_rdata[29]``, FF
+     - 354.3 ps
+     - 250.5 ps
+     - 103.8 ps
+     - clock 37.8 ps later at ``core_reset_n_reg`` (215.2 against
+       177.4 ps), four buffers (``place778``, ``rebuffer2238``,
+       ``rebuffer2237``, ``place775``, 73.7 ps) to pin B of the NOR2
+       ``_16146_``, which the data reaches 102.0 ps earlier
+   * - ``reg_rdata[30]``, SS
+     - 692.2 ps
+     - 515.0 ps
+     - 177.2 ps
+     - clock 50.4 ps later, seven buffers from ``place778`` to ``wire1208``
+       (208.8 ps) to the NOR2 ``_16145_``, reached 174.1 ps after the data
+   * - ``lit_in_ready``, SS
+     - 770.7 ps
+     - 579.8 ps
+     - 190.9 ps
+     - clock 45.2 ps later than at ``block_open_reg``, four buffers and an
+       inverter (``place778`` to ``_16139_``) to the AND3 ``_17421_``,
+       reached 176.5 ps after the data
+
+These are the widest spreads at a single pin: 190.9 ps at ``lit_in_ready``
+and 177.2 ps on the register port at SS, and 150.1 ps on the register port
+(``reg_rdata[30]``) and 117.8 ps at ``lit_in_ready`` at FF, in flat timing of
+top run 16. No other output spreads by more than 45 ps (44.5 ps at
+``sensor_alarm`` at SS). For one transition at one pin, the early model
+moves a table by up to 187.6 ps at SS, 158.7 ps at TT and 150.0 ps at FF.
 
 Resets
 ------
@@ -603,12 +699,14 @@ bar. These items stand with their figures:
   run 07), and a partition cell's worst drop, top and partition added, 2.31%
   of 2.5% on VDD. Flat hold at FF is +5.9 ps, at a scan input inside a
   partition; the partition's own setup is +15.3 ps at SS. The view check's
-  largest error, 4.8 ps at ``reg_rdata[11]``, is close to its 5 ps tolerance.
-- A model holds one clock-to-output delay per pin, from the late analysis
-  (see Timing model). The chip should take the earliest figures from the
-  table above, or time the block flat with both netlists and SPEF files.
-  Inside the block, the top's constraints derate the partition's model early
-  by 0.89 for the same reason (see Clocks and modes).
+  largest errors, 4.8 ps in the late model and 4.9 ps in the early model,
+  both at ``reg_rdata[11]`` at FF, are close to its 5 ps tolerance.
+- Release 1.0's hand-off folder holds the late models only. The early models
+  were written afterwards from the release run's netlists and SPEF files,
+  and checked with the late ones (see Timing models). Their output
+  transitions are those of the late analysis.
+- The partition's own models hold the latest clock-to-output only, so the
+  top's constraints derate them early by 0.89 (see Clocks and modes).
 - The sensor's clock pin sees a 75.2 ps edge at SS in flat timing of the
   release run (46.8 ps at TT, within the kit's 60 ps there, and within its
   320 ps slew limit at every corner).
@@ -635,16 +733,23 @@ session that does not run.
   the edge and layer of the table under Outline and pins, carry ten M9 straps
   for each supply over the full height, and keep every shape inside the
   outline.
-- Each Liberty file of the block, the partition and the sensor is read by
-  OpenSTA (``read_liberty``) and by Yosys (``read_liberty -lib``) without an
-  error or a warning, and must name the voltage and temperature of its
-  corner.
-- At SS and FF, the timing model is linked alone in a one-instance netlist
-  and compared pin by pin with flat timing of both netlists and SPEF files,
-  under the same constraints, against the 5 ps tolerance above. The earliest
-  clock-to-output of each group is printed beside the model's.
+- Each Liberty file of the block (both models of each corner), the
+  partition and the sensor is read by OpenSTA (``read_liberty``) and by Yosys
+  (``read_liberty -lib``) without an error or a warning, and must name the
+  voltage and temperature of its corner.
+- Each corner's pair is read with ``read_liberty -min`` (early) and
+  ``-max`` (late) and linked in a one-instance netlist. OpenSTA must not
+  warn, and the two libraries must have different names and each hold the
+  cell ``hist_engine``, since OpenSTA ignores a cell of another name without
+  a warning.
+- At SS and FF, the pair, read in the same way, is compared pin by pin with
+  flat timing of both netlists and SPEF files, under the same constraints,
+  against the 5 ps tolerance above. Setup and the latest clock-to-output
+  come from the late model, hold and the earliest clock-to-output from the
+  early one.
 
-Results by run, items failed of 52:
+Results by run, items failed (52 items with one model per corner, 70 with
+the pairs):
 
 .. list-table::
    :header-rows: 1
@@ -676,19 +781,36 @@ Results by run, items failed of 52:
      - 0
      - worst error 4.8 ps, ``reg_rdata[11]`` clock to output at FF; arcs
        through the partitions within 0.3 ps
+   * - top run 16, pairs
+     - 0 of 70
+     - worst error 4.9 ps, ``reg_rdata[11]`` earliest clock to output at FF;
+       arcs through the partitions within 0.3 ps in both models
+   * - top run 16, late model given as the early one
+     - 15 of 70
+     - the three pairs, and the earliest clock to output of every group at
+       SS and FF, by 11.9 to 187.4 ps
 
 Every Liberty file read cleanly in each. ``HANDOFF_CHECK_FROM`` on the make
 command line points the check at another folder laid out as the hand-off,
 which it then reads as it is, without writing the hand-off folder first.
 
-It was seen to fail on a bad input, the FF model handed over as the SS one
-(``HANDOFF_CHECK_MODELS`` on the make command line). The Liberty item then
-fails with ``written for 0.77 V 0.0 C, not SS (0.63 V 100 C)``, and every SS
-timing item fails, the register port among them with a setup error of
-+75.5 ps and a clock-to-output error of -310.3 ps. A copy of the hand-off
-folder with the FF model under the SS name, named by ``HANDOFF_CHECK_FROM``,
-fails in the same way (-315.2 ps with the new models), and a folder that does
-not exist stops the check with an error.
+With one model per corner, the check was seen to fail on a bad input, the FF
+model handed over as the SS one (``HANDOFF_CHECK_MODELS`` on the make command
+line). The Liberty item then fails with ``written for 0.77 V 0.0 C, not SS
+(0.63 V 100 C)``, and every SS timing item fails, the register port among them
+with a setup error of +75.5 ps and a clock-to-output error of -310.3 ps. A
+copy of the hand-off folder with the FF model under the SS name, named by
+``HANDOFF_CHECK_FROM``, fails in the same way (-315.2 ps with the new models),
+and a folder that does not exist stops the check with an error.
+
+``HANDOFF_CHECK_MODELS`` now lists the corner, the early model and the late
+model of each corner. Given the late model of each corner in place of the
+early one, the check failed 15 of 70 items. Each pair item failed, because
+OpenSTA reads the same library twice (``Warning 1140 ... library
+hist_engine_slow already exists``), and so did every earliest clock-to-output
+item, worst at ``lit_in_ready`` at SS (767.2 ps against 579.8 ps in flat
+timing) and on the register port at FF (``reg_rdata[30]``, 425.6 ps against
+282.8 ps). With the right pair, all 70 items passed.
 
 It does not judge the GDS, which the sign-off command checks, nor the
 sensor's layout, which the project does not have.

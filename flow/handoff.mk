@@ -4,13 +4,16 @@
 # folder is written whole each time, so it never holds a stale file.
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 
-# Pairs of hand-off name and source. A level's SDC files source its common
-# constraints, which travel with them.
+# Pairs of hand-off name and source, for a level and the suffixes of its
+# timing models. A level's SDC files source its common constraints, which
+# travel with them.
 handoff_sdcs = $($(1)_TIMING_SDCS) $(subst .func.,.common.,$(filter %.func.sdc,$($(1)_TIMING_SDCS)))
-handoff_level = $(1).gds:$(BUILD_DIR)/$(1)/6_final.gds $(1).lef:$(BUILD_DIR)/$(1)/$(1).lef \
-  $(foreach view,$(VIEWS),$(1)_$(view).lib:$(BUILD_DIR)/$(1)/$(1)_$(view).lib) \
-  $(1).v:$(BUILD_DIR)/$(1)/6_final.v $(1).spef:$(BUILD_DIR)/$(1)/6_final.spef \
+handoff_level = $(1).gds:$(3)/6_final.gds $(1).lef:$(3)/$(1).lef \
+  $(foreach view,$(2),$(1)_$(view).lib:$(3)/$(1)_$(view).lib) \
+  $(1).v:$(3)/6_final.v $(1).spef:$(3)/6_final.spef \
   $(foreach sdc,$(call handoff_sdcs,$(1)),$(notdir $(sdc)):$(sdc))
+
+HANDOFF_TOP_DIR ?= $(BUILD_DIR)/hist_engine
 
 # The sensor views that the project wrote, and the simulation models that the
 # netlists need: the sensor's, the package that sets its readings, and the
@@ -19,7 +22,9 @@ handoff_sensor_views := $(filter views/pm_sensor%,$(hist_engine_MACRO_LEFS) \
   $(foreach corner,$(KIT_CORNERS),$(call macro_libs,$(corner))))
 handoff_models := $(hist_engine_MACRO_MODELS)
 
-HANDOFF_FILES := $(call handoff_level,hist_engine) $(call handoff_level,hist_partition) \
+# The block has an early model beside each late one.
+HANDOFF_FILES := $(call handoff_level,hist_engine,$(VIEWS) $(addsuffix _early,$(VIEWS)),$(HANDOFF_TOP_DIR)) \
+  $(call handoff_level,hist_partition,$(VIEWS),$(BUILD_DIR)/hist_partition) \
   $(foreach file,$(handoff_sensor_views) $(handoff_models),$(notdir $(file)):$(file))
 handoff_sources = $(foreach pair,$(HANDOFF_FILES),$(lastword $(subst :, ,$(pair))))
 
@@ -32,8 +37,12 @@ handoff: $(handoff_sources)
 	mkdir -p $(HANDOFF_DIR)
 	{ echo "hist_engine hand-off views, commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)$$(git diff --quiet HEAD -- 2>/dev/null || echo ' with local changes')"; \
 	  echo; \
-	  echo "- hist_engine_{slow,typical,fast}.lib and hist_partition_{slow,typical,fast}.lib are timing models at SS (0.63 V, 100 C),"; \
-	  echo "  TT (0.70 V, 25 C) and FF (0.77 V, 0 C), each written alone from the functional constraints without driving cells or derates."; \
+	  echo "- hist_engine_{slow,typical,fast}.lib, hist_engine_{slow,typical,fast}_early.lib and hist_partition_{slow,typical,fast}.lib"; \
+	  echo "  are timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), each corner written alone from the"; \
+	  echo "  functional constraints without driving cells or derates."; \
+	  echo "- hist_engine_CORNER.lib holds the latest clock-to-output delays and hist_engine_CORNER_early.lib the earliest, with the"; \
+	  echo "  same setup and hold checks. Read each corner's pair as one cell, the early file with read_liberty -min and the late"; \
+	  echo "  one with read_liberty -max. The partition's models hold the latest delays only."; \
 	  echo "- hist_engine.spef and hist_partition.spef come from the kit's extraction rules, which have one corner, so each serves SS, TT"; \
 	  echo "  and FF. Flat timing reads hist_engine.spef for the top and hist_partition.spef with -path for u_partition_0 to u_partition_3."; \
 	  echo "- hist_engine.gds holds the four partitions. The cells of the SRAMs and of pm_sensor are empty."; \
@@ -61,21 +70,24 @@ pm_sensor-views: views/gen_pm_sensor_lef.py views/gen_pm_sensor_lib.py
 # PIN TABLE
 # The pin table of the integration notes, from the routed top.
 .PHONY: handoff-pin-table
-handoff-pin-table: flow/pin_table.py $(BUILD_DIR)/hist_engine/6_final.odb
-	env PIN_TABLE_DB=$(BUILD_DIR)/hist_engine/6_final.odb PIN_TABLE_OUT=$(BUILD_DIR)/handoff_pin_table.rst \
+handoff-pin-table: flow/pin_table.py $(HANDOFF_TOP_DIR)/6_final.odb
+	env PIN_TABLE_DB=$(HANDOFF_TOP_DIR)/6_final.odb PIN_TABLE_OUT=$(BUILD_DIR)/handoff_pin_table.rst \
 	  $(OPENROAD) -exit -no_init -threads 1 -python flow/pin_table.py
 	@echo "[handoff-pin-table] $(BUILD_DIR)/handoff_pin_table.rst"
 
 # VIEW CHECK
 # The block's views as integration reads them from the hand-off folder: the
-# abstract's pins, every Liberty file in OpenSTA and Yosys, and the timing
-# model against flat timing of the two netlists at SS and FF. The check
-# writes the hand-off folder first and reads it, unless HANDOFF_CHECK_FROM
-# names another folder of the same layout, which it then reads as it is.
+# abstract's pins, every Liberty file in OpenSTA and Yosys, each corner's pair
+# of timing models as one cell, and the pair against flat timing of the two
+# netlists at SS and FF. The check writes the hand-off folder first and reads
+# it, unless HANDOFF_CHECK_FROM names another folder of the same layout, which
+# it then reads as it is. HANDOFF_CHECK_MODELS lists the corner, the early
+# model and the late model of each corner.
 HANDOFF_CHECK_FROM ?=
 handoff_check_from = $(or $(HANDOFF_CHECK_FROM),$(HANDOFF_DIR))
 HANDOFF_CHECK_DIR := $(BUILD_DIR)/handoff_check
-HANDOFF_CHECK_MODELS ?= $(foreach corner,$(KIT_CORNERS),$(corner) $(handoff_check_from)/hist_engine_$(call corner_role,$(corner)).lib)
+HANDOFF_CHECK_MODELS ?= $(foreach corner,$(KIT_CORNERS),$(corner) \
+  $(handoff_check_from)/hist_engine_$(call corner_role,$(corner))_early.lib $(handoff_check_from)/hist_engine_$(call corner_role,$(corner)).lib)
 handoff_check_liberty = $(foreach corner,$(KIT_CORNERS),\
   $(corner) $(handoff_check_from)/hist_partition_$(call corner_role,$(corner)).lib $(corner) $(handoff_check_from)/pm_sensor_$(call corner_role,$(corner)).lib)
 handoff_flat_libs = $(patsubst views/%,$(handoff_check_from)/%,$(call flat_libs,$(1)))

@@ -1,16 +1,18 @@
-# The block's timing model for one corner, written in sta from flat timing of
-# both levels: the top's netlist and SPEF with the partition's netlist and
-# SPEF under each of its four instances. Arcs through a partition then follow
-# the partition's own cells at the edge and slew that the top delivers to
-# each instance's pins, which one model of the partition cannot: written from
-# the top with the partition's model, the block's model missed flat timing by
-# up to 16.7 ps at SS at the partitions' scan and stream inputs (top run 11),
-# since that model's setup and hold are scalars taken at one input edge.
+# The block's late and early timing models for one corner, written in sta
+# from flat timing of both levels: the top's netlist and SPEF with the
+# partition's netlist and SPEF under each of its four instances. Arcs through
+# a partition then follow the partition's own cells at the edge and slew that
+# the top delivers to each instance's pins, which one model of the partition
+# cannot: written from the top with the partition's model, the block's model
+# missed flat timing by up to 16.7 ps at SS at the partitions' scan and stream
+# inputs (top run 11), since that model's setup and hold are scalars taken at
+# one input edge.
 #
 # Environment: BLOCK_LIBS (the corner's Liberty files, every macro but the
 # partition), BLOCK_TOP_NETLIST, BLOCK_TOP_SPEF, BLOCK_PARTITION_NETLIST,
 # BLOCK_PARTITION_SPEF, BLOCK_SDC (the functional constraints), BLOCK_VIEW
-# (slow, typical or fast), BLOCK_LIB (the model to write).
+# (slow, typical or fast), BLOCK_LIB and BLOCK_EARLY_LIB (the late and the
+# early model to write).
 proc fail {message} {
   puts "ERROR: $message"
   exit 1
@@ -57,9 +59,107 @@ foreach command {set_driving_cell set_timing_derate set_load} {
   rename ${command}_skipped $command
 }
 
-# MODEL
+# LATE MODEL
 write_timing_model -library_name hist_engine_$::env(BLOCK_VIEW) -cell_name hist_engine $::env(BLOCK_LIB)
 if {![file exists $::env(BLOCK_LIB)]} {
   fail "no model written"
 }
 puts "wrote $::env(BLOCK_LIB)"
+
+# EARLY MODEL
+# write_timing_model takes every clock-to-output arc from the late analysis
+# alone. The early model is the late one with each clock-to-output table moved
+# by the earliest arrival at its pin less the latest, for each transition.
+# Setup and hold stay as written, since each already comes from its own
+# analysis (setup from the latest data, hold from the earliest). The
+# transition tables stay those of the late analysis.
+set file [open $::env(BLOCK_LIB)]
+set lines [split [read $file] \n]
+close $file
+
+# Clock-to-output tables of the late model, by pin and transition.
+set tables {}
+set loads {}
+set pin ""
+set clocked 0
+set table ""
+for {set number 0} {$number < [llength $lines]} {incr number} {
+  set line [lindex $lines $number]
+  if {[regexp {^\s*(pin|bus|cell)\("?([^")]+)"?\)} $line - group name]} {
+    set pin [expr {$group eq "pin" ? $name : ""}]
+    set clocked 0
+  } elseif {$pin ne "" && [regexp {^\s*capacitance\s*:\s*([-0-9.eE]+)} $line - load]} {
+    dict set loads $pin $load
+  } elseif {[regexp {^\s*timing\(\)} $line]} {
+    set clocked 0
+  } elseif {[regexp {^\s*timing_type\s*:\s*(rising_edge|falling_edge)\s*;} $line]} {
+    if {[dict exists $tables $pin]} {
+      fail "$pin has more than one clock-to-output arc"
+    }
+    set clocked 1
+  } elseif {$clocked && [regexp {^\s*cell_(rise|fall)\(} $line - table]} {
+  } elseif {$table ne "" && [regexp {^\s*index_1\("([^"]*)"\)} $line - index]} {
+    dict set tables $pin $table index [split [string map {" " ""} $index] ,]
+  } elseif {$table ne "" && [regexp {^\s*values\("([^"]*)"\)} $line - values]} {
+    dict set tables $pin $table values [split $values ,]
+    dict set tables $pin $table line $number
+    set table ""
+  }
+}
+if {![dict size $tables]} {
+  fail "no clock-to-output arc in $::env(BLOCK_LIB)"
+}
+
+# Each table holds the latest arrival at the pin's own load, so it must give
+# back flat timing's latest arrival there. A mismatch means that the arrivals
+# below are not the ones that the model was written from.
+proc interpolate {index values load} {
+  if {[llength $index] < 2} {
+    return [lindex $values 0]
+  }
+  set last [expr {[llength $index] - 2}]
+  for {set segment 0} {$segment < $last && $load > [lindex $index $segment+1]} {incr segment} {}
+  lassign [lrange $index $segment $segment+1] x0 x1
+  lassign [lrange $values $segment $segment+1] y0 y1
+  return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
+}
+
+set found 0
+set widest 0.0
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {![dict exists $tables $name]} continue
+  incr found
+  set port_pin [sta::get_port_pin $port]
+  foreach transition {rise fall} {
+    if {![dict exists $tables $name $transition values]} {
+      fail "$name: no cell_$transition table"
+    }
+    set latest [get_property $port_pin arrival_max_$transition]
+    set earliest [get_property $port_pin arrival_min_$transition]
+    if {![string is double -strict $latest] || ![string is double -strict $earliest] || abs($latest) > 1e9 || abs($earliest) > 1e9} {
+      fail "$name $transition: no arrival in flat timing ($latest, $earliest)"
+    }
+    set table [dict get $tables $name $transition]
+    set index [expr {[dict exists $table index] ? [dict get $table index] : {}}]
+    set model [interpolate $index [dict get $table values] [dict get $loads $name]]
+    if {abs($model - $latest) > 0.1} {
+      fail [format "%s %s: late model reads %.2f ps at its load, flat timing %.2f ps" $name $transition $model $latest]
+    }
+    set shift [expr {$earliest - $latest}]
+    set widest [expr {min($widest, $shift)}]
+    set values [join [lmap value [dict get $table values] {format %.5f [expr {$value + $shift}]}] ,]
+    set number [dict get $table line]
+    lset lines $number [regsub {values\("[^"]*"\)} [lindex $lines $number] "values(\"$values\")"]
+  }
+}
+if {$found != [dict size $tables]} {
+  fail "[dict size $tables] pins with clock-to-output arcs, $found of them in the netlist"
+}
+
+set number [lsearch -regexp $lines {^\s*library\s*\(}]
+lset lines $number [regsub {library\s*\(([^)]+)\)} [lindex $lines $number] {library (\1_early)}]
+set file [open $::env(BLOCK_EARLY_LIB) w]
+puts -nonewline $file [join $lines \n]
+close $file
+puts [format "wrote %s: %d clock-to-output arcs moved, by up to %.1f ps" $::env(BLOCK_EARLY_LIB) $found [expr {-$widest}]]

@@ -279,8 +279,9 @@ $(hist_engine_INTERIM_VIEWS)/hist_partition_%.lib: flow/hist_engine/partition_ti
 $(BUILD_DIR)/hist_engine/1_synth.v $(BUILD_DIR)/hist_engine/2_scan.odb: $(hist_engine_MACRO_LEFS) $(hist_engine_MACRO_LIBS_SS) $(hist_engine_MACRO_LIBS_FF)
 
 # HAND-OFF VIEWS
-# The block's abstract, and its timing model written one corner a session
-# from the functional constraints without port drivers or derates.
+# The block's abstract, and its late and early timing models written one
+# corner a session from the functional constraints without port drivers or
+# derates.
 hist_engine_VIEWS_SDC := constraints/hist_engine.func.sdc
 $(call write_settings,$(BUILD_DIR)/hist_engine/settings/VIEWS,$(call stage_text,hist_engine,VIEWS))
 
@@ -288,20 +289,29 @@ $(BUILD_DIR)/hist_engine/hist_engine.lef: flow/abstract.tcl flow/load.tcl $(BUIL
     $(BUILD_DIR)/hist_engine/settings/VIEWS
 	$(call run_tool,$(BUILD_DIR)/hist_engine/logs/7_abstract.log,$(hist_engine.run) $(hist_engine.openroad) flow/abstract.tcl)
 
-# The timing model comes from flat timing of both levels, each corner in a
-# session of its own (flow/hist_engine/block_timing_model.tcl).
-$(BUILD_DIR)/hist_engine/hist_engine_%.lib: flow/hist_engine/block_timing_model.tcl $(BUILD_DIR)/hist_engine/6_final.v \
-    $(BUILD_DIR)/hist_engine/6_final.spef $(BUILD_DIR)/hist_partition/6_final.v $(BUILD_DIR)/hist_partition/6_final.spef \
+# The timing models come from flat timing of both levels, one session a
+# corner, which writes the late model and the early one beside it
+# (flow/hist_engine/block_timing_model.tcl). block_models FOLDER makes
+# the rules for the top's 6_final.v and 6_final.spef in FOLDER and puts the
+# models there, so that another database of the top gets the same files.
+define block_model_rules
+$(1)/hist_engine_$(2).lib $(1)/hist_engine_$(2)_early.lib &: flow/hist_engine/block_timing_model.tcl \
+    $(1)/6_final.v $(1)/6_final.spef $(BUILD_DIR)/hist_partition/6_final.v $(BUILD_DIR)/hist_partition/6_final.spef \
     $(call sdc_files,hist_engine) $(BUILD_DIR)/hist_engine/settings/VIEWS
-	$(call run_tool,$(BUILD_DIR)/hist_engine/logs/7_timing_$*.log,env BLOCK_LIBS='$(call flat_libs,$(VIEW_CORNER_$*))' \
-	  BLOCK_TOP_NETLIST=$(BUILD_DIR)/hist_engine/6_final.v BLOCK_TOP_SPEF=$(BUILD_DIR)/hist_engine/6_final.spef \
+	$$(call run_tool,$(1)/logs/7_timing_$(2).log,env BLOCK_LIBS='$$(call flat_libs,$(VIEW_CORNER_$(2)))' \
+	  BLOCK_TOP_NETLIST=$(1)/6_final.v BLOCK_TOP_SPEF=$(1)/6_final.spef \
 	  BLOCK_PARTITION_NETLIST=$(BUILD_DIR)/hist_partition/6_final.v BLOCK_PARTITION_SPEF=$(BUILD_DIR)/hist_partition/6_final.spef \
-	  BLOCK_SDC=$(hist_engine_VIEWS_SDC) BLOCK_VIEW=$* BLOCK_LIB=$@ \
-	  $(STA) -no_init -no_splash -threads $(THREADS) -exit flow/hist_engine/block_timing_model.tcl)
+	  BLOCK_SDC=$(hist_engine_VIEWS_SDC) BLOCK_VIEW=$(2) \
+	  BLOCK_LIB=$(1)/hist_engine_$(2).lib BLOCK_EARLY_LIB=$(1)/hist_engine_$(2)_early.lib \
+	  $$(STA) -no_init -no_splash -threads $$(THREADS) -exit flow/hist_engine/block_timing_model.tcl)
+endef
+block_models = $(foreach view,$(VIEWS),$(eval $(call block_model_rules,$(1),$(view))))
+block_model_files = $(foreach view,$(VIEWS),$(1)/hist_engine_$(view).lib $(1)/hist_engine_$(view)_early.lib)
+$(call block_models,$(BUILD_DIR)/hist_engine)
 
 .PHONY: hist_engine-handoff
 hist_engine-handoff: $(BUILD_DIR)/hist_engine/6_final.gds $(BUILD_DIR)/hist_engine/6_final.v $(BUILD_DIR)/hist_engine/6_final.spef \
-    $(BUILD_DIR)/hist_engine/hist_engine.lef $(foreach view,$(VIEWS),$(BUILD_DIR)/hist_engine/hist_engine_$(view).lib)
+    $(BUILD_DIR)/hist_engine/hist_engine.lef $(call block_model_files,$(BUILD_DIR)/hist_engine)
 
 .PHONY: hist_engine-views hist_engine-floorplan-check hist_engine-image
 hist_engine-views: $(hist_engine_MACRO_LEFS) $(hist_engine_MACRO_LIBS_SS) $(hist_engine_MACRO_LIBS_TT) $(hist_engine_MACRO_LIBS_FF)
