@@ -199,6 +199,7 @@ KLAYOUT ?= klayout
 include flow/hist_partition.mk
 -include flow/hist_engine/hist_engine.mk
 -include flow/handoff.mk
+include eco/eco.mk
 
 synth: $(LEVEL)-synth
 scan: $(LEVEL)-scan

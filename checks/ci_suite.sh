@@ -56,6 +56,13 @@ step top_function signoff_step "$OUT/top_function" run signoff/hist_engine.toml 
   --only lock,design,bench,coverage,mutants -j "$THREADS" --out "$OUT/signoff_top_function"
 step four_state make four-state
 
+# RELEASE 1.1
+# The SYMBOLS patch on a copy of the sources, and its bench, coverage and
+# mutants, so that a patch that no longer applies is seen on every landing.
+step eco_sources make eco-src
+step eco_function signoff_step "$OUT/eco_function" run signoff/hist_engine_eco.toml \
+  --only lock,design,bench,coverage,mutants -j "$THREADS" --out "$OUT/signoff_eco_function"
+
 # PARTITION FLOW THROUGH PLACEMENT
 step partition_flow make ci-flow THREADS=4
 step partition_early signoff_step "$OUT/partition_early" run signoff/hist_partition.toml \

@@ -6,10 +6,10 @@ cd "$(dirname "$0")/.."
 THREADS="${THREADS:-8}"
 OUT=build/signoff_all
 mkdir -p "$OUT"
-passed=0
-failed=0
-failures=()
+rm -f "$OUT"/*.status
 
+# Each step leaves its verdict in a status file, since some groups of steps
+# run in the background while the next level builds.
 step() {
   local key="$1"
   shift
@@ -17,12 +17,11 @@ step() {
   local start=$SECONDS
   if "$@" >"$log" 2>&1; then
     echo "PASS  $key ($((SECONDS - start)) s)"
-    passed=$((passed + 1))
+    echo PASS > "$OUT/$key.status"
   else
     echo "FAIL  $key ($((SECONDS - start)) s), see $log"
     tail -15 "$log" | sed 's/^/      /'
-    failed=$((failed + 1))
-    failures+=("$key")
+    echo FAIL > "$OUT/$key.status"
   fi
 }
 
@@ -41,17 +40,39 @@ top_lengths="1046 1046 34"
 top_non_scan="u_core_reset_sync.* u_sensor_reset_sync.* core_reset_n_reg sensor_reset_n_reg macro_enable_reg macro_trim*"
 
 # PARTITION
+# The partition's sign-off and chain checks run beside the top's build, which
+# reads only the partition's final views.
 step partition_build make hist_partition-final THREADS="$THREADS"
-step partition_signoff signoff_pass run signoff/hist_partition.toml --release -j "$THREADS" --out build/signoff/hist_partition
-step partition_scan_chains env CHECK_DB=build/hist_partition/6_final.odb CHECK_CHAINS="$partition_chains" \
-  CHECK_MAX_CHAIN_FLOPS="$partition_lengths" openroad -exit -no_init -python checks/scan_check.py
-step partition_scan_shift bash checks/scan_shift.sh build/hist_partition/6_final.v \
-  build/hist_partition/5_2_scan_chains.txt build/hist_partition/scan_shift
+partition_checks() {
+  step partition_signoff signoff_pass run signoff/hist_partition.toml --release -j "$THREADS" --out build/signoff/hist_partition
+  step partition_scan_chains env CHECK_DB=build/hist_partition/6_final.odb CHECK_CHAINS="$partition_chains" \
+    CHECK_MAX_CHAIN_FLOPS="$partition_lengths" openroad -exit -no_init -python checks/scan_check.py
+  step partition_scan_shift bash checks/scan_shift.sh build/hist_partition/6_final.v \
+    build/hist_partition/5_2_scan_chains.txt build/hist_partition/scan_shift
+}
+partition_checks &
+partition_group=$!
 
-# TOP LEVEL
+# TOP LEVEL, RELEASE 1.0
 step top_build make hist_engine-gds THREADS="$THREADS"
 step layout_image make hist_engine-image
 step sensor_views make pm_sensor-views
+
+# RELEASE 1.1
+# The SYMBOLS patch as an ECO on release 1.0's final top, its own sign-off and
+# the own checks on its database, beside release 1.0's sign-off and checks.
+eco_steps() {
+  step eco_build make eco eco-gds THREADS="$THREADS"
+  step eco_image make eco-image
+  step eco_signoff signoff_pass run signoff/hist_engine_eco.toml --release -j "$THREADS" --out build/signoff/hist_engine_eco
+  step eco_scan_chains make eco-scan-chains
+  step eco_scan_shift make eco-scan-shift
+  step eco_checks make -k eco-final-floorplan-check eco-flat-timing eco-vt-check eco-ir-check THREADS="$THREADS"
+  step eco_four_state make eco-four-state
+}
+eco_steps &
+eco_group=$!
+
 step top_signoff signoff_pass run signoff/hist_engine.toml --release -j "$THREADS" --out build/signoff/hist_engine
 step top_scan_chains env CHECK_DB=build/hist_engine/6_final.odb CHECK_CHAINS="$top_chains" CHECK_NON_SCAN="$top_non_scan" \
   CHECK_MAX_CHAIN_FLOPS="$top_lengths" openroad -exit -no_init -python checks/scan_check.py
@@ -60,14 +81,21 @@ step top_scan_shift bash checks/scan_shift.sh build/hist_engine/6_final.v \
   build/hist_partition/6_final.v build/hist_partition/5_2_scan_chains.txt
 # -k: a failed check leaves the others to run and report.
 step top_checks make -k hist_engine-checks THREADS="$THREADS"
-step top_handoff make hist_engine-handoff handoff THREADS="$THREADS"
-step view_check make handoff-check THREADS="$THREADS"
 step four_state_netlist make four-state-netlist
+wait "$partition_group" "$eco_group"
+
+# HAND-OFF
+# Release 1.1's views: the top's from the ECO database.
+step eco_handoff make eco-views handoff THREADS="$THREADS"
+step view_check make handoff-check THREADS="$THREADS"
 
 # ACROSS LEVELS
 step four_state make four-state
 step formal make formal
 
+passed=$(grep -lx PASS "$OUT"/*.status | wc -l)
+failures=($(grep -lx FAIL "$OUT"/*.status | xargs -r -n1 basename | sed 's/\.status$//'))
+failed=${#failures[@]}
 echo
 if [ ${#failures[@]} -gt 0 ]; then
   echo "failed: ${failures[*]}"

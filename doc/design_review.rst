@@ -145,3 +145,110 @@ block-end stall (about 70 cycles against 80), sum and accumulator widths, the
 register port handshake, the lane loop at SS (about 545 ps), hold at the lane
 memory inputs at FF with the early memory clock tap, the port budgets, the
 stall enable across the block, the IR split and the pins per edge.
+
+Release 1.1: SYMBOLS
+--------------------
+
+The ``SYMBOLS`` change (interface note, Registers, and the plan, Release 1.1)
+was reviewed from the change, the interface note and the plan alone, with
+each case worked cycle by cycle at ``COST_LANES`` = 2. Cycle s is the pass
+start, the last bank read is in s+128, the last count is added at the end of
+s+130 and ``done`` is in s+138, when ``SYMBOLS``, ``COST`` and ``COST_BLOCK``
+change together. The review found no fault in the RTL. It found loose text in
+the interface note and a plan that did not yet describe the change, and the
+bench found one more gap in the interface note. Each row has its covering run
+of the 1.1 bench, whose poller reads ``COST_BLOCK``, ``COST``, ``SYMBOLS`` and
+``COST_BLOCK`` again for every block of every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 30 30
+
+   * - Id
+     - Case
+     - Severity
+     - Finding and fix
+     - Covered by
+   * - S1
+     - A pass meets a core reset: reset in s+60, held 64 cycles, then the
+       next block's pass.
+     - none
+     - ``SYMBOLS``, ``COST`` and ``COST_BLOCK`` read 0 together. The counter
+       has no reset and keeps a part count, which the next pass start clears
+       three cycles before its first add, so it is never seen.
+     - ``symbols`` (resets 107, 213 and 214 cycles after a block's last beat,
+       a ``SYMBOLS`` read in the first cycle after each, two exact blocks
+       after), ``core_reset``
+   * - S2
+     - Core reset in the update cycle s+138, or just after it.
+     - none
+     - The three registers share reset, enable and gated clock, so they never
+       disagree, and a read in flight at reset is dropped.
+     - ``symbols`` (resets at 213 and 214 cycles, either side of the update)
+   * - S3
+     - A read of 0x24 whose request rises from s+136 to s+139.
+     - low
+     - A request that rises in cycle q returns the contents of q+1: old up to
+       q = s+137, new from q = s+138. The interface note said "old or new in
+       the cycle in which a pass ends" without saying which cycle it meant;
+       it now names the last cycle before the change.
+     - ``symbols`` (each of the three registers read in every cycle around
+       the update over nine blocks; old or new, and all three change between
+       the same two cycles)
+   * - S4
+     - ``cost_en`` 1, 0 and 1 on three blocks.
+     - none
+     - The middle block has no pass, so all three registers keep the first
+       block's values, and the third pass clears the counter.
+     - ``symbols`` (a block with ``cost_en`` at 0, ``SYMBOLS`` read until
+       30 cycles past where its pass would have ended), ``enables``
+   * - S5
+     - The cost pass and the histogram stream on one bank.
+     - none
+     - The count takes only data read up to s+128. The stream of the block
+       starts after ``done``, and the next merge into that bank is two blocks
+       later, so the count never sees a bank being written.
+     - ``stalls`` (random ``hist_ready``), ``bank_wait``, ``workload``
+   * - S6
+     - Boundary counts: one byte value, all 256, a count only in the N slot,
+       a count of 2,097,120, and all counts zero (a block with
+       ``count_en`` at 0).
+     - none
+     - The N slot is excluded by ``last_q[0]``, the test spans all 21 bits and
+       nine bits hold 256.
+     - ``symbols`` (one value reads 1, every value 256), ``long`` (65,535-beat
+       blocks), ``enables`` (``count_en`` at 0)
+   * - S7
+     - A write to 0x24, also in the cycle at which the pass loads it.
+     - none
+     - Acknowledged, changes nothing. The addresses one bit away read 0.
+     - ``symbols``, ``registers``
+   * - S8
+     - Reading ``COST``, ``COST_BLOCK`` and ``SYMBOLS`` as one block.
+     - low
+     - The note's recipe for a matching pair left out ``SYMBOLS``, and its
+       Cost section named two registers. Both now include it, and the note
+       says when ``SYMBOLS`` reads 0.
+     - ``workload`` and every polled run (the poller's four reads)
+   * - S9
+     - ``STATUS.cost_pass`` around the update.
+     - low
+     - The bit stays high until the update, about ten cycles after the last
+       read, though the note said "reading a bank". The note now says so.
+     - ``symbols`` (``STATUS`` read before each reset to confirm the pass)
+   * - S10
+     - A register request high from the first cycle after ``core_rst_n``
+       rises (found by the bench, not the review).
+     - low
+     - The core leaves reset two cycles later, so the ack comes in cycle R+4
+       rather than R+2. Release 1.0 behaves the same and its bench did not
+       time acks for four cycles after a reset. The interface note now gives
+       R+4.
+     - ``symbols``, ``core_reset`` (ack asserted at R+4)
+   * - S11
+     - The plan after the change.
+     - medium
+     - The plan did not describe the change, and the 18 new flops take the
+       core chains past 1,046. The plan now has the change, its derivation
+       and the chain lengths of 1,055, which the 1.1 scan checks hold.
+     - scan check and scan shift on the 1.1 database

@@ -228,9 +228,9 @@ never negative. A block of one symbol, or with N = 0, has cost 0.
 
 The cost pass reads the bank at ``COST_LANES`` counts per cycle (256 /
 ``COST_LANES`` cycles, ``COST_LANES`` = 2 in this design), is never stalled,
-and updates ``COST`` and ``COST_BLOCK`` in one cycle at most 512 cycles after
-the block's merge has ended. A block with ``cost_en`` at 0 leaves both
-registers unchanged.
+and updates ``COST`` and ``COST_BLOCK`` (and ``SYMBOLS`` from release 1.1) in
+one cycle at most 512 cycles after the block's merge has ended. A block with
+``cost_en`` at 0 leaves these registers unchanged.
 
 Register port
 -------------
@@ -247,7 +247,10 @@ is acknowledged two cycles later, so back-to-back accesses take three cycles
 each. Unmapped addresses, including every address that is not a multiple of
 four, read zero, ignore writes and are acknowledged.
 No request is taken while core reset is asserted, and a request that is in
-flight when reset is asserted is dropped without an ack. Requests meeting on
+flight when reset is asserted is dropped without an ack. The core leaves
+reset two cycles after ``core_rst_n`` rises, through its reset synchroniser,
+so a request that is high from the first cycle after the release (cycle R)
+is taken two cycles later and acknowledged in cycle R+4. Requests meeting on
 one register are served in order, so no two can collide.
 
 Registers
@@ -310,14 +313,31 @@ Registers
      - RW1C
      - 0
      - Bit 0 sticky alarm, cleared by writing 1. Bit 1 live alarm, read only.
+   * - 0x24
+     - SYMBOLS
+     - RO
+     - 0
+     - From release 1.1. Bits 8:0, the number of symbol values (0 to 256)
+       whose count in that block was not zero. Bits 31:9 read 0. In
+       release 1.0, 0x24 is unmapped and reads 0.
 
 ``BLOCK_COUNT`` increments in the cycle after the last bank write of a merge.
 The new value is that block's number, so the first block after reset is
 block 1 and its ``COST_BLOCK`` is 1.
 
-A read of ``COST`` in the cycle in which a pass ends returns either the old or
-the new value. Software that needs a matching pair reads ``COST_BLOCK``,
-``COST`` and ``COST_BLOCK`` again, and repeats if the two block numbers differ.
+``COST``, ``COST_BLOCK`` and ``SYMBOLS`` (release 1.1) describe one block:
+the cost pass counts the symbol values whose count is not zero while it reads
+the bank, and all three registers are written in the same cycle, as the pass
+ends. A block merged with ``cost_en`` at 0 has no cost pass and leaves all
+three unchanged. A write to ``SYMBOLS`` is acknowledged and changes nothing.
+
+A read whose request is first high in the cycle in which a pass ends (the
+last cycle before the three registers change) may return either the old or
+the new value of ``COST`` or ``SYMBOLS``. Software that needs values of one
+block reads ``COST_BLOCK``, then ``COST`` and ``SYMBOLS``, then ``COST_BLOCK``
+again, and repeats if the two block numbers differ. ``SYMBOLS`` reads 0 after
+reset, after a block whose counts are all zero (a block merged with
+``count_en`` at 0) and in release 1.0.
 
 If a sticky alarm is set in the same cycle as a write of 1 to bit 0, the bit
 stays set.
@@ -351,7 +371,8 @@ STATUS bits:
      - Bank 1 holds a histogram that is not fully read.
    * - 6
      - cost_pass
-     - The cost unit is reading a bank.
+     - The cost unit is running a pass, from its start to the update of
+       ``COST``, about ten cycles after its last bank read.
    * - 7
      - hist_stream
      - The histogram stream owns a bank, including while ``hist_ready`` holds

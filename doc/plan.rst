@@ -921,7 +921,8 @@ flop counts.
      - 0.17 us
 
 All chains shift together, so a load or unload takes 1,046 shift cycles,
-5.2 us. The scan check fails on a chain longer than the figure above or on
+5.2 us. Release 1.1 adds nine flops to each top core chain, 1,055 flops and
+5.3 us (Release 1.1 below). The scan check fails on a chain longer than the figure above or on
 chains of one clock that differ by more than two flops.
 
 RTL freeze
@@ -951,3 +952,113 @@ are fixed with the freeze.
 
 A later RTL change needs a reason from a report, a review finding or a
 failing test, and is listed here with that reason.
+
+- Release 1.1 adds ``SYMBOLS`` (interface note, Registers), because the
+  specification gained the register. The change is the patch in ``eco/`` and
+  leaves ``rtl/`` as release 1.0 froze it (Release 1.1 below).
+
+Release 1.1: SYMBOLS as an ECO
+------------------------------
+
+Release 1.1 adds the read-only register ``SYMBOLS`` at 0x24 (interface note,
+Registers). The cost unit counts, in each count slot of the pass, the lanes
+whose 21-bit count is not zero, into the 9-bit ``nonzero_count_q``, which the
+pass start clears. ``SYMBOLS`` (``symbols_q``) takes that count on ``done``,
+in the cycle that writes ``COST`` and ``COST_BLOCK``, and is reset with them.
+The register file reads it at 0x24. Both registers sit behind the cost
+unit's clock gate, which is open in every cycle of a pass and in reset.
+
+The change is made as an ECO on release 1.0's routed top, so that release
+1.0 stays buildable exactly as it was and the rest of the layout is kept:
+
+- ``eco/symbols.patch`` holds every RTL, model, bench and directed-case change.
+  ``make eco-src`` applies it to a copy of the sources in ``build/eco/src`` and
+  writes ``build/eco/design.json`` with paths into that copy. ``make
+  eco-synth`` runs the patched RTL through release 1.0's synthesis unchanged.
+  Its netlist is the reference of the equivalence check.
+- The stage ``eco/symbols_eco.tcl`` (``make eco``) starts from the 1.0 top's
+  final database and writes the 1.1 database, netlist, DEF and chain order in
+  ``build/eco``. ``make eco-gds`` and the 1.0 extraction script give its GDS
+  and SPEF. The partition is untouched.
+- ``signoff/hist_engine_eco.toml`` signs it off with the same limits file, a
+  ``[frozen]`` table against the 1.0 final database, and the goals below.
+
+Added logic
+~~~~~~~~~~~
+
+No tool computes a functional patch, so the added logic is derived from the
+patched RTL by hand and written as ``eco/symbols_logic.v``, cut at nets that
+release 1.0 already has:
+
+- ``nonzero_count_q`` and ``symbols_q`` have the next-state functions of the
+  patched RTL. Their inputs are the cost unit's registers (``count_q``, both
+  lanes, ``valid_q[0]``, ``last_q[0]``, ``valid_q[7]``, ``last_q[7]``,
+  ``cost_busy`` and ``bank_cost``), taken at the QN pins of their scan flops,
+  and the core reset.
+- The read data register's next state for bits 8:0 is release 1.0's next
+  state ORed with ``symbols_q`` under a select. Release 1.0 reads 0 at 0x24,
+  so the OR changes nothing at any other address. The select holds the same
+  terms that gate every read: request, neither ack register, no write, core
+  reset released, and the address 0x24.
+
+``eco/map_logic.tcl`` maps this module on its own with the top's synthesis
+settings (libraries, cell bars and ABC script), which gives 111 cells: 18
+flops, 14 inverters on flop outputs and 79 gates. The ECO's equivalence and
+RTL checks then hold the result to the patched RTL's synthesis and to the
+patched RTL.
+
+Placement, clock and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Fill cells are removed, and each new cell starts at the mean position of
+  the pins that it joins. Detailed placement then legalises the new cells into
+  free sites with every release 1.0 cell locked, and fill is placed again
+  after routing. No other 1.0 cell moves.
+- The flops become ``SDFHx1`` scan flops named as in the patched RTL's
+  synthesis (``u_cost_unit.nonzero_count_q[n]_reg`` and ``symbols[n]_reg``).
+  Each joins the leaf of the cost unit's gated clock whose driver is nearest,
+  at most two new flops on a leaf, so no leaf goes above 14 sinks.
+- The core reset comes from the net of its buffer tree nearest to the read
+  data registers, at ``reset_n``'s polarity.
+- The nine western flops join the core chain on ``scan_in[8]`` and the nine
+  eastern ones the chain on ``scan_in[9]``, each group as one run at the link
+  of its chain that adds the least wire. Both core chains grow from 1,046 to
+  1,055 flops, a load of 5.3 us at 200 MHz, and the sensor chain keeps 34. The
+  scan checks of release 1.1 hold these lengths.
+- Every endpoint that the patch drives or feeds is timed with placement
+  parasitics, and one ``BUFx2`` goes beside each that falls short of the
+  15 ps hold margin. Only the nets whose pins changed lose their wires and are
+  routed again.
+
+Goals
+~~~~~
+
+The ECO configuration bounds what the stage may change:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - ``cells_added``
+     - 131
+     - 111 cells of the patch and at most one hold buffer at each of the 20
+       scan links that the patch makes or moves (18 new flops' SI and the two
+       flops after each run).
+   * - ``cells_removed``
+     - 0
+     - Fill cells aside, which are placed again.
+   * - ``cells_moved``
+     - 0
+     - Every 1.0 cell is locked during legalisation.
+   * - ``nets_rerouted``
+     - 270
+     - At most 240 nets whose pins change: the patch's 102 nets and its 9
+       read data outputs, up to 20 hold buffer nets, the 61 register outputs
+       that the patch reads, release 1.0's 9 read data next-state nets, the
+       reset net, up to 18 clock leaves and 18 scan-enable nets, and the two
+       chain links where the runs go in. Another 30 allow for neighbours that
+       the detailed router rips up and routes again to clear its violations
+       (25 in top run 17).

@@ -465,7 +465,9 @@ These run outside the benches. Each was seen to fail once on a bad input.
        the block's timing model against flat timing of both netlists at SS
        and FF within 5 ps at each port group
      - a hand-off folder with the FF model under the SS name (26 items
-       failed, the register port's clock-to-output 315 ps off)
+       failed, the register port's clock-to-output 315 ps off); since the
+       early models came in, the late model given as the early one (15 of 70
+       items failed, the earliest clock-to-output up to 187.4 ps off)
    * - ``checks/floorplan_check.py``
      - Outline, utilisation per level and per side of the sensor (the
        partition and the band's east side between 48.6% and 59.4%), halo,
@@ -485,6 +487,72 @@ under that, and the flat timing run holds the top's clock pins to 54 ps at
 every corner and in both modes. The partition's tree is judged by its own
 sign-off run, and the macros' clock pins by their Liberty limits, so both are
 reported there but not held to 54 ps.
+
+Release 1.1 bench
+-----------------
+
+Release 1.1 keeps the benches of release 1.0 and changes the top bench, the
+model and the directed cases through ``eco/symbols.patch``, with the RTL.
+
+- The bench keeps its own ``SYMBOLS`` for every block. The poller reads
+  ``COST_BLOCK``, ``COST``, ``SYMBOLS`` and ``COST_BLOCK`` again, so every
+  block of every polled run is checked, the workload run included, and the
+  final drain, ``registers`` (reset value, writes, 0x24 taken out of the
+  unmapped list in favour of 0x27) and ``core_reset`` check it too.
+- ``reg_ack`` is timed in the cycles after a core reset as well. A request
+  high from the first cycle R after ``core_rst_n`` rises is acknowledged in
+  R+4 (interface note, Register port).
+- The twelfth run, ``symbols``, plays ``tests/cases/symbols.txt``: one byte
+  value (``SYMBOLS`` 1) and every byte value (256), writes of 0 and all ones
+  to 0x24 and reads of the addresses one bit away, a read of each of the three
+  result registers in every cycle around the update over nine blocks, writes
+  to 0x24 at the edge at which the pass loads it, a block with ``cost_en`` at
+  0, and core resets 107, 213 and 214 cycles after a block's last beat with a
+  ``SYMBOLS`` read in the first cycle after each.
+- The model keeps ``COST``, ``COST_BLOCK`` and ``SYMBOLS`` as registers, and
+  its ``CASE`` lines read ``cost C symbols S`` (``-`` for a block with no
+  pass). A ``reset`` line in a case file stands for a core reset during the
+  last block's pass. The bench's ``CASE`` lines equal the model's for
+  ``forwarding``, ``long`` and ``symbols``, and ``--self-test`` adds one value
+  (1), every value (256) and the ``cost_en``, write and reset cases.
+
+On the patched design (``signoff run signoff/hist_engine_eco.toml --only
+design,bench,coverage,mutants``) all twelve runs pass in 10.9 s of simulation,
+line and branch coverage are 100%, and the mutants reach 29 of 30 and 18 of
+20, with release 1.0's three survivors. The standard draw put no mutant in the
+new logic, so ten more draws (``--seed`` 2 to 11, mutants only) were run. Two
+of their mutants fell in the new count and the workload run caught both.
+
+Each new check was seen to fail on a copy of the patched sources with one
+fault:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Fault
+     - Runs that failed
+   * - ``SYMBOLS`` loaded one cycle late, or one cycle early
+     - ``symbols`` (changes one cycle after or before ``COST_BLOCK``)
+   * - ``SYMBOLS`` reads 0 for the cycle before the update
+     - ``symbols``, ``sensor``
+   * - The N slot counted
+     - all twelve, and the ``CASE`` lines differ from the model's
+   * - The count not cleared at the pass start, or lane 1 not counted
+     - all twelve, or eleven
+   * - ``symbols_q`` without reset
+     - ``core_reset`` (both seeds), ``symbols``
+   * - 0x24 decoded as 0x64, or bit 8 dropped on a read
+     - all twelve, or ten
+   * - A block with ``cost_en`` at 0 still runs a pass
+     - ``symbols``, ``registers``, ``enables``
+   * - ``request_q`` without reset
+     - ``core_reset`` (both seeds), ``symbols`` (ack in R+3, due in R+4)
+
+The model's self-test failed on copies with the N slot counted, with
+``cost_en`` at 0 updating ``SYMBOLS`` and with ``SYMBOLS`` kept through reset.
+Verilator starts every register at 0, so a lost reset on ``SYMBOLS`` shows
+only after a later reset, which the ``core_reset`` and ``symbols`` runs make.
 
 Not covered
 -----------

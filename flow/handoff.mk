@@ -13,7 +13,8 @@ handoff_level = $(1).gds:$(3)/6_final.gds $(1).lef:$(3)/$(1).lef \
   $(1).v:$(3)/6_final.v $(1).spef:$(3)/6_final.spef \
   $(foreach sdc,$(call handoff_sdcs,$(1)),$(notdir $(sdc)):$(sdc))
 
-HANDOFF_TOP_DIR ?= $(BUILD_DIR)/hist_engine
+# Release 1.1: the top's views come from the SYMBOLS ECO's database.
+HANDOFF_TOP_DIR ?= $(BUILD_DIR)/eco
 
 # The sensor views that the project wrote, and the simulation models that the
 # netlists need: the sensor's, the package that sets its readings, and the
@@ -35,7 +36,7 @@ handoff_sources = $(foreach pair,$(HANDOFF_FILES),$(lastword $(subst :, ,$(pair)
 handoff: $(handoff_sources)
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
-	{ echo "hist_engine hand-off views, commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)$$(git diff --quiet HEAD -- 2>/dev/null || echo ' with local changes')"; \
+	{ echo "hist_engine release 1.1 hand-off views, commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)$$(git diff --quiet HEAD -- 2>/dev/null || echo ' with local changes')"; \
 	  echo; \
 	  echo "- hist_engine_{slow,typical,fast}.lib, hist_engine_{slow,typical,fast}_early.lib and hist_partition_{slow,typical,fast}.lib"; \
 	  echo "  are timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), each corner written alone from the"; \

@@ -17,6 +17,24 @@ hist_engine,setup_slack_ns,0.049588
 hist_engine,synth_cells,13256
 hist_engine,timed_endpoints,10360
 hist_engine,wire_length_um,96297.2
+hist_engine_eco,bench_block_end_cycles,72
+hist_engine_eco,bench_cost_pass_cycles,149
+hist_engine_eco,bench_cycles,5214
+hist_engine_eco,bench_in_block_stall_cycles,0
+hist_engine_eco,bench_pass_latency_cycles,4
+hist_engine_eco,cell_area_um2,2333.59
+hist_engine_eco,core_area_um2,33634.3
+hist_engine_eco,die_area_um2,33634.3
+hist_engine_eco,excepted_endpoints,152
+hist_engine_eco,exceptions,18
+hist_engine_eco,hold_slack_ns,0.00988
+hist_engine_eco,max_delays_ns,6
+hist_engine_eco,period_ns,1
+hist_engine_eco,power_mw,264.926
+hist_engine_eco,setup_slack_ns,0.050239
+hist_engine_eco,synth_cells,13444
+hist_engine_eco,timed_endpoints,10432
+hist_engine_eco,wire_length_um,98839.8
 hist_partition,bench_cycles,4801
 hist_partition,cell_area_um2,1522.49
 hist_partition,core_area_um2,6144.83
