@@ -62,7 +62,7 @@ step sensor_views make pm_sensor-views
 # The SYMBOLS patch as an ECO on release 1.0's final top, its own sign-off and
 # the own checks on its database, beside release 1.0's sign-off and checks.
 eco_steps() {
-  step eco_build make eco eco-gds THREADS="$THREADS"
+  step eco_build make eco-src eco-synth eco eco-gds THREADS="$THREADS"
   step eco_image make eco-image
   step eco_signoff signoff_pass run signoff/hist_engine_eco.toml --release -j "$THREADS" --out build/signoff/hist_engine_eco
   step eco_scan_chains make eco-scan-chains

@@ -70,8 +70,9 @@ $(ECO_DIR)/6_final.spef: flow/extract.tcl flow/load.tcl flow/report.tcl $(ECO_DI
 $(ECO_DIR)/6_final.gds: flow/gds.py $(ECO_DIR)/6_final.def $(BUILD_DIR)/hist_engine/settings/GDS
 	$(call run_tool,$(ECO_DIR)/logs/gds.log,$(hist_engine.run) LEVEL_DIR=$(ECO_DIR) $(KLAYOUT) -zz -r flow/gds.py)
 
+# The sign-off configuration reads the patched design.json and synthesis too.
 .PHONY: eco eco-gds
-eco: $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.spef
+eco: $(ECO_DIR)/design.json $(ECO_DIR)/1_synth.v $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.spef
 eco-gds: $(ECO_DIR)/6_final.gds
 
 # HAND-OFF VIEWS

@@ -100,6 +100,12 @@ Other targets:
 | `make hist_engine-image` | the layout picture (`doc/layout.png`) drawn from the block's final GDS |
 | `make handoff-boundary-table` | the integration notes' tables of flat timing at the pins, from the view check's flat sessions |
 | `make handoff-pin-table` | the integration notes' table of pin positions, from the block's final database |
+| `make eco-src`, `make eco-synth` | release 1.1's sources (`eco/symbols.patch` applied to a copy in `build/eco/src`) and their synthesis |
+| `make eco`, `make eco-gds` | the SYMBOLS ECO on release 1.0's final top (`eco/symbols_eco.tcl`): database, netlist, DEF, chain order, SPEF and GDS in `build/eco` |
+| `make eco-views` | release 1.1's abstract and timing models, from the ECO database |
+| `make eco-checks` | the own checks on the ECO database: final floorplan, flat timing, SLVT share, drop at the sensor's pins, scan chains, scan shift, four-state |
+| `make eco-image` | the layout picture of release 1.1 (`doc/layout.png`) |
+| `make size-breakdown` | cells by unit at synthesis and what placement added (`flow/synth_breakdown.py`), the plan's size tables |
 | `make signoff` | every level from RTL to GDS, the sign-off command with `--release` (nothing may stand open in `signoff/pending`), the layout picture, the hand-off and every own check; fails where any fails |
 
 The own checks cover what the sign-off command does not measure (the plan's
