@@ -10,14 +10,15 @@ the register port, both clocks, both resets, the sensor alarm and scan sit on
 the north edge. The interface note specifies the ports and registers cycle by
 cycle, and the plan gives the floorplan and clocking behind them.
 
-These notes go with release 1.0, commit 569425c, built and signed off by
-one clean ``make signoff`` from a fresh clone (top run 16, with partition
-run 07 reproduced) and handed over by ``make handoff`` (see the release
-note). Figures below name the run that made them: the boundary timing, the
-drop, the power and the view check come from the release run, and the pin
-positions from top run 07, which the release run repeats exactly. Clock
-arrivals name top run 07. The early timing models were written after the
-release from the release run's netlists and SPEF files (see Timing models).
+These notes go with release 1.1, commit 1d199b4, built and signed off by
+one clean ``make signoff`` from a fresh clone (top run 18) and handed over by
+``make handoff`` (see the release notes). Release 1.1 is release 1.0 with the
+register ``SYMBOLS`` added by an ECO on the routed top, which kept every pin,
+the outline and every placed cell of release 1.0, and with an early timing
+model beside each late one. Figures below name the run that made them: the
+boundary timing, the drop, the power and the view check come from the
+release 1.1 run, and the pin positions from top run 07, which both releases
+repeat exactly. Clock arrivals name top run 07.
 
 Hand-off views
 --------------
@@ -185,7 +186,7 @@ to the partition's worst point bounds the drop at a partition cell.
    * - Top, against its 1.5% share
      - 1.35%
      - 1.09%
-     - top run 16
+     - top run 18
    * - Partition, against its 1.0% share
      - 0.962%
      - 0.881%
@@ -201,11 +202,11 @@ to the partition's worst point bounds the drop at a partition cell.
    * - Sensor supply pins, against 1.5%
      - 0.04% (0.26 mV)
      - 0.04% (0.31 mV)
-     - top run 16
+     - top run 18
 
 If the specification's 2.5% counts from the chip's bumps, the chip's grid may
 drop no more than 1.3 mV on VDD up to the block's straps. The block draws
-264.9 mW in the workload run (top run 16), about 380 mA at 0.7 V. That figure
+264.9 mW in the workload run (top run 18), about 380 mA at 0.7 V. That figure
 adds 1.2 mW per lane SRAM to the power that its Liberty already gives, so it
 is high.
 
@@ -246,8 +247,8 @@ mean arrival at the top's registers is 330 ps at SS and 186 ps at FF, and at
 the partitions' registers 346 ps and 198 ps. The chip's tree should treat the
 pin as a sink with that much insertion delay, so that the chip's registers
 beside the block are clocked together with the block's. The worst clock edge
-at a register pin of the top is 40.7 ps at TT in the sign-off run of top
-run 16 (46.2 ps at SS in its flat timing), against the kit's 60 ps.
+at a register pin of the top is 40.9 ps at TT in the sign-off run of top
+run 18 (46.4 ps at SS in its flat timing), against the kit's 60 ps.
 
 Budgets at the boundary
 -----------------------
@@ -393,7 +394,7 @@ timing by up to 16.7 ps at SS at ``scan_in[3]`` (top run 11).
 
 Flat timing of both netlists gives these figures at the pins, with an ideal
 edge at ``core_clk`` and at each input, 5 fF on each output, and neither
-derate nor uncertainty (top run 16, the release run, from the view check's
+derate nor uncertainty (top run 18, the release 1.1 run, from the view check's
 flat sessions,
 written by ``make handoff-boundary-table``). Setup and hold are the time that
 data must arrive before and stay after the clock edge at the ``core_clk``
@@ -411,35 +412,35 @@ pin. A negative setup time means that data may arrive after that edge.
      - Setup, FF
      - Hold, FF
    * - ``lit_in_valid``, ``lit_in_data``
-     - 31.9 ps
-     - 232.4 ps
-     - 1.7 ps
-     - 144.0 ps
+     - 31.6 ps
+     - 232.1 ps
+     - 1.6 ps
+     - 143.7 ps
    * - ``lit_out_ready``
-     - 78.2 ps
-     - 187.4 ps
-     - 45.3 ps
-     - 114.5 ps
+     - 78.4 ps
+     - 187.2 ps
+     - 45.5 ps
+     - 114.3 ps
    * - ``hist_ready``
-     - 35.3 ps
-     - 230.6 ps
+     - 35.2 ps
+     - 230.7 ps
      - 3.3 ps
-     - 138.4 ps
+     - 138.5 ps
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata[15:0]``
-     - -79.6 ps
-     - 241.4 ps
-     - -32.6 ps
-     - 146.1 ps
+     - -78.5 ps
+     - 241.6 ps
+     - -31.7 ps
+     - 146.2 ps
    * - ``scan_in[9:0]``
-     - -53.8 ps
-     - 232.8 ps
-     - -45.6 ps
-     - 132.4 ps
+     - -53.6 ps
+     - 231.7 ps
+     - -45.4 ps
+     - 132.2 ps
    * - ``scan_in[10]`` (``sensor_clk``)
-     - 30.1 ps
-     - 4.5 ps
-     - 7.2 ps
-     - 14.5 ps
+     - 29.4 ps
+     - 5.2 ps
+     - 6.7 ps
+     - 15.0 ps
 
 .. list-table::
    :header-rows: 1
@@ -451,40 +452,40 @@ pin. A negative setup time means that data may arrive after that edge.
      - Latest, FF
      - Earliest, FF
    * - ``lit_in_ready``
-     - 770.7 ps
-     - 579.8 ps
-     - 433.0 ps
-     - 315.1 ps
+     - 769.9 ps
+     - 578.9 ps
+     - 432.4 ps
+     - 314.4 ps
    * - ``lit_out_valid``, ``lit_out_data``
-     - 625.9 ps
-     - 514.7 ps
-     - 349.1 ps
-     - 275.6 ps
+     - 626.1 ps
+     - 514.5 ps
+     - 349.3 ps
+     - 275.4 ps
    * - ``hist_valid``, ``hist_data``
-     - 566.5 ps
-     - 490.8 ps
-     - 299.8 ps
-     - 260.2 ps
+     - 566.6 ps
+     - 491.0 ps
+     - 299.9 ps
+     - 260.3 ps
    * - ``reg_ack``, ``reg_rdata``
-     - 699.0 ps
-     - 457.3 ps
-     - 435.9 ps
-     - 250.5 ps
+     - 699.2 ps
+     - 457.7 ps
+     - 436.1 ps
+     - 250.7 ps
    * - ``scan_out[9:0]``
-     - 670.6 ps
-     - 532.9 ps
-     - 366.6 ps
-     - 284.4 ps
+     - 670.3 ps
+     - 532.7 ps
+     - 366.4 ps
+     - 284.2 ps
    * - ``scan_out[10]`` (``sensor_clk``)
-     - 374.1 ps
-     - 347.8 ps
-     - 196.4 ps
-     - 187.4 ps
+     - 374.9 ps
+     - 348.7 ps
+     - 197.0 ps
+     - 187.9 ps
    * - ``sensor_alarm`` (``sensor_clk``)
-     - 409.5 ps
-     - 365.0 ps
-     - 212.4 ps
-     - 189.9 ps
+     - 410.1 ps
+     - 366.6 ps
+     - 212.8 ps
+     - 190.7 ps
 
 ``reg_wdata[31:16]`` is not read. The resets need no timing from the chip,
 since the block bounds their assertion to one core period and their
@@ -681,7 +682,7 @@ and are estimates:
 
 - the slack of paths through the SRAMs inside the block, which are the
   partition's critical paths,
-- the power (264.9 mW, top run 16) and the current drawn,
+- the power (264.9 mW, top run 18) and the current drawn,
 - every static drop figure above, the sensor's pins included,
 - the timing of the sensor interface, whose views carry the same figures at
   every corner.
@@ -691,30 +692,33 @@ The timing at the block's pins does not pass through an SRAM.
 Open items
 ----------
 
-Release 1.0 (commit 569425c, top run 16) passed every sign-off check with
-``--release`` at both levels and every own check, so nothing below misses a
-bar. These items stand with their figures:
+Release 1.1 (commit 1d199b4, top run 18) passed every sign-off check with
+``--release`` at the partition, at release 1.0's top and at the ECO, and every
+own check, so nothing below misses a bar. These items stand with their
+figures:
 
 - Thin margins: the partition's drop is 0.962% of its 1.0% share (partition
   run 07), and a partition cell's worst drop, top and partition added, 2.31%
-  of 2.5% on VDD. Flat hold at FF is +5.9 ps, at a scan input inside a
-  partition; the partition's own setup is +15.3 ps at SS. The view check's
+  of 2.5% on VDD. Flat hold at FF is +6.0 ps (top run 18), at a scan input
+  inside a partition; the partition's own setup is +15.3 ps at SS. The view check's
   largest errors, 4.8 ps in the late model and 4.9 ps in the early model,
   both at ``reg_rdata[11]`` at FF, are close to its 5 ps tolerance.
-- Release 1.0's hand-off folder holds the late models only. The early models
-  were written afterwards from the release run's netlists and SPEF files,
-  and checked with the late ones (see Timing models). Their output
-  transitions are those of the late analysis.
+- Release 1.0's hand-off folder holds the late models only; release 1.1's
+  holds both. The early models' output transitions are those of the late
+  analysis.
 - The partition's own models hold the latest clock-to-output only, so the
   top's constraints derate them early by 0.89 (see Clocks and modes).
-- The sensor's clock pin sees a 75.2 ps edge at SS in flat timing of the
-  release run (46.8 ps at TT, within the kit's 60 ps there, and within its
-  320 ps slew limit at every corner).
+- The sensor's clock pin sees a 76.7 ps edge at SS in flat timing of the
+  release 1.1 run (47.7 ps at TT, within the kit's 60 ps there, and within
+  its 320 ps slew limit at every corner). Release 1.0 gave 75.2 and 46.8 ps.
+  The ECO did not change that net's pins. Whether the router's 25 rerouted
+  neighbours include it or wires beside it was not traced.
 - The sign-off command's DRC deck runs on a sample of the die's windows (71
-  of 352 in the release run). Two further samples of 71 windows on the same
-  layout (seeds 2 and 3, run on top run 15's GDS, whose DEF and netlist equal
-  the release run's) passed as well; the samples may overlap, and the rest of
-  the die was not run through the deck.
+  of 352 in the release 1.1 run, at release 1.0's top and at the ECO). Two
+  further samples of 71 windows (seeds 2 and 3) passed on top run 15's GDS
+  for release 1.0 and on top run 17's for release 1.1, whose DEF files equal
+  the release runs'. The samples may overlap, and the rest of the die was
+  not run through the deck.
 - Power, drop and the paths through the SRAMs rest on typical-only views
   (see Estimates).
 - The GDS holds empty cells for the SRAMs and the sensor; their layouts are
@@ -789,6 +793,10 @@ the pairs):
      - 15 of 70
      - the three pairs, and the earliest clock to output of every group at
        SS and FF, by 11.9 to 187.4 ps
+   * - top run 18 (release 1.1), pairs
+     - 0 of 70
+     - worst error 4.9 ps, ``reg_rdata[11]`` earliest clock to output at FF,
+       4.8 ps in the late model
 
 Every Liberty file read cleanly in each. ``HANDOFF_CHECK_FROM`` on the make
 command line points the check at another folder laid out as the hand-off,

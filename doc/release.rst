@@ -1,12 +1,259 @@
-Release 1.0
-===========
+Releases
+========
 
-Release 1.0 of ``hist_engine`` is commit 569425c, tagged ``release-1.0``. It was built and signed
+Each release is one commit, built and signed off by one clean ``make
+signoff`` from a fresh clone of it. Later commits change documents and
+records only, until the next release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 20 54
+
+   * - Release
+     - Commit
+     - Clean run
+     - Content
+   * - 1.1
+     - 1d199b4
+     - top run 18
+     - ``SYMBOLS`` at 0x24 as an ECO on release 1.0's routed top; an early
+       timing model beside each late one in the hand-off
+   * - 1.0
+     - 569425c
+     - top run 16
+     - the block as specified
+
+Building a release again
+------------------------
+
+A release is built from a fresh clone at its commit, with ``build/`` empty
+or linked to an empty folder, at the thread count of its run, since results
+repeat exactly at a fixed count:
+
+.. code-block:: text
+
+   git clone REPOSITORY hist_engine
+   cd hist_engine
+   git checkout 1d199b4          # release 1.1; 569425c for release 1.0
+   make signoff THREADS=6
+   make handoff
+
+At 569425c, ``make signoff`` builds and signs off both levels of release
+1.0 and ``make handoff`` delivers its views. At 1d199b4 it does the same for
+release 1.0's levels, then applies the ECO, signs it off, runs the own checks
+on its database and delivers release 1.1's views.
+
+Release 1.1
+-----------
+
+Release 1.1 of ``hist_engine`` is commit 1d199b4. It was built and signed off
+by one clean run, top run 18, and its hand-off views come from the same run.
+
+What changed from release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The register ``SYMBOLS`` at 0x24 (interface note, Registers) holds the
+  number of symbol values whose count in a block was not zero. It is made as
+  an ECO on release 1.0's routed top (plan, Release 1.1): the RTL, bench,
+  model and directed-case changes are one patch, ``eco/symbols.patch``, and a
+  scripted stage adds 112 cells to the final database, moves none of release
+  1.0's and routes 203 nets again. ``rtl/``, ``tb/``, ``model/``,
+  ``constraints/`` and release 1.0's flow are unchanged, and the run rebuilt
+  release 1.0's top with the netlist, DEF and SPEF of top run 16 (the SPEF's
+  date line aside).
+- The hand-off carries an early timing model beside each late one
+  (``hist_engine_{slow,typical,fast}_early.lib``), read as one cell with
+  ``read_liberty -min`` and ``-max`` (integration notes, Timing models).
+- The interface note now states the ack of a request made in the first
+  cycle after core reset, and when a read of ``COST`` or ``SYMBOLS`` around a
+  pass end may return the old value (review S3, S8 to S10).
+- The plan gives the planned size again, by unit (plan, Size).
+
+The run
+~~~~~~~
+
+A fresh clone of the repository at 1d199b4, with ``build/`` linked to an
+empty folder and an empty ``HOME``, ran:
+
+.. code-block:: text
+
+   make signoff THREADS=6     23 steps, 23 passed, 10,632 s (2 h 57 min)
+   make handoff THREADS=6     31 files in build/handoff with MANIFEST.txt
+
+``make signoff`` now runs the partition's sign-off beside the top's build,
+and release 1.0's top sign-off and checks beside the ECO, which reads only
+release 1.0's final top. Step times below are wall-clock times, with the
+steps of the other group running at the same time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 30 20
+
+   * - Step
+     - Result
+     - Time
+   * - Partition, RTL to GDS and views
+     - pass
+     - 1,910 s
+   * - Partition sign-off, ``--release``, and chain checks (beside the top's build)
+     - SIGNOFF PASS, 29 checks
+     - 525 s
+   * - Top, RTL to GDS (release 1.0's top)
+     - pass
+     - 4,232 s
+   * - Layout picture of release 1.0, sensor views
+     - pass
+     - 9 s
+   * - Top sign-off, ``--release``
+     - SIGNOFF PASS, 31 checks
+     - 1,584 s
+   * - Top chain checks, own checks, four-state on both netlists
+     - pass
+     - 621 s
+   * - ECO: patched sources, synthesis, stage, SPEF, GDS (beside the top's sign-off)
+     - pass
+     - 2,181 s
+   * - ECO sign-off, ``--release``
+     - SIGNOFF PASS, 32 checks
+     - 1,394 s
+   * - ECO chain checks, own checks, four-state on its netlist, picture
+     - pass
+     - 575 s
+   * - Hand-off views from the ECO, view check
+     - pass, 70 of 70 items
+     - 175 s
+   * - Four-state on RTL, formal
+     - pass
+     - 156 s
+
+The sign-off command's verdicts:
+
+.. code-block:: text
+
+   SIGNOFF PASS hist_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS hist_engine: 31 passed; not applicable: frozen, antenna, faults
+   SIGNOFF PASS hist_engine_eco: 32 passed; not applicable: antenna, faults
+
+The record check compared each level's figures with ``runs/signoff.csv``:
+the partition's and release 1.0's top with top run 16's, and the ECO with
+top run 17's, the ECO's development run on a copy of run 16's top, whose
+netlist and DEF the release run repeated exactly.
+
+Figures against the targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Figures are from top run 18. Where release 1.1 differs from release 1.0,
+release 1.0's figure (top run 16) follows in parentheses. Rows that the ECO
+cannot change (the partition, the outline and the sensor's place) are as in
+release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 28 48
+
+   * - Target
+     - Specification
+     - Release 1.1
+   * - Core clock, partition
+     - 1.0 GHz at SS, every mode and corner
+     - setup +15.3 ps at SS, hold +5.7 ps at FF (sign-off)
+   * - Core clock, top
+     - 1.0 GHz at SS, every mode and corner
+     - setup +50.2 ps at SS, hold +9.9 ps at FF (+49.6, +10.2)
+   * - Flat timing, both levels
+     - every target, sensor interface included
+     - func setup +35.9 ps at SS, hold +6.0 ps at FF (+35.2, +5.9); shift
+       met; every sensor path met
+   * - Clock edge
+     - kit's 60 ps at TT; the plan's 54 ps at every corner for the top's
+       tree
+     - top registers 46.4, 40.9 and 39.3 ps at SS, TT and FF (46.2, 40.7,
+       39.1)
+   * - ``SYMBOLS``
+     - read-only at 0x24, written with ``COST``
+     - checked on every block of every bench run and in the ``symbols`` run;
+       12 runs pass on RTL and on both netlists; coverage 100%; mutants 29 of
+       30 and 18 of 20
+   * - ECO
+     - the plan's goals
+     - 112 cells added (at most 131), 0 removed, 0 moved, 228 nets rerouted
+       (at most 270); equivalence with the patched RTL's synthesis proved
+   * - Utilisation
+     - 54%
+     - routed: top 49.4% of its placeable area, band east of the sensor
+       58.5%, west 46.1% (49.1%, 58.4%, 45.6%); partition 56.1%
+   * - Top size
+     - about 15,000 cells, 9 macros
+     - 13,444 cells at synthesis of the patched RTL, 16,414 in the final
+       layout (13,256, 16,302)
+   * - SLVT share
+     - at most 32% at each level
+     - top 1.2%, partition 0.6%
+   * - Static drop
+     - 2.5% per rail, 1.5% at the sensor's pins
+     - top 1.35% (VDD) and 1.09% (VSS) of its 1.5% share; partition 0.962%;
+       sensor pins 0.04% (estimates on typical-only SRAM views)
+   * - Power
+     - estimate only
+     - 264.9 mW in the workload run
+   * - Scan
+     - chains stitched by location, the plan's lengths
+     - 11 chains shift intact: 860 and 861 flops a partition chain, 1,055 a
+       top core chain (1,046), 34 the sensor chain
+   * - Hand-off views
+     - model within the notes' 5 ps of flat timing
+     - early and late model at each corner; 70 of 70 items, worst error 4.9 ps (``reg_rdata[11]`` at FF) (late models only,
+       52 of 52)
+   * - Sign-off
+     - SIGNOFF PASS at every level
+     - SIGNOFF PASS with ``--release`` at ``hist_partition``,
+       ``hist_engine`` and ``hist_engine_eco``
+
+What was run and what was not
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run: every check of the sign-off command at the partition, at release 1.0's
+top and at the ECO (function on the patched sources, equivalence with the
+patched RTL's synthesis, the RTL comparison with the patched RTL, ``frozen``
+against release 1.0's final database and the ECO's goals among them); the
+own checks on release 1.0's top as before and on the ECO's database (final
+floorplan, flat timing of both levels in both modes at SS, TT and FF, SLVT
+share, drop at the sensor's pins, both scan checks, scan shift of all 11
+chains, four-state on the ECO netlist); the view check on the views written
+from the ECO's database; four-state on RTL and the lane forwarding proof.
+
+Not run, or run in part, beyond release 1.0's list:
+
+- DRC ran on 71 of the die's 352 windows at the ECO, as at the top. Two
+  more samples (seeds 2 and 3, on top run 17's GDS, whose DEF equals the
+  release run's) passed too. Whether the 112 new cells fell in the sampled
+  windows was not determined.
+- The four-state run and the lane forwarding proof ran on release 1.0's RTL.
+  The patched RTL's reset behaviour is covered by the bench (``core_reset``,
+  ``symbols``) and by the four-state run on the ECO's netlist.
+- The new logic was derived by hand from the patched RTL. The equivalence
+  and RTL checks prove the result, with ``scan_en`` at 0, and the scan shift
+  covers the new flops in shift mode.
+
+Open items
+~~~~~~~~~~
+
+None misses a bar. Release 1.0's items stand (thin margins: partition drop
+0.962% of 1.0%, top plus partition 2.31% of 2.5% on VDD, flat hold +6.0 ps at
+FF, view check 4.9 of 5 ps; the sensor's clock edge at SS, now 76.7 ps;
+the sampled DRC; the estimates). The early models' output transitions are
+those of the late analysis.
+
+
+Release 1.0
+-----------
+
+Release 1.0 of ``hist_engine`` is commit 569425c. It was built and signed
 off by one clean run, top run 16, and its hand-off views come from the same
 run.
 
 The run
--------
+~~~~~~~
 
 A fresh clone of the repository at 569425c, with ``build/`` linked to an
 empty folder and an empty ``HOME``, ran:
@@ -78,7 +325,7 @@ later runs are compared with. The partition's figures there were already
 partition run 07's, which the release run repeated.
 
 Figures against the targets
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every figure is from top run 16 unless the row names another run.
 
@@ -163,7 +410,7 @@ Every figure is from top run 16 unless the row names another run.
      - SIGNOFF PASS at both levels with ``--release``
 
 What changed for this release
------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Runs 13 and 14 (commit 5bc1639) passed sign-off but missed flat timing's hold
 at FF by 0.5 ps at a merge register fed by a partition. A partition's timing
@@ -176,7 +423,7 @@ Flat hold at FF went from -0.5 to +5.9 ps, and the worst flat hold endpoint
 moved inside a partition.
 
 What was run and what was not
------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Run: the sign-off command's every check at both levels (function, bench,
 coverage and mutants, gate-level simulation, equivalence, structure,
@@ -211,22 +458,9 @@ Not run, or run in part:
   paths through them are estimates; the sensor's layout is not in the GDS.
 
 Open items
-----------
+~~~~~~~~~~
 
 The integration notes list them with their figures (Open items). None misses
 a bar: the thin margins (partition drop 0.962% of 1.0%, flat hold +5.9 ps at
 FF, view check 4.8 of 5 ps), the model's single clock-to-output per pin, the
 sensor's 75.2 ps clock edge at SS, the sampled DRC and the estimates above.
-
-Building the release again
---------------------------
-
-.. code-block:: text
-
-   git checkout release-1.0
-   make signoff THREADS=6
-   make handoff
-
-The flow repeats exactly at a fixed thread count: runs 15 and 16 gave the
-same netlist and DEF. Later work changes the released design only through a
-new release, with a clean run of its own.

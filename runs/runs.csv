@@ -24,3 +24,4 @@ hist_engine,14,5bc1639,signoff,47.5,0,8.1,0,0,33634,clean make signoff from a fr
 hist_engine,15,569425c,signoff,49.6,0,10.2,0,0,33634,not clean (partition from run 07); early derate 0.89 on the partition model at the top; SIGNOFF PASS with --release (31 checks); flat timing passes (setup +35.2 ps SS, hold +5.9 ps FF); view check 52 of 52; floorplan, SLVT and sensor drop pass
 hist_engine,16,569425c,signoff,49.6,0,10.2,0,0,33634,release 1.0: clean make signoff from a fresh clone (2 h 24 min) then make handoff; 16 of 16 steps; SIGNOFF PASS with --release at both levels; flat timing passes (hold +5.9 ps FF); view check 52 of 52; same netlist and DEF as run 15
 hist_engine,17,e82c6f3,eco,50.2,0,9.9,0,0,33634,release 1.1 ECO development run from run 16's database (not clean); first attempt cut 16 patch inputs from their QN nets (structure, equiv, rtl, gatesim failed); then SIGNOFF PASS (31 checks) with --record; 112 cells added, 0 removed or moved, 228 nets rerouted; flat setup +35.9 ps SS, hold +6.0 ps FF; chains 1055 1055 34
+hist_engine,18,1d199b4,signoff,50.2,0,9.9,0,0,33634,release 1.1: clean make signoff from a fresh clone (2 h 57 min) then make handoff; 23 of 23 steps; SIGNOFF PASS with --release at hist_partition (29 checks) hist_engine (31) and hist_engine_eco (32); release 1.0 netlists and DEF equal run 16's; ECO 112 cells added 0 moved 228 nets rerouted; flat setup +35.9 ps SS hold +6.0 ps FF; view check 70 of 70

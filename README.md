@@ -12,61 +12,64 @@ the cost unit, the register file and a thermal and supply sensor.
 
 ![hist_engine layout](doc/layout.png)
 
-*The final GDS of release 1.0 (top run 16, commit 569425c), drawn by
-`make hist_engine-image` (`flow/hist_engine/layout_gds_image.py`): the four
+*The final GDS of release 1.1 (top run 18, commit 1d199b4), drawn by
+`make eco-image` (`flow/hist_engine/layout_gds_image.py`): the four
 partitions (white outlines) with their cells in green and their eight lane
 SRAMs each in orange; the band between them with the top's cells in teal,
 the eight bank SRAMs in blue and the sensor in red inside its halo. The SRAMs
 and the sensor are empty cells in the GDS and are drawn at the sizes their
 abstracts give.*
 
-**Release 1.0 is commit 569425c** (tag `release-1.0`). One clean run from a
-fresh clone (top run 16, `runs/hist_engine_16_release_1_0.rst`) ran
-`make signoff` and then `make handoff`: SIGNOFF PASS with `--release` at `hist_partition` and at
-`hist_engine`, and every own check passed (16 of 16 steps, 2 h 24 min with
-`THREADS=6`). The release note, `doc/release.rst`, gives its figures against
-every target, what was run and what was not, and the open items; the
-integration notes, `doc/integration.rst`, go with the hand-off views, which
-`make handoff` builds into `build/handoff/`.
+**Release 1.1 is commit 1d199b4.** It adds the read-only register `SYMBOLS`
+at 0x24 as an ECO on release 1.0's routed top, and an early timing model
+beside each late one in the hand-off. One clean run from a fresh clone (top
+run 18, `runs/hist_engine_18_release_1_1.rst`) ran `make signoff` and then
+`make handoff`: SIGNOFF PASS with `--release` at `hist_partition`, at release 1.0's top `hist_engine` and at the ECO `hist_engine_eco`, and every own check passed (23 of 23 steps, 2 h 57 min with `THREADS=6`). Release 1.0's netlists and DEF files came out equal to top run 16's. Release 1.0 is commit 569425c (top run 16).
+The release note, `doc/release.rst`, gives both releases' figures against
+every target, what was run and what was not, the open items and the commands
+that build each release again; the integration notes, `doc/integration.rst`,
+go with the hand-off views, which `make handoff` builds into `build/handoff/`.
 
 ## Targets and results
 
-Every figure below is from release 1.0: top run 16 at commit 569425c, in
-which the partition came out identical to partition run 07.
+Every figure below is from release 1.1, top run 18 at commit 1d199b4, whose
+partition and release 1.0 top came out identical to top run 16's. The last
+column gives release 1.0's figure (top run 16) where it differs.
 
-| Target | Specification | Release 1.0 (run 16, 569425c) |
-|---|---|---|
-| Core clock, partition | 1.0 GHz at SS, every mode and corner | setup +15.3 ps at SS, hold +5.7 ps at FF (sign-off) |
-| Core clock, top | 1.0 GHz at SS, every mode and corner | setup +49.6 ps at SS, hold +10.2 ps at FF (sign-off) |
-| Flat timing, both levels | every target, sensor interface included | func setup +35.2 ps at SS, hold +5.9 ps at FF; shift met; every sensor path met (`checks/flat_timing.tcl`) |
-| Clock edge | kit's 60 ps at TT; plan 54 ps at every corner for the top's tree | top registers 46.2, 40.7 and 39.1 ps at SS, TT and FF; partition registers 43.8 ps at TT |
-| Throughput inside a block | 32 bytes a cycle, no stall | 0 stall cycles (bench `workload`) |
-| Block-end stall | at most 80 cycles | 72 cycles (bench `workload`) |
-| Pass-through latency | constant, at most 6 cycles | 4 cycles, asserted for every beat (bench `workload`, `stalls`) |
-| Cost pass | at most 512 cycles | 149 cycles (polling bound; 140 by the RTL's schedule) |
-| Outline | about 3:2 at 54%, fixed at RTL freeze | 217.782 x 154.44 um, 1.41:1; partition 214.704 x 29.16 um |
-| Utilisation | 54% | routed: top 49.1% of its placeable area, band east of the sensor 58.4%, west 45.6%, partition 56.1% (held to 48.6% to 59.4%) |
-| Channels between partitions | at most 12 um | 3.24 um, no cells |
-| Sensor | within 30 um of the centre, 4 um halo, no signal on M1 to M6 over it | 20.1 um, halo empty, R0, no signal wire over it |
-| Partition size | about 19,000 cells, 8 macros | 9,944 cells at synthesis, 10,534 in the final layout |
-| Top size | about 15,000 cells, 9 macros | 13,256 cells at synthesis (`COST_LANES` 2), 16,302 in the final layout |
-| SLVT share | at most 32% at each level | top 1.2%, partition 0.6% (`checks/vt_share.py`) |
-| Static IR drop | 2.5% per rail, 1.5% at the sensor | top 1.35% (VDD) and 1.09% (VSS) of its 1.5% share, partition 0.962% of its 1.0%; sensor pins 0.04% (estimates, typical-only SRAM views) |
-| Scan | chains stitched by location, lengths as the plan gives | 11 chains shift intact; 860 and 861 flops a partition chain, 1,046 a top core chain, 34 the sensor chain; 5.2 us a load at 200 MHz (`checks/scan_shift.sh`, `checks/scan_check.py`) |
-| Hand-off views | model within 5 ps of flat timing | 52 of 52 items, worst error 4.8 ps (`make handoff-check`) |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at both levels with `--release` |
+| Target | Specification | Release 1.1 (run 18, 1d199b4) | Release 1.0 (run 16, 569425c) |
+|---|---|---|---|
+| Core clock, partition | 1.0 GHz at SS, every mode and corner | setup +15.3 ps at SS, hold +5.7 ps at FF (sign-off) | same |
+| Core clock, top | 1.0 GHz at SS, every mode and corner | setup +50.2 ps at SS, hold +9.9 ps at FF (sign-off) | +49.6 ps, +10.2 ps |
+| Flat timing, both levels | every target, sensor interface included | func setup +35.9 ps at SS, hold +6.0 ps at FF; shift met; every sensor path met (`checks/flat_timing.tcl`) | +35.2 ps, +5.9 ps |
+| Clock edge | kit's 60 ps at TT; plan 54 ps at every corner for the top's tree | top registers 46.4, 40.9 and 39.3 ps at SS, TT and FF; partition registers 43.8 ps at TT | 46.2, 40.7, 39.1 ps |
+| Throughput inside a block | 32 bytes a cycle, no stall | 0 stall cycles (bench `workload`) | same |
+| Block-end stall | at most 80 cycles | 72 cycles (bench `workload`) | same |
+| Pass-through latency | constant, at most 6 cycles | 4 cycles, asserted for every beat (bench `workload`, `stalls`) | same |
+| Cost pass | at most 512 cycles | 149 cycles (polling bound; 140 by the RTL's schedule) | same |
+| `SYMBOLS` | read-only at 0x24, written with `COST` | checked on every block of every bench run and in the `symbols` run | not in 1.0 (0x24 reads 0) |
+| ECO | the plan's goals | 112 cells added (at most 131), 0 removed, 0 moved, 228 nets rerouted (at most 270); equivalence with the patched RTL's synthesis proved | |
+| Outline | about 3:2 at 54%, fixed at RTL freeze | 217.782 x 154.44 um, 1.41:1; partition 214.704 x 29.16 um | same |
+| Utilisation | 54% | routed: top 49.4% of its placeable area, band east of the sensor 58.5%, west 46.1% (held to 48.6% to 59.4%), partition 56.1% | 49.1%, 58.4%, 45.6% |
+| Channels between partitions | at most 12 um | 3.24 um, no cells | same |
+| Sensor | within 30 um of the centre, 4 um halo, no signal on M1 to M6 over it | 20.1 um, halo empty, R0, no signal wire over it | same |
+| Partition size | about 19,000 cells, 8 macros | 9,944 cells at synthesis, 10,534 in the final layout (plan, Size) | same |
+| Top size | about 15,000 cells, 9 macros | 13,444 cells at synthesis of the patched RTL, 16,414 in the final layout | 13,256, 16,302 |
+| SLVT share | at most 32% at each level | top 1.2%, partition 0.6% (`checks/vt_share.py`) | same |
+| Static IR drop | 2.5% per rail, 1.5% at the sensor | top 1.35% (VDD) and 1.09% (VSS) of its 1.5% share, partition 0.962% of its 1.0%; sensor pins 0.04% (estimates, typical-only SRAM views) | same |
+| Scan | chains stitched by location, lengths as the plan gives | 11 chains shift intact; 860 and 861 flops a partition chain, 1,055 a top core chain, 34 the sensor chain; 5.3 us a load at 200 MHz (`checks/scan_shift.sh`, `checks/scan_check.py`) | 1,046 a core chain |
+| Hand-off views | model within 5 ps of flat timing | early and late model per corner; 70 of 70 items, worst error 4.9 ps (`make handoff-check`) | late models only, 52 of 52 items |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS with `--release` at `hist_partition`, `hist_engine` (release 1.0's top) and `hist_engine_eco` (the ECO) | both levels |
 
 Open items, none of which misses a bar (details in `doc/release.rst` and the
 integration notes):
 
 - Thin margins: partition drop 0.962% of its 1.0%, top plus partition 2.31%
-  of 2.5% on VDD, flat hold +5.9 ps at FF, view check 4.8 of 5 ps.
-- DRC ran on samples of the die's windows (71 of 352 at the top, and two
-  more samples of 71 on the same layout), not on the whole die.
+  of 2.5% on VDD, flat hold +6.0 ps at FF, view check 4.9 of 5 ps.
+- DRC ran on samples of the die's windows (71 of 352 at the top), not on the
+  whole die.
 - Power, drop and paths through the SRAMs rest on their typical-only views
   and are estimates; the sensor's layout is the chip's to merge.
-- The released design changes only through a new release with a clean run of
-  its own.
+- A release changes only through a new release with a clean run of its own.
 
 ## Building and testing
 
@@ -114,19 +117,20 @@ SLVT share, flat timing across both levels, the drop at the sensor's pins,
 scan chains and scan shift, and the four-state reset run). Each was seen to
 fail once on a bad input (doc/verification.rst).
 
-`make signoff` was run in one piece from a fresh clone at 569425c (run 16,
-release 1.0). It took 2 h 24 min with `THREADS=6`, and `make handoff` after
-it wrote the 28 hand-off files.
+`make signoff` was run in one piece from a fresh clone at 1d199b4 (run 18,
+release 1.1). It took 2 h 57 min with `THREADS=6`, and `make handoff` after it wrote the 31 hand-off files. Release 1.0's `make signoff` (run 16, 569425c) took 2 h 24 min.
 
-To build the release from a fresh clone, in this order:
+To build a release from a fresh clone, in this order (569425c in place of
+1d199b4 gives release 1.0):
 
+    git checkout 1d199b4        # release 1.1
     make ci                     # function checks and the early flow checks, about 15 min
-    make signoff THREADS=6      # both levels to GDS, sign-off with --release, every own check, about 2.5 h
+    make signoff THREADS=6      # every level to GDS, the ECO, sign-off with --release, every own check, the hand-off
     make handoff                # the hand-off views into build/handoff/, with MANIFEST.txt
 
-`make handoff-check`, `make hist_engine-image` and the two table targets then
-read what these built. `THREADS` sets each tool's thread count (default 4;
-release 1.0 was built with 6), and results repeat exactly at a fixed count.
+`make handoff-check`, `make eco-image` and the two table targets then read
+what these built. `THREADS` sets each tool's thread count (default 4; both
+releases were built with 6), and results repeat exactly at a fixed count.
 
 `build/` holds every result and is never committed.
 
@@ -134,13 +138,14 @@ release 1.0 was built with 6), and results repeat exactly at a fixed count.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file |
-| `tb/`, `model/`, `tests/cases/` | testbenches, reference model, directed cases |
+| `rtl/` | SystemVerilog, one module per file (release 1.0) |
+| `tb/`, `model/`, `tests/cases/` | testbenches, reference model, directed cases (release 1.0) |
+| `eco/` | release 1.1: the patch of RTL, bench, model and cases, the patch logic, its mapping and the ECO stage |
 | `views/` | sensor abstract, timing and simulation models, SRAM simulation models |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `formal/` | lane forwarding proof |
 | `checks/` | own checks for what the sign-off command does not measure |
 | `signoff/` | sign-off configurations, locked limits, pending list |
-| `doc/` | plan, interface, design review, verification, integration notes, release note |
+| `doc/` | plan, interface, design review, verification, integration notes, release notes |
 | `runs/` | table of runs and their records |
