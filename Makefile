@@ -5,6 +5,11 @@ SHELL := /bin/bash
 
 THREADS ?= 4
 LEVEL ?= hist_partition
+
+# A speed grade builds in a folder of its own with its own settings.
+ifneq ($(GRADE),)
+include flow/grade_$(GRADE).mk
+endif
 BUILD_DIR ?= build
 YOSYS ?= yosys
 OPENROAD ?= openroad

@@ -81,8 +81,9 @@ foreach partition $partitions {
 # partition's SRAM has a typical view only and takes the same 10% derate as
 # in the partition's own constraints, which the top's do not name.
 set constraints [expr {[info exists ::env(FLAT_CONSTRAINTS)] ? $::env(FLAT_CONSTRAINTS) : "constraints"}]
+set sdc_name [expr {[info exists ::env(FLAT_SDC_NAME)] ? $::env(FLAT_SDC_NAME) : "hist_engine"}]
 set ::clock_tree_built 1
-read_sdc $constraints/hist_engine.$mode.sdc
+read_sdc $constraints/$sdc_name.$mode.sdc
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
 

@@ -118,7 +118,11 @@ def utilisation(region):
 # that an outline sized too large fails as well as one too small. The west
 # side and the top as a whole carry what the east side leaves, and are held
 # from above only.
+# A speed grade in the same outline may carry more upsized cells, and gives
+# its own ceiling, derived in its plan.
 limit = UTILISATION_PCT * UTILISATION_TOLERANCE
+if os.environ.get("CHECK_UTILISATION_CEILING_PCT"):
+    limit = env_float("CHECK_UTILISATION_CEILING_PCT")
 floor = UTILISATION_PCT * (2 - UTILISATION_TOLERANCE)
 target = env_float("FLOORPLAN_UTILIZATION")
 record("flow utilisation setting", f"{target:.0f}% (specification {UTILISATION_PCT:.0f}%)", target <= UTILISATION_PCT)

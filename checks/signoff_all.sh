@@ -39,6 +39,39 @@ partition_lengths="861 861"
 top_lengths="1046 1046 34"
 top_non_scan="u_core_reset_sync.* u_sensor_reset_sync.* core_reset_n_reg sensor_reset_n_reg macro_enable_reg macro_trim*"
 
+# RELEASE 1.2, THE 1,200 MHZ GRADE
+# Both levels of the grade build in build/grade_1200 beside release 1.0's,
+# and each level's sign-off and own checks follow its build. The grade adds
+# 28 flops to the partition (the east FIFO's pointers), 1,749 over two chains.
+grade_partition_lengths="875 875"
+grade_top_non_scan="$top_non_scan core_port_reset_n_reg"
+grade_steps() {
+  local grade="make GRADE=1200"
+  local dir=build/grade_1200
+  step grade_partition_build $grade grade-src hist_partition-final THREADS="$THREADS"
+  step grade_partition_signoff signoff_pass run signoff/hist_partition_1200.toml --release -j "$THREADS" \
+    --out $dir/signoff/hist_partition
+  step grade_partition_scan_chains env CHECK_DB=$dir/hist_partition/6_final.odb CHECK_CHAINS="$partition_chains" \
+    CHECK_MAX_CHAIN_FLOPS="$grade_partition_lengths" openroad -exit -no_init -python checks/scan_check.py
+  step grade_partition_scan_shift bash checks/scan_shift.sh $dir/hist_partition/6_final.v \
+    $dir/hist_partition/5_2_scan_chains.txt $dir/hist_partition/scan_shift
+  step grade_top_build $grade hist_engine-gds hist_engine-eco pm_sensor-views THREADS="$THREADS"
+  step grade_top_signoff signoff_pass run signoff/hist_engine_1200.toml --release -j "$THREADS" \
+    --out $dir/signoff/hist_engine
+  step grade_top_scan_chains env CHECK_DB=$dir/hist_engine/6_final.odb CHECK_CHAINS="$top_chains" \
+    CHECK_NON_SCAN="$grade_top_non_scan" CHECK_MAX_CHAIN_FLOPS="1055 1055 34" openroad -exit -no_init -python checks/scan_check.py
+  step grade_top_scan_shift bash checks/scan_shift.sh $dir/hist_engine/6_final.v \
+    $dir/hist_engine/5_2_scan_chains.txt $dir/hist_engine/scan_shift \
+    $dir/hist_partition/6_final.v $dir/hist_partition/5_2_scan_chains.txt
+  step grade_top_checks $grade -k hist_engine-checks THREADS="$THREADS"
+  step grade_four_state_netlist $grade four-state-netlist
+  step grade_formal $grade formal-grade
+  step grade_handoff $grade handoff THREADS="$THREADS"
+  step grade_view_check $grade handoff-check THREADS="$THREADS"
+}
+grade_steps &
+grade_group=$!
+
 # PARTITION
 # The partition's sign-off and chain checks run beside the top's build, which
 # reads only the partition's final views.
@@ -82,7 +115,7 @@ step top_scan_shift bash checks/scan_shift.sh build/hist_engine/6_final.v \
 # -k: a failed check leaves the others to run and report.
 step top_checks make -k hist_engine-checks THREADS="$THREADS"
 step four_state_netlist make four-state-netlist
-wait "$partition_group" "$eco_group"
+wait "$partition_group" "$eco_group" "$grade_group"
 
 # HAND-OFF
 # Release 1.1's views: the top's from the ECO database.

@@ -82,6 +82,34 @@ proc add_buffer {master name x y} {
   return $buffer
 }
 
+# The centre of the nearest M5 supply pair that crosses the row at y and ends
+# west of x. An SRAM's clock buffer draws the most current of any cell in its
+# row, and on the rail alone, 2 to 5 um from a pair, it set the partition's
+# worst drop.
+proc strap_west_of {x y} {
+  set best ""
+  foreach net_name {VDD VSS} {
+    foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5"} {
+          continue
+        }
+        if {[$wire yMin] > $y || [$wire yMax] < $y || [$wire xMax] > $x} {
+          continue
+        }
+        set centre [expr {([$wire xMin] + [$wire xMax]) / 2}]
+        if {$best eq "" || $centre > [lindex $best 0]} {
+          set best [list $centre $net_name]
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no M5 supply strap west of x $x at y $y"
+  }
+  return [lindex $best 0]
+}
+
 set latencies [register_latencies]
 set target [expr {[mean_of $latencies] - $::env(CTS_EARLY_PS)}]
 set reach [expr {round($::env(CTS_EARLY_REACH_UM) * $dbu)}]
@@ -110,8 +138,11 @@ set sram_buffers {}
 dict for {sram iterms} $sram_pins {
   lassign [[lindex $iterms 0] getAvgXY] found x y
   set master [[ord::get_db] findMaster $::env(CTS_EARLY_BUFFER)]
-  set buffer [add_buffer $::env(CTS_EARLY_BUFFER) clkbuf_sram_[llength $sram_buffers] \
-    [expr {$x - [$master getWidth] - $::env(FLOORPLAN_HALO_WEST_UM) * $dbu}] $y]
+  set buffer_x [expr {$x - [$master getWidth] - $::env(FLOORPLAN_HALO_WEST_UM) * $dbu}]
+  if {[info exists ::env(CTS_EARLY_BUFFER_ON_STRAP)] && $::env(CTS_EARLY_BUFFER_ON_STRAP)} {
+    set buffer_x [expr {[strap_west_of [expr {$buffer_x + [$master getWidth]}] $y] - [$master getWidth] / 2}]
+  }
+  set buffer [add_buffer $::env(CTS_EARLY_BUFFER) clkbuf_sram_[llength $sram_buffers] $buffer_x $y]
   foreach iterm $iterms {
     $iterm connect [[$buffer findITerm Y] getNet]
   }

@@ -13,6 +13,13 @@ set scan_enable [get_ports $::env(SCAN_ENABLE)]
 unset_case_analysis $scan_enable
 repair_design
 set_case_analysis 0 $scan_enable
+
+# SETUP REPAIR
+# A level may repair setup here against ideal clocks, so that its placement
+# is judged against the period before the tree is built.
+if {[info exists ::env(PLACE_REPAIR_SETUP_MARGIN_PS)]} {
+  repair_timing -setup -setup_margin $::env(PLACE_REPAIR_SETUP_MARGIN_PS) -repair_tns 100
+}
 global_connect
 
 # LEGALISATION

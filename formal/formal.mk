@@ -28,6 +28,75 @@ $(FORMAL_DIR)/forwarding_off/status: $(FORMAL_INPUTS) $(FORMAL_DIR)/forwarding_o
 	@FORMAL_DIR=$(FORMAL_DIR) $(SBY) -f -d $(FORMAL_DIR)/forwarding_off $(FORMAL_SBY) forwarding_off > $(FORMAL_DIR)/forwarding_off.log 2>&1 || true
 	@grep -q '^FAIL' $@ || { grep -E 'summary|DONE|ERROR' $(FORMAL_DIR)/forwarding_off.log; echo "FAILED: formal forwarding_off did not find the lost count"; exit 1; }
 
+# GRADE PROOFS
+# The 1,200 MHz grade's ring FIFO is held to release 1.0's shifting FIFO at
+# the slice's port, and the port copy of the core reset synchroniser to its
+# output. The proofs read the grade's patched copy of the sources. Each mutant
+# task checks the port properties by BMC on a faulty copy of one of those
+# files and must fail.
+FORMAL_GRADE_DIR := $(BUILD_DIR)/formal_grade
+FORMAL_GRADE_PROOFS := pass_slice reset_copy
+FORMAL_GRADE_MUTANTS := ring_read_stuck ring_no_reload ring_select_swapped port_copy_no_clear port_copy_early
+FORMAL_GRADE_TASKS := $(FORMAL_GRADE_PROOFS) $(FORMAL_GRADE_MUTANTS)
+
+.PHONY: formal-grade
+ifeq ($(GRADE_SRC),)
+formal-grade:
+	@echo "FAILED: formal-grade reads a speed grade's sources, run it as make GRADE=1200 formal-grade"
+	@exit 1
+else
+formal-grade: $(foreach task,$(FORMAL_GRADE_TASKS),$(FORMAL_GRADE_DIR)/$(task)/status)
+	@status=0; \
+	for task in $(FORMAL_GRADE_TASKS); do \
+	  expected=PASS; \
+	  case " $(FORMAL_GRADE_MUTANTS) " in *" $$task "*) expected=FAIL;; esac; \
+	  result=$$(cut -d' ' -f1 $(FORMAL_GRADE_DIR)/$$task/status); \
+	  seconds=$$(sed -n 's/.*Elapsed clock time.*(\([0-9]*\)).*/\1/p' $(FORMAL_GRADE_DIR)/$$task.log); \
+	  echo "[formal-grade] $$task: $$result in $$seconds s (must be $$expected)"; \
+	  [ "$$result" = "$$expected" ] || status=1; \
+	  [ "$$result" != ERROR ] || rm -f $(FORMAL_GRADE_DIR)/$$task/status; \
+	done; \
+	[ $$status -eq 0 ] || { echo "FAILED: formal-grade, a proof is not PASS or a mutant is not FAIL"; exit 1; }
+
+# The ring FIFO's module is renamed so that the miter can hold both slices.
+$(FORMAL_GRADE_DIR)/rtl/hist_pass_slice_ring.sv: $(BUILD_DIR)/src.stamp
+	@mkdir -p $(dir $@)
+	sed 's/^module hist_pass_slice (/module hist_pass_slice_ring (/' $(GRADE_SRC)/rtl/hist_pass_slice.sv > $@
+	@grep -q '^module hist_pass_slice_ring (' $@ || { echo "FAILED: no module hist_pass_slice in $(GRADE_SRC)/rtl/hist_pass_slice.sv"; rm -f $@; exit 1; }
+
+$(FORMAL_GRADE_DIR)/rtl/hist_reset_sync.sv $(FORMAL_GRADE_DIR)/rtl/hist_late_select.sv: $(FORMAL_GRADE_DIR)/rtl/%: $(BUILD_DIR)/src.stamp
+	@mkdir -p $(dir $@)
+	cp $(GRADE_SRC)/rtl/$* $@
+
+$(FORMAL_GRADE_DIR)/%_rtl/hist_pass_slice_ring.sv: $(FORMAL_GRADE_DIR)/rtl/hist_pass_slice_ring.sv formal/%.patch
+	@mkdir -p $(dir $@)
+	patch -s -r - -o - $< formal/$*.patch > $@ || { rm -f $@; exit 1; }
+
+$(FORMAL_GRADE_DIR)/%_rtl/hist_reset_sync.sv: $(FORMAL_GRADE_DIR)/rtl/hist_reset_sync.sv formal/%.patch
+	@mkdir -p $(dir $@)
+	patch -s -r - -o - $< formal/$*.patch > $@ || { rm -f $@; exit 1; }
+
+FORMAL_PASS_SLICE_INPUTS := formal/pass_slice.sby formal/pass_slice_miter.sv formal/AO22x1_ASAP7_75t_R.sv \
+  rtl/hist_pass_slice.sv $(FORMAL_GRADE_DIR)/rtl/hist_late_select.sv
+FORMAL_RESET_COPY_INPUTS := formal/reset_copy.sby formal/reset_copy_proof.sv
+
+$(FORMAL_GRADE_DIR)/pass_slice/status: $(FORMAL_PASS_SLICE_INPUTS) $(FORMAL_GRADE_DIR)/rtl/hist_pass_slice_ring.sv
+$(FORMAL_GRADE_DIR)/ring_read_stuck/status: $(FORMAL_PASS_SLICE_INPUTS) $(FORMAL_GRADE_DIR)/ring_read_stuck_rtl/hist_pass_slice_ring.sv
+$(FORMAL_GRADE_DIR)/ring_no_reload/status: $(FORMAL_PASS_SLICE_INPUTS) $(FORMAL_GRADE_DIR)/ring_no_reload_rtl/hist_pass_slice_ring.sv
+$(FORMAL_GRADE_DIR)/ring_select_swapped/status: $(FORMAL_PASS_SLICE_INPUTS) $(FORMAL_GRADE_DIR)/ring_select_swapped_rtl/hist_pass_slice_ring.sv
+$(FORMAL_GRADE_DIR)/reset_copy/status: $(FORMAL_RESET_COPY_INPUTS) $(FORMAL_GRADE_DIR)/rtl/hist_reset_sync.sv
+$(FORMAL_GRADE_DIR)/port_copy_no_clear/status: $(FORMAL_RESET_COPY_INPUTS) $(FORMAL_GRADE_DIR)/port_copy_no_clear_rtl/hist_reset_sync.sv
+$(FORMAL_GRADE_DIR)/port_copy_early/status: $(FORMAL_RESET_COPY_INPUTS) $(FORMAL_GRADE_DIR)/port_copy_early_rtl/hist_reset_sync.sv
+
+# SBY leaves no status when it cannot start, so ERROR is written in its place.
+# The task then counts as failed and runs again next time.
+$(FORMAL_GRADE_DIR)/%/status:
+	@echo "[formal-grade] $* in $(FORMAL_GRADE_DIR)/$*"
+	@rm -rf $(FORMAL_GRADE_DIR)/$* && mkdir -p $(FORMAL_GRADE_DIR)
+	@FORMAL_GRADE_DIR=$(FORMAL_GRADE_DIR) $(SBY) -f -d $(FORMAL_GRADE_DIR)/$* $(filter %.sby,$^) $* > $(FORMAL_GRADE_DIR)/$*.log 2>&1 || true
+	@[ -s $@ ] || { mkdir -p $(dir $@); echo ERROR > $@; }
+endif
+
 # FOUR-STATE RESET
 # The design list is RTL with the kit's clock gate model. The netlist run
 # below replaces it with the final netlists and cell models.

@@ -330,6 +330,7 @@ hist_engine_FLAT_DIR := $(BUILD_DIR)/hist_engine/flat_timing
 # and the flat timing holds every corner and mode to that figure.
 hist_engine_CLOCK_SLEW_BAR_PS := 54
 hist_engine_SIGNOFF_DIR := $(BUILD_DIR)/signoff/hist_engine
+FLAT_SDC_NAME ?= hist_engine
 flat_libs = $(KIT_LIBS_$(1)) $(hist_partition_MACRO_LIBS) $(KIT_LIB_DIR)/fakeram7_64x28.lib views/pm_sensor_$(call corner_role,$(1)).lib
 
 .PHONY: hist_engine-final-floorplan-check hist_engine-flat-timing hist_engine-vt-check hist_engine-ir-check hist_engine-checks
@@ -339,7 +340,7 @@ hist_engine-final-floorplan-check: $(BUILD_DIR)/hist_engine/6_final.odb checks/f
 
 hist_engine-flat-timing: checks/flat_timing.tcl $(BUILD_DIR)/hist_engine/6_final.v $(BUILD_DIR)/hist_engine/6_final.spef \
     $(BUILD_DIR)/hist_partition/6_final.v $(BUILD_DIR)/hist_partition/6_final.spef $(call sdc_files,hist_engine)
-	env FLAT_OUT=$(hist_engine_FLAT_DIR) FLAT_CLOCK_SLEW_PS=$(hist_engine_CLOCK_SLEW_BAR_PS) \
+	env FLAT_OUT=$(hist_engine_FLAT_DIR) FLAT_CLOCK_SLEW_PS=$(hist_engine_CLOCK_SLEW_BAR_PS) FLAT_SDC_NAME=$(FLAT_SDC_NAME) \
 	  FLAT_LIBS_SS='$(call flat_libs,SS)' FLAT_LIBS_TT='$(call flat_libs,TT)' FLAT_LIBS_FF='$(call flat_libs,FF)' \
 	  FLAT_TOP_NETLIST=$(BUILD_DIR)/hist_engine/6_final.v FLAT_TOP_SPEF=$(BUILD_DIR)/hist_engine/6_final.spef \
 	  FLAT_PARTITION_NETLIST=$(BUILD_DIR)/hist_partition/6_final.v FLAT_PARTITION_SPEF=$(BUILD_DIR)/hist_partition/6_final.spef \

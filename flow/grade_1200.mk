@@ -1,0 +1,79 @@
+# SPEED GRADE 1200
+# Release 1.1's function with the core clock at 833 ps. Both levels build in a
+# folder of their own, from a copy of the sources with the SYMBOLS patch and
+# the grade's patch applied, and keep their level names, so every stage, rule
+# and check of the 1 GHz grade serves them. Settings that differ are set here
+# with override, which later plain assignments leave alone.
+BUILD_DIR ?= build/grade_1200
+GRADE_SRC := $(BUILD_DIR)/src
+GRADE_PATCHES := eco/symbols.patch grade/1200.patch
+GRADE_COPIED := design.json designs/hist_partition.json $(shell find rtl tb model tests -type f -not -name '*.pyc' | sort)
+GRADE_PERIOD_NS := 0.833
+
+# PATCHED SOURCES
+# Only files whose content changed replace those in the copy, so a change to a
+# bench leaves the synthesis alone.
+$(BUILD_DIR)/src.stamp: $(GRADE_PATCHES) $(GRADE_COPIED)
+	@rm -rf $(BUILD_DIR)/src.new && mkdir -p $(BUILD_DIR)/src.new $(GRADE_SRC)
+	cp -p --parents $(GRADE_COPIED) $(BUILD_DIR)/src.new/
+	for patch in $(GRADE_PATCHES); do patch -s -d $(BUILD_DIR)/src.new -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	rsync -r --checksum --delete $(BUILD_DIR)/src.new/ $(GRADE_SRC)/
+	@rm -rf $(BUILD_DIR)/src.new
+	@touch $@
+
+# The design files that sign-off reads name files under the copy, the grade's
+# period and its constraints.
+grade_design = jq --arg src $(GRADE_SRC)/ --argjson period $(GRADE_PERIOD_NS) --arg level $(2) \
+  '.files |= map($$src + .) | .bench.files |= map($$src + .) | .model = $$src + .model \
+   | (.clocks[] | select(.port == "core_clk")) |= (.period_ns = $$period | .target_ns = $$period) \
+   | .flow.sdc = ["constraints/\($$level)_1200.func.sdc", "constraints/\($$level)_1200.shift.sdc"]' $(1)
+
+$(BUILD_DIR)/design.json: $(BUILD_DIR)/src.stamp
+	$(call grade_design,$(GRADE_SRC)/design.json,hist_engine) > $@
+
+$(BUILD_DIR)/hist_partition.json: $(BUILD_DIR)/src.stamp
+	$(call grade_design,$(GRADE_SRC)/designs/hist_partition.json,hist_partition) > $@
+
+.PHONY: grade-src
+grade-src: $(BUILD_DIR)/design.json $(BUILD_DIR)/hist_partition.json
+
+# SYNTHESIS
+# The patch adds one RTL file to both levels' lists.
+GRADE_ADDED_RTL := rtl/hist_late_select.sv
+override hist_partition_SYNTH_FILES := $(addprefix $(GRADE_SRC)/,$(filter-out views/%,$(shell jq -r '.files[]' designs/hist_partition.json)) $(GRADE_ADDED_RTL))
+override hist_engine_SYNTH_FILES := $(addprefix $(GRADE_SRC)/,$(filter-out views/% tb/%,$(shell jq -r '.files[]' design.json)) $(GRADE_ADDED_RTL))
+$(sort $(hist_partition_SYNTH_FILES) $(hist_engine_SYNTH_FILES)): $(BUILD_DIR)/src.stamp ;
+
+override hist_partition_SYNTH_CLOCK_PS := 833
+override hist_engine_SYNTH_CLOCK_PS := 833
+
+# SCAN
+# The reset synchroniser's port copy has an asynchronous clear, as its other
+# stages have, and stays out of the chains with them.
+override hist_engine_SCAN_EXCLUDE := u_core_reset_sync.* u_sensor_reset_sync.* core_reset_n_reg core_port_reset_n_reg \
+  sensor_reset_n_reg macro_enable_reg macro_trim*
+
+# TIMING
+override hist_partition_TIMING_SDCS := constraints/hist_partition_1200.func.sdc constraints/hist_partition_1200.shift.sdc
+override hist_partition_VIEWS_SDC := constraints/hist_partition_1200.func.sdc
+override hist_engine_TIMING_SDCS := constraints/hist_engine_1200.func.sdc constraints/hist_engine_1200.shift.sdc
+override hist_engine_VIEWS_SDC := constraints/hist_engine_1200.func.sdc
+
+# PLACEMENT
+# Setup is repaired against ideal clocks before the tree, so that placement is
+# judged against the period.
+override hist_partition_PLACE_REPAIR_SETUP_MARGIN_PS := 10
+override hist_engine_PLACE_REPAIR_SETUP_MARGIN_PS := 10
+
+# CLOCK TREE
+# Each SRAM's clock buffer stands under an M5 supply pair. At the top, the
+# repair on a global route keeps that route up to date for the buffers that
+# it adds.
+override hist_partition_CTS_EARLY_BUFFER_ON_STRAP := 1
+override hist_engine_CTS_ROUTED_REPAIR_INCREMENTAL := 1
+
+# OWN CHECKS
+# The grade's ceiling on utilisation in the partition and the band east of
+# the sensor (plan, Release 1.2, Floorplan).
+FLAT_SDC_NAME := hist_engine_1200
+override hist_engine_CHECK_UTILISATION_CEILING_PCT := 64.8

@@ -1,0 +1,32 @@
+// Proof harness that checks the port copy of the core reset synchroniser against its output.
+module reset_copy_proof (
+  input logic clk,
+  input logic reset_n
+);
+
+  logic sync_reset_n;
+  logic port_reset_n;
+
+  hist_reset_sync #(
+    .PORT_COPY (1'b1)
+  ) u_reset_sync (
+    .clk          (clk),
+    .reset_n      (reset_n),
+    .sync_reset_n (sync_reset_n),
+    .port_reset_n (port_reset_n)
+  );
+
+  // Both registers power up unknown, so reset is asserted in the first step.
+  // clk and reset_n are otherwise free at every step of the global clock, so
+  // reset can be asserted and released between clock edges.
+  always @* begin
+    if ($initstate) begin
+      assume (!reset_n);
+    end
+  end
+
+  always @* begin
+    assert (port_reset_n == sync_reset_n);
+  end
+
+endmodule
