@@ -139,6 +139,14 @@ proc run_session {session corner} {
     puts $file [list $name [get_property $port direction] {*}$slacks]
   }
   close $file
+
+  # Earliest-analysis slew at each output, rise and fall.
+  set file [open $out/$session.$corner.slews w]
+  foreach port [all_outputs] {
+    set pin [sta::get_port_pin $port]
+    puts $file [list [get_full_name $port] [get_property $pin slew_min_rise] [get_property $pin slew_min_fall]]
+  }
+  close $file
 }
 
 if {[info exists ::env(VIEW_SESSION)]} {
@@ -320,10 +328,12 @@ foreach {corner early late} $::env(VIEW_MODELS) {
 # TIMING MODEL
 # Flat timing of both netlists with their parasitics against the pair, read
 # as the chip reads it. The max analysis takes setup and the latest
-# clock-to-output from the late model, and the min analysis hold and the
-# earliest clock-to-output from the early one. An error is the model's
-# pessimism: model minus flat, but flat minus model for the earliest
-# clock-to-output.
+# clock-to-output from the late model, and the min analysis hold, the
+# earliest clock-to-output and the output transitions from the early one. An
+# error is the model's pessimism: model minus flat, but flat minus model for
+# the earliest clock-to-output and the early transition. The late model's
+# output transitions are not compared (see the integration notes, Timing
+# models).
 set groups {
   "west stream" {lit_in_valid lit_in_data lit_in_ready}
   "east stream" {lit_out_valid lit_out_data lit_out_ready}
@@ -334,25 +344,31 @@ set groups {
   "resets" {core_rst_n sensor_rst_n}
 }
 set arc_names {setup "setup (late model)" hold "hold (early model)" latest "clock-to-output, latest (late model)"
-  earliest "clock-to-output, earliest (early model)"}
+  earliest "clock-to-output, earliest (early model)" transition "output transition, earliest (early model)"}
 # A slack of INF means that no path is timed.
 proc timed {slack} {
   expr {[string is double -strict $slack] && ![string match -nocase *inf* $slack]}
 }
 
 set slacks {}
+set slews {}
 foreach corner {SS FF} {
   foreach session {flat model} {
     set log $out/$session.$corner.log
-    file delete $out/$session.$corner.ports
+    file delete $out/$session.$corner.ports $out/$session.$corner.slews
     catch {exec env VIEW_SESSION=$session VIEW_CORNER=$corner $::env(VIEW_STA) -no_init -no_splash -threads $threads -exit [info script] > $log 2>@1}
-    if {![file exists $out/$session.$corner.ports]} {
+    if {![file exists $out/$session.$corner.ports] || ![file exists $out/$session.$corner.slews]} {
       verdict 0 "$corner $session timing did not run (see $log)"
       continue
     }
     set file [open $out/$session.$corner.ports]
     while {[gets $file line] >= 0} {
       dict set slacks $corner $session [lindex $line 0] [lrange $line 1 end]
+    }
+    close $file
+    set file [open $out/$session.$corner.slews]
+    while {[gets $file line] >= 0} {
+      dict set slews $corner $session [lindex $line 0] [lrange $line 1 end]
     }
     close $file
   }
@@ -381,6 +397,24 @@ foreach corner {SS FF} {
         set error [expr {"none" in $values ? "none" : $pessimism * ($model_value - $flat_value)}]
         dict lappend results $arc [list $error $name $model_value $flat_value]
       }
+
+      # The early transition at an output that flat timing times, the worse
+      # of rise and fall. A model without an arc there gives no slew.
+      if {$direction eq "output" && [timed $flat_min]} {
+        set worst {}
+        foreach transition {rise fall} flat_slew [dict get $slews $corner flat $name] \
+            model_slew [expr {[dict exists $slews $corner model $name] ? [dict get $slews $corner model $name] : {none none}}] {
+          if {![string is double -strict $model_slew] || $model_slew <= 0} {
+            set worst [list none $name none $flat_slew]
+            break
+          }
+          set error [expr {$flat_slew - $model_slew}]
+          if {$worst eq "" || abs($error) > abs([lindex $worst 0])} {
+            set worst [list $error "$name $transition" $model_slew $flat_slew]
+          }
+        }
+        dict lappend results transition $worst
+      }
     }
     foreach {arc arc_name} $arc_names {
       if {![dict exists $results $arc]} continue
@@ -403,5 +437,6 @@ foreach corner {SS FF} {
   }
 }
 
+puts "not compared: the late model's output transitions, which hold the output buffer's own slew"
 puts "tolerance $tolerance ps; $failures failed"
 exit [expr {$failures ? 1 : 0}]

@@ -354,13 +354,21 @@ only. The same session then writes the early model as a copy of the late one
 in which every clock-to-output table is moved by the earliest arrival at its
 pin less the latest, for rise and fall apart. Before it moves a table, the
 session checks that the table gives back flat timing's latest arrival at the
-pin's own load within 0.1 ps, and it stops otherwise. We keep the rest of the
-file as it is:
+pin's own load within 0.1 ps, and it stops otherwise. The early model's
+output transition tables hold flat timing's earliest slew at the pin itself,
+after the wire from the output buffer, at each table load. Each table load
+less the pin's own load is set on the ports in an ``sta`` session of its
+own, because OpenSTA keeps a driver's delays when its port's load changes
+after timing. Below the pin's own load, which no chip can reach, the line
+through the pin's own load and the next table load is extended to the
+table load just below. We keep the rest of the file as it is:
 
 - Setup and hold are the same in both files. The late analysis already sets
   each setup time from the latest data and the early analysis each hold time
   from the earliest.
-- The output transition tables of both files come from the late analysis.
+- The late model's output transition tables hold the output buffer's own
+  slew in the late analysis, before the wire to the pin, as
+  ``write_timing_model`` writes them.
 - The clock tree arcs are the same in both files.
 
 The chip reads each corner's pair as the min and max library of one cell:
@@ -370,10 +378,12 @@ The chip reads each corner's pair as the min and max library of one cell:
    read_liberty -min hist_engine_fast_early.lib
    read_liberty -max hist_engine_fast.lib
 
-OpenSTA then takes setup and the latest clock-to-output from the late file,
-and hold and the earliest clock-to-output from the early file. The two
-libraries are named ``hist_engine_fast`` and ``hist_engine_fast_early``, and
-both hold the cell ``hist_engine`` with the same arcs. A flow that reads one
+OpenSTA then takes setup, the latest clock-to-output and the output
+transitions of the max analysis from the late file, and hold, the earliest
+clock-to-output and the transitions of the min analysis from the early
+file. The two libraries are named ``hist_engine_fast`` and
+``hist_engine_fast_early``, and both hold the cell ``hist_engine`` with the
+same arcs. A flow that reads one
 file per analysis should time setup against the late file and hold against
 the early one. The late models written this way equal release 1.0's files
 byte for byte.
@@ -704,15 +714,21 @@ figures:
   largest errors, 4.8 ps in the late model and 4.9 ps in the early model,
   both at ``reg_rdata[11]`` at FF, are close to its 5 ps tolerance.
 - Release 1.0's hand-off folder holds the late models only; release 1.1's
-  holds both. The early models' output transitions are those of the late
-  analysis.
+  holds both. The early models that top run 18 handed over hold the late
+  model's output transitions, and the script now writes the early ones from
+  flat timing (release notes, Hand-off correction). The late models'
+  transitions are the output buffers' own. At the 25 register port outputs
+  they are up to 31.1 ps (SS) and 35.2 ps (FF) faster than flat timing's
+  latest slew at 5 fF, which the view check does not compare.
 - The partition's own models hold the latest clock-to-output only, so the
   top's constraints derate them early by 0.89 (see Clocks and modes).
 - The sensor's clock pin sees a 76.7 ps edge at SS in flat timing of the
   release 1.1 run (47.7 ps at TT, within the kit's 60 ps there, and within
   its 320 ps slew limit at every corner). Release 1.0 gave 75.2 and 46.8 ps.
-  The ECO did not change that net's pins. Whether the router's 25 rerouted
-  neighbours include it or wires beside it was not traced.
+  The ECO did not change that net's wires, but its new nets cross and run
+  under them and add 0.10 fF (1.732 to 1.831 fF) to the output of the
+  sensor's ICGx1 clock gate, whose edge grows by about 14 ps per fF at SS
+  (record of top run 18, Sensor clock edge).
 - The sign-off command's DRC deck runs on a sample of the die's windows (71
   of 352 in the release 1.1 run, at release 1.0's top and at the ECO). Two
   further samples of 71 windows (seeds 2 and 3) passed on top run 15's GDS
@@ -749,11 +765,12 @@ session that does not run.
 - At SS and FF, the pair, read in the same way, is compared pin by pin with
   flat timing of both netlists and SPEF files, under the same constraints,
   against the 5 ps tolerance above. Setup and the latest clock-to-output
-  come from the late model, hold and the earliest clock-to-output from the
-  early one.
+  come from the late model, hold, the earliest clock-to-output and the
+  output transition at 5 fF from the early one. The late model's output
+  transitions are not compared, and the check prints that.
 
 Results by run, items failed (52 items with one model per corner, 70 with
-the pairs):
+the pairs, 82 with the early transitions):
 
 .. list-table::
    :header-rows: 1
@@ -797,6 +814,14 @@ the pairs):
      - 0 of 70
      - worst error 4.9 ps, ``reg_rdata[11]`` earliest clock to output at FF,
        4.8 ps in the late model
+   * - top run 18, its own pairs, early transitions compared
+     - 2 of 82
+     - the register port's early transition at SS and FF, 30.8 and 35.1 ps
+       off at ``reg_rdata[28]``
+   * - top run 18's database, corrected early models
+     - 0 of 82
+     - worst error 4.9 ps as above; early transitions within 0.8 ps
+       (``reg_ack`` at SS)
 
 Every Liberty file read cleanly in each. ``HANDOFF_CHECK_FROM`` on the make
 command line points the check at another folder laid out as the hand-off,

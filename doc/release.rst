@@ -226,8 +226,9 @@ Not run, or run in part, beyond release 1.0's list:
 
 - DRC ran on 71 of the die's 352 windows at the ECO, as at the top. Two
   more samples (seeds 2 and 3, on top run 17's GDS, whose DEF equals the
-  release run's) passed too. Whether the 112 new cells fell in the sampled
-  windows was not determined.
+  release run's) passed too. The sign-off report gives the sample by its
+  size only, not the windows, so whether the 112 new cells fell in checked
+  windows is not known (record of top run 18, Not run).
 - The four-state run and the lane forwarding proof ran on release 1.0's RTL.
   The patched RTL's reset behaviour is covered by the bench (``core_reset``,
   ``symbols``) and by the four-state run on the ECO's netlist.
@@ -240,9 +241,71 @@ Open items
 
 None misses a bar. Release 1.0's items stand (thin margins: partition drop
 0.962% of 1.0%, top plus partition 2.31% of 2.5% on VDD, flat hold +6.0 ps at
-FF, view check 4.9 of 5 ps; the sensor's clock edge at SS, now 76.7 ps;
-the sampled DRC; the estimates). The early models' output transitions are
-those of the late analysis.
+FF, view check 4.9 of 5 ps; the sensor's clock edge at SS, now 76.7 ps
+because the ECO's wires added 0.10 fF to the net of its clock gate (record
+of top run 18, Sensor clock edge); the sampled DRC; the estimates). The late
+models' output transitions are those of the output buffers, before the
+wire to the pin (see Hand-off correction).
+
+Hand-off correction
+~~~~~~~~~~~~~~~~~~~
+
+The early models that top run 18 handed over took their output transition
+tables from the late model, that is, the output buffer's own slew in the
+late analysis. The script that writes the models
+(``flow/hist_engine/block_timing_model.tcl``) now fills each early
+transition table with flat timing's earliest-analysis slew at the pin
+itself, after the wire from the buffer, with the port loaded by each table
+load less the pin's own load. Each table load is timed in an ``sta`` session
+of its own. The clock-to-output, setup and hold tables of the early models
+and the late models are unchanged.
+
+We wrote the three pairs again from release 1.1's database (the ECO's
+netlist and SPEF of top run 18) into a folder of their own and ran the view
+check on them with run 18's other hand-off files. The late models came out
+equal to run 18's byte for byte, and each early model differs from run 18's
+in its 776 transition tables only. The view check now also compares the
+early transition at each output with flat timing's earliest slew at 5 fF,
+within the same 5 ps, and states that it does not compare the late
+transitions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Early transition, flat minus model
+     - Run 18's early models
+     - Corrected early models
+   * - SS
+     - -1.0 to +30.8 ps
+     - -0.4 to +0.8 ps
+   * - FF
+     - -0.4 to +35.1 ps
+     - -0.3 to +0.5 ps
+   * - View check
+     - 80 of 82 items, the register port at SS and FF failed
+       (``reg_rdata[28]`` fall)
+     - 82 of 82 items
+
+With the corrected models the worst transition error is 0.8 ps
+(``reg_ack`` fall at SS, 61.2 ps in the model against 62.0 ps), and the
+check's worst item is still the earliest clock-to-output of
+``reg_rdata[11]`` at FF, 4.9 of 5 ps. Run 18's early transitions were more
+than 5 ps faster than flat timing at 25 register port outputs, whose
+buffers drive the wire to the north edge, by up to 35.1 ps. That is on the
+safe side for a chip's hold analysis. Where they were slower than flat
+timing, it was by at most 1.0 ps (``reg_rdata[30]`` fall at SS).
+
+The late models' transitions are still the buffers' own slews. At the same
+25 outputs they are up to 31.1 ps (SS) and 35.2 ps (FF) faster than flat
+timing's latest slew at 5 fF (``reg_rdata[28]`` fall), so a chip's setup
+analysis sees sharper edges there than flat timing gives. This stays open,
+and the late models were left as they are.
+
+Run 18's hand-off folder holds its own early models. The corrected ones
+replace them where the release's views are written again with the current
+script (``make eco-views``, then ``make handoff``). Writing a corner's pair
+now takes 130 to 170 s with ``THREADS=4``, against about 50 s before.
 
 
 Release 1.0

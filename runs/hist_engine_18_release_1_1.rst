@@ -117,10 +117,77 @@ Before and after
      - 70 of 70 (early and late models), worst 4.9 ps
 
 The sensor's clock pin edge in flat timing rose from 75.2 to 76.7 ps at SS
-(46.8 to 47.7 ps at TT), though the ECO did not change that net's pins. The
-view check's flat sessions wrote the boundary tables of the integration
-notes (``make handoff-boundary-table`` in the run's clone afterwards), which
-moved by at most 1.1 ps from run 16's.
+(46.8 to 47.7 ps at TT), though the ECO did not change that net's pins (see
+Sensor clock edge). The view check's flat sessions wrote the boundary tables
+of the integration notes (``make handoff-boundary-table`` in the run's clone
+afterwards), which moved by at most 1.1 ps from run 16's.
+
+Sensor clock edge
+-----------------
+
+The flat timing reports of the two releases give the sensor macro's clock
+pin as the worst macro clock pin at SS:
+
+.. code-block:: text
+
+   run 16, func SS:   75.2 ps  u_sensor.u_macro/clk
+   run 18, func SS:   76.7 ps  u_sensor.u_macro/clk
+
+The pin is driven by the sensor interface's clock gate, an ICGx1
+(``u_sensor_interface.u_macro_clock_gate.u_cell``), over the net
+``macro_clk``. Its clock comes from the port ``sensor_clk`` through two
+BUFx12 (``clkbuf_0_sensor_clk``, ``clkbuf_1_0__f_sensor_clk``). We traced
+the chain in flat timing of both releases' netlists and SPEF files at SS and
+TT. The gate's input edge is unchanged (13.9 ps at SS, 9.4 ps at TT), and so
+is the wiring of ``macro_clk``: 8.4 um with seven vias, mostly one 7.6 um M4
+run west to east just below the sensor's south-west corner, with the same
+271 ohm in both SPEF files. What changed is the capacitance of that run. The
+ECO's new nets were routed across and under it, and the SPEF puts the added
+capacitance on ground, since it names none of them among the net's coupling
+capacitors:
+
+.. code-block:: text
+
+   run 16:  *D_NET *13089 0.00173216     (macro_clk, pF)
+   run 18:  *D_NET *13089 0.00183086
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - ``macro_clk`` and its driver
+     - Release 1.0 (top run 16)
+     - Release 1.1 (top run 18)
+   * - Wire capacitance: ground, coupling
+     - 1.732 fF: 0.281, 1.451
+     - 1.831 fF: 0.392, 1.439
+   * - M3 wires crossing the M4 run
+     - 14
+     - 26, 12 of them the ECO's nets
+   * - M2 wires of other nets within 0.2 um under the run
+     - none
+     - 9 runs of 8 ECO nets, 45.1 um
+   * - Gate's effective load, rising edge, SS
+     - 4.639 fF
+     - 4.738 fF
+   * - Gate's input edge, SS and TT
+     - 13.9, 9.4 ps
+     - 13.9, 9.4 ps
+   * - Edge at the sensor's clock pin, SS, TT, FF
+     - 75.2, 46.8, 32.0 ps
+     - 76.7, 47.7, 32.6 ps
+
+The ICGx1 is a weak driver, and at SS its output edge grows by about 14 ps
+per fF between 2.88 and 5.76 fF of load in the kit's table. The 0.10 fF
+that the ECO's wires add to ``macro_clk`` accounts for the 1.5 ps. The
+nearest M4 neighbours of the run, one track away on either side, are the
+same in both releases, so the coupling to them fell by only 0.01 fF. The
+ECO's router also moved the pin access of ``sensor_clk`` and
+``clknet_0_sensor_clk``, which raised the edge at the first buffer's input
+by 0.15 ps at SS but changed nothing after it by more than 0.01 ps.
+
+The edge stays within the kit's 60 ps at TT and within the sensor's 320 ps
+slew limit at every corner, so no change to the design followed.
 
 Not run
 -------
@@ -129,3 +196,22 @@ DRC ran on 71 of the die's 352 windows at each top configuration and 36 of
 66 at the partition, as in release 1.0. The four-state run and the lane
 forwarding proof ran on release 1.0's RTL, and four-state also on both
 levels' final netlists of both releases.
+
+Whether the ECO's 112 new cells lay in the windows that DRC checked cannot
+be read from the sign-off report. Its ``drc`` check of ``hist_engine_eco``
+names the sample by its size only and lists the markers' places, not the
+windows:
+
+.. code-block:: text
+
+   the deck ran on 71 of the die's 352 windows; --seed draws others
+
+So the number of new cells inside and outside the checked windows is not
+known. The new cells are the instances of the ECO's final database that
+release 1.0's lacks, fill cells aside: 18 scan flops
+(``symbols[8:0]_reg`` at x = 50.4 to 55.1 um and y = 85.3 to 88.3 um, and
+``u_cost_unit.nonzero_count_q[8:0]_reg``, seven of them at x = 75.6 to
+78.4 um and two at x = 85.8 and 98.1 um), the 93 gates ``eco_symbols_0``
+to ``eco_symbols_92`` and the hold buffer ``eco_symbols_hold_03332``. They
+lie between x = 3.6 and 113.2 um and y = 66.7 and 88.6 um, 77 of them west
+of the sensor.

@@ -12,7 +12,8 @@
 # partition), BLOCK_TOP_NETLIST, BLOCK_TOP_SPEF, BLOCK_PARTITION_NETLIST,
 # BLOCK_PARTITION_SPEF, BLOCK_SDC (the functional constraints), BLOCK_VIEW
 # (slow, typical or fast), BLOCK_LIB and BLOCK_EARLY_LIB (the late and the
-# early model to write).
+# early model to write). BLOCK_SLEW_LOADS and BLOCK_SLEW_OUT are set only in
+# the slew sessions that the script starts itself.
 proc fail {message} {
   puts "ERROR: $message"
   exit 1
@@ -44,6 +45,19 @@ foreach partition $partitions {
   read_spef -path $partition $::env(BLOCK_PARTITION_SPEF)
 }
 
+# SLEW SESSION LOADS
+# A slew session (see Output transitions) loads the ports that
+# BLOCK_SLEW_LOADS lists before anything is timed, the constraints' own
+# arrival queries included.
+if {[info exists ::env(BLOCK_SLEW_LOADS)]} {
+  set file [open $::env(BLOCK_SLEW_LOADS)]
+  set slew_loads [read $file]
+  close $file
+  foreach {name load} $slew_loads {
+    set_load $load [get_ports $name]
+  }
+}
+
 # CONSTRAINTS
 # The functional constraints without port drivers, derates and output loads,
 # as in flow/timing_model.tcl: the model would fold the driving cell into
@@ -59,6 +73,17 @@ foreach command {set_driving_cell set_timing_derate set_load} {
   rename ${command}_skipped $command
 }
 
+# SLEW SESSION
+if {[info exists ::env(BLOCK_SLEW_LOADS)]} {
+  set file [open $::env(BLOCK_SLEW_OUT) w]
+  foreach {name load} $slew_loads {
+    set pin [sta::get_port_pin [get_ports $name]]
+    puts $file [list $name [get_property $pin slew_min_rise] [get_property $pin slew_min_fall]]
+  }
+  close $file
+  exit 0
+}
+
 # LATE MODEL
 write_timing_model -library_name hist_engine_$::env(BLOCK_VIEW) -cell_name hist_engine $::env(BLOCK_LIB)
 if {![file exists $::env(BLOCK_LIB)]} {
@@ -69,15 +94,15 @@ puts "wrote $::env(BLOCK_LIB)"
 # EARLY MODEL
 # write_timing_model takes every clock-to-output arc from the late analysis
 # alone. The early model is the late one with each clock-to-output table moved
-# by the earliest arrival at its pin less the latest, for each transition.
-# Setup and hold stay as written, since each already comes from its own
-# analysis (setup from the latest data, hold from the earliest). The
-# transition tables stay those of the late analysis.
+# by the earliest arrival at its pin less the latest, for each transition, and
+# with output transitions from the early analysis (below). Setup and hold stay
+# as written, since each already comes from its own analysis (setup from the
+# latest data, hold from the earliest).
 set file [open $::env(BLOCK_LIB)]
 set lines [split [read $file] \n]
 close $file
 
-# Clock-to-output tables of the late model, by pin and transition.
+# Clock-to-output and output transition tables of the late model, by pin.
 set tables {}
 set loads {}
 set pin ""
@@ -97,7 +122,7 @@ for {set number 0} {$number < [llength $lines]} {incr number} {
       fail "$pin has more than one clock-to-output arc"
     }
     set clocked 1
-  } elseif {$clocked && [regexp {^\s*cell_(rise|fall)\(} $line - table]} {
+  } elseif {$clocked && [regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line - table]} {
   } elseif {$table ne "" && [regexp {^\s*index_1\("([^"]*)"\)} $line - index]} {
     dict set tables $pin $table index [split [string map {" " ""} $index] ,]
   } elseif {$table ne "" && [regexp {^\s*values\("([^"]*)"\)} $line - values]} {
@@ -132,15 +157,17 @@ foreach port [get_ports *] {
   incr found
   set port_pin [sta::get_port_pin $port]
   foreach transition {rise fall} {
-    if {![dict exists $tables $name $transition values]} {
-      fail "$name: no cell_$transition table"
+    foreach group [list cell_$transition ${transition}_transition] {
+      if {![dict exists $tables $name $group values]} {
+        fail "$name: no $group table"
+      }
     }
     set latest [get_property $port_pin arrival_max_$transition]
     set earliest [get_property $port_pin arrival_min_$transition]
     if {![string is double -strict $latest] || ![string is double -strict $earliest] || abs($latest) > 1e9 || abs($earliest) > 1e9} {
       fail "$name $transition: no arrival in flat timing ($latest, $earliest)"
     }
-    set table [dict get $tables $name $transition]
+    set table [dict get $tables $name cell_$transition]
     set index [expr {[dict exists $table index] ? [dict get $table index] : {}}]
     set model [interpolate $index [dict get $table values] [dict get $loads $name]]
     if {abs($model - $latest) > 0.1} {
@@ -156,6 +183,119 @@ foreach port [get_ports *] {
 if {$found != [dict size $tables]} {
   fail "[dict size $tables] pins with clock-to-output arcs, $found of them in the netlist"
 }
+
+# OUTPUT TRANSITIONS
+# Each early transition table holds flat timing's earliest-analysis slew at
+# the pin itself, after the wire from the output buffer, where the late table
+# holds the buffer's own slew from the late analysis. A table load counts the
+# pin's own load, so the port is loaded with the table load less that. A
+# chip cannot load a pin below its own load. There the line through the pin's
+# own load and the next table load is extended to the table load just below,
+# so that a chip reading between them gets flat timing's slew, and any lower
+# table load takes the same value.
+set ports {}
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {[dict exists $tables $name]} {
+    dict set ports $name $port
+  }
+}
+set table_loads {}
+dict for {name pin_tables} $tables {
+  foreach group {rise_transition fall_transition} {
+    if {![dict exists $pin_tables $group index]} {
+      fail "$name: $group has no load index"
+    }
+    lappend table_loads {*}[dict get $pin_tables $group index]
+  }
+}
+
+# OpenSTA keeps the delays of a port's driver when the port's load changes
+# after anything has been timed, even across a second read_spef, and the
+# constraints time the design while they are read. Each table load is timed
+# in a slew session of its own instead, a few at a time on one thread each.
+set slews {}
+dict for {name port} $ports {
+  set pin [sta::get_port_pin $port]
+  foreach transition {rise fall} {
+    dict set slews $name $transition own [get_property $pin slew_min_$transition]
+  }
+}
+set table_loads [lsort -real -unique $table_loads]
+set batch [sta::thread_count]
+for {set first 0} {$first < [llength $table_loads]} {incr first $batch} {
+  set sessions {}
+  foreach load [lrange $table_loads $first [expr {$first + $batch - 1}]] {
+    set in $::env(BLOCK_EARLY_LIB).$load.loads
+    set out $::env(BLOCK_EARLY_LIB).$load.slews
+    file delete $out
+    set file [open $in w]
+    dict for {name port} $ports {
+      if {$load >= [dict get $loads $name]} {
+        puts $file [list $name [expr {$load - [dict get $loads $name]}]]
+      }
+    }
+    close $file
+    set command [list env BLOCK_SLEW_LOADS=$in BLOCK_SLEW_OUT=$out [info nameofexecutable] -no_init -no_splash -threads 1 -exit [info script]]
+    lappend sessions $load $in $out [open |[concat $command [list 2>@1]] r]
+  }
+  foreach {load in out channel} $sessions {
+    set log [read $channel]
+    if {[catch {close $channel}] || ![file exists $out]} {
+      fail "slew session at $load fF: [lindex [split [string trim $log] \n] end]"
+    }
+    set file [open $out]
+    while {[gets $file line] >= 0} {
+      lassign $line name rise fall
+      dict set slews $name rise $load $rise
+      dict set slews $name fall $load $fall
+    }
+    close $file
+    file delete $in $out
+  }
+}
+dict for {name by_transition} $slews {
+  dict for {transition measured} $by_transition {
+    dict for {load slew} $measured {
+      if {![string is double -strict $slew] || $slew <= 0} {
+        fail "$name $transition: no early slew in flat timing at $load fF ($slew)"
+      }
+    }
+  }
+}
+
+set farthest 0.0
+dict for {name port} $ports {
+  set own_load [dict get $loads $name]
+  foreach transition {rise fall} {
+    set table [dict get $tables $name ${transition}_transition]
+    set index [dict get $table index]
+    set measured [dict get $slews $name $transition]
+    set first [lsearch -real -sorted -bisect $index $own_load]
+    set next_load [lindex $index [expr {$first + 1}]]
+    set own_slew [dict get $measured own]
+    set values {}
+    if {$first >= 0} {
+      set below [lindex $index $first]
+      set slope [expr {([dict get $measured $next_load] - $own_slew) / ($next_load - $own_load)}]
+      set slew [expr {$own_slew + $slope * ($below - $own_load)}]
+      if {$slew <= 0} {
+        fail [format "%s %s: early slew extended to %.2f ps at %s fF" $name $transition $slew $below]
+      }
+      set values [lrepeat [expr {$first + 1}] [format %.5f $slew]]
+    }
+    foreach load [lrange $index [expr {$first + 1}] end] {
+      lappend values [format %.5f [dict get $measured $load]]
+    }
+    set late_values [dict get $table values]
+    foreach early $values late $late_values {
+      set farthest [expr {max($farthest, abs($early - $late))}]
+    }
+    set number [dict get $table line]
+    lset lines $number [regsub {values\("[^"]*"\)} [lindex $lines $number] "values(\"[join $values ,]\")"]
+  }
+}
+puts [format "early output transitions of %d pins from flat timing, up to %.1f ps from the late tables" [dict size $ports] $farthest]
 
 set number [lsearch -regexp $lines {^\s*library\s*\(}]
 lset lines $number [regsub {library\s*\(([^)]+)\)} [lindex $lines $number] {library (\1_early)}]
