@@ -23,7 +23,7 @@ Ports
      - in
      - 1
      - north
-     - Core clock, 1.0 GHz in functional mode, 200 MHz in scan shift.
+     - Core clock, 1.0 GHz in functional mode (1.2 GHz in the release 1.2 grade), 200 MHz in scan shift.
    * - ``core_rst_n``
      - in
      - 1
@@ -136,9 +136,12 @@ Ports
      - Scan chain outputs.
 
 Every output comes straight from a register, apart from ``lit_in_ready``,
-``reg_ack`` and ``sensor_alarm``. Those three are a register ANDed with their
-domain's reset synchroniser output, which falls as soon as the reset input
-falls, so none of them is high in a cycle in which its domain is in reset.
+``reg_ack``, ``reg_rdata`` and ``sensor_alarm``. Those are a register ANDed
+with their domain's reset synchroniser output, which falls as soon as the
+reset input falls, so none of them is high in a cycle in which its domain is
+in reset. From release 1.2 the core domain's three take a copy of the
+synchroniser's last stage, which is cleared by the same pin and released in
+the same cycle.
 
 Port timing budgets (from the specification) are 400 ps on the west stream,
 450 ps on the east stream and histogram, 550 ps on the register port and

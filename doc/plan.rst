@@ -1062,3 +1062,311 @@ The ECO configuration bounds what the stage may change:
        chain links where the runs go in. Another 30 allow for neighbours that
        the detailed router rips up and routes again to clear its violations
        (25 in top run 17).
+
+Release 1.2: the 1,200 MHz grade
+--------------------------------
+
+Release 1.2 is a second speed grade of release 1.1: the same function, cycle
+for cycle at every port, with ``core_clk`` at 833 ps at SS in ``func``. It
+takes release 1.0's slot in the chip unchanged: the outlines, the pin sides,
+order and positions, the 41 macros and the routing layers. The sensor clock,
+the shift clock, every port budget in ps, the uncertainties, the latency of
+four, the 80-cycle block-end stall and the 512-cycle cost pass stay as they
+are. Releases 1.0 and 1.1 keep building from the same checkout, unchanged.
+
+The grade builds in ``build/grade_1200`` with ``make GRADE=1200``, which
+includes ``flow/grade_1200.mk`` ahead of the levels' settings. The levels keep
+their names, so every stage, rule and own check serves the grade, and only
+the settings that differ are overridden there. Its sources are a copy with
+``eco/symbols.patch`` and then ``grade/1200.patch`` applied
+(``make GRADE=1200 grade-src``). Its constraints are
+``constraints/hist_partition_1200.*.sdc`` and
+``constraints/hist_engine_1200.*.sdc``, arranged as release 1.0's, and it is
+signed off by ``signoff/hist_partition_1200.toml`` and
+``signoff/hist_engine_1200.toml`` against the grade's limits files.
+
+Paths at 833 ps
+~~~~~~~~~~~~~~~
+
+Release 1.0's routed databases, timed at SS with its constraints, give each
+class of path the slack below at 1 GHz. Port budgets stay the same in ps, so
+every class loses 167 ps. Partition classes come from the partition alone,
+top classes from flat timing of both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 10 50
+
+   * - Class (worst endpoint)
+     - 1 GHz
+     - 833 ps
+     - Cause and the grade's answer
+   * - Lane loop from the SRAM (``wdata_in``)
+     - 195.4
+     - 28.4
+     - SRAM read 240 ps and the 16-bit increment 397 ps. Closes as it is.
+   * - Lane loop from ``l2_match_q``
+     - 117.0
+     - -50.0
+     - One buffer to 63 loads, and the SRAM write clock 74 ps ahead of the
+       register's. Repair splits the load and swaps Vt (case 2).
+   * - Merge chain
+     - 249.6
+     - 82.6
+     - SRAM read and the 17-bit adder.
+   * - Pass slice, inside
+     - 366.0
+     - 199.0
+     -
+   * - ``lit_in_data``, ``lit_in_valid`` into the partition
+     - 127.4, 60.2
+     - -39.6, -106.8
+     - Partition alone against budgets with 50 ps spare; flat timing gives
+       0.3 and -27.1. New budgets below.
+   * - ``lit_out_ready`` into the east FIFO
+     - 15.5
+     - -151.5
+     - Case 1.
+   * - ``lit_out_data`` out of the partition
+     - 122.0
+     - -45.0
+     - Partition alone; flat timing gives 71.7. New budget below.
+   * - Scan ports of the partition and the block
+     - 24.9 to 75.5
+     - -142.1 to -91.5
+     - Case 4.
+   * - Merge adder, merge bus, bank writes (flat)
+     - 170.6
+     - 3.6
+     - The first-word flag through six buffers and the 21-bit add.
+   * - Cost unit (flat)
+     - 209.8
+     - 42.8
+     - The column select through ten buffers.
+   * - Histogram stream after ``hist_ready`` (flat)
+     - 84.9
+     - -82.1
+     - The pop fans out through buffers to the output registers, 361 ps
+       after the pin. Repair and placement by the east pins.
+   * - Register port inputs (flat)
+     - 107.5
+     - -59.5
+     - A long wire from the north edge and a hold buffer.
+   * - ``reg_rdata``, ``reg_ack``, ``lit_in_ready`` (flat)
+     - 39.6, 109.3, 114.3
+     - -127.4, -57.7, -52.7
+     - Case 3.
+   * - Block control (flat)
+     - 100.1
+     - -66.9
+     - The 32-bit ``block_count`` increment.
+   * - Sensor crossings (flat, maximum delay)
+     - 701.6
+     - 534.6
+     - One core period, 833 ps, still bounds each crossing with room.
+
+Release 1.0 was placed and repaired for 1 GHz, so most negative figures above
+close by repair and Vt at 833 ps without a change. Five do not.
+
+1. ``lit_out_ready`` reaches the partitions through the top's port buffer
+   and three repeaters (172.8 ps to P0's pin in flat timing), and in each
+   partition its pop enabled all 192 flops of the shifting east FIFO through
+   a tree of buffers (236.5 ps and 18.5 ps of setup). That is 428 ps against
+   the 353 ps that the 450 ps budget leaves at 833 ps. A registered ready
+   would change the port's behaviour, since a beat could be offered and taken
+   twice when the ready falls and rises again. We compared two structures that
+   keep it. A shifting FIFO whose next states are chosen by ``lit_out_ready``
+   still puts 192 selects on it. A ring of three entries with a write pointer
+   and read pointers puts 27 flops on it (eight copies of the 3-bit read
+   pointer, one for each byte of ``lit_out_data``, the count and a non-empty
+   flag). Its next states with and without a pop are settled before the
+   ready arrives, and the ready selects between them in one kit AO22 cell at
+   each flop (``rtl/hist_late_select.sv``), so the pin reaches each flop
+   through an inverter, one buffer and that cell. Synthesis folded a plain
+   select back into the pop logic, five gates deep, and a clock gate on the
+   read pointers was clocked 148 ps ahead of the registers by the tree. The cost is a 3:1 AND-OR on each bit of
+   ``lit_out_data`` behind a pointer that drives eight gates, about 40 ps on a
+   path that used 220 ps in the partition and 54 ps in the top. The ring is
+   the grade's structure, and the partition's budgets follow from it below.
+2. The lane loop from ``l2_match_q`` left 184.8 ps at placement in release
+   1.0 (17.8 ps at 833 ps) and 117.0 ps once routed, most of the loss being the
+   SRAM's early write clock. Forwarding forbids a pipeline stage. The loop is
+   budgeted at placement against ideal clocks with 60 ps kept for that skew,
+   and closes by splitting ``l2_match_q``'s 63 loads and SLVT cells on its
+   32 loops, which the Vt plan allows.
+3. ``reg_rdata``, ``reg_ack`` and ``lit_in_ready`` are registers ANDed with
+   the core reset synchroniser's output, which reaches the 34 gates through
+   six or seven buffers of the synchronous reset tree (80 to 219 ps). The
+   synchroniser gains a second last stage, loaded from the same first stage
+   and cleared by the same pin, so it releases in the same cycle. The placer
+   puts it beside the gates it drives, away from the tree. The interface's
+   rule holds: each of these outputs is low in every cycle in which the
+   core domain is in reset, since the copy falls as soon as ``core_rst_n``
+   falls.
+4. The scan ports carried their shift budgets in every mode. The partition's
+   750 ps leaves 53 ps at 833 ps against about 65 ps of clock to output, and
+   the block's ``scan_out`` path takes about 324 ps against 253 ps. The
+   budgets stay as they were in ``shift`` (5 ns). In ``func`` the chains hold
+   functional data and the chip reads no ``scan_out``, so the ports take a
+   bound derived for 833 ps: 650 ps at the partition, which leaves a chain
+   end 153 ps to its pin, and 450 ps at the block, the east stream's figure,
+   which the path from P3's chain ends meets.
+5. The static drop (Power grids below).
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+The top's share of each path that crosses a partition's pins is the same in
+ps as at 1 GHz. The 1 GHz budgets added 50 ps to the top's share where they
+could; at 833 ps the partition cannot spare it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 12 50
+
+   * - Port
+     - 1 GHz
+     - 833 ps
+     - Derivation
+   * - ``lit_in_data``
+     - 500
+     - 500
+     - Block 400, port buffer, 3 um, offset 30: 465.
+   * - ``lit_in_valid``
+     - 600
+     - 550
+     - Block 400, port buffer, fan-out buffer, M7, offset: 550.
+   * - ``lit_out_ready``
+     - 650
+     - 600
+     - Block 450, port buffer, fan-out buffer, M7, offset: 600. The
+       partition keeps 203 ps, for one buffer, one gate and setup.
+   * - ``lit_out_data``
+     - 600
+     - 550
+     - 3 um, the port buffer with the block's load, block 450, offset: 525,
+       and 25 ps for the top.
+   * - ``core_rst_n``, ``lit_in_ready``, ``lit_count_en``, ``merge_start``
+     - 250
+     - 250
+     - Top registers.
+   * - ``merge_*``
+     - 500
+     - 500
+     - M7, a repeater, setup and offset.
+   * - ``scan_in``, ``scan_out`` in ``shift``
+     - 750
+     - 750
+     - Block 550, the port buffer, a repeater, 125 um of M7 to P3, offset.
+   * - ``scan_in``, ``scan_out`` in ``func``
+     - 750
+     - 650
+     - Case 4.
+
+Vt plan
+~~~~~~~
+
+Synthesis maps to RVT and LVT for the 833 ps target, as release 1.0 did for
+1 GHz, and flops, ties and clock buffers stay RVT. SLVT is left to repair,
+which swaps cells on failing paths only, at placement (the grade repairs
+setup there against ideal clocks), after the tree, at global route and in
+the ECO. The specification allows 32% SLVT at each level. The grade works to
+20% at each level before the last ECO, which keeps 12 points for it; a stage
+that ends above 20% is read as a sign that its paths need a structural fix.
+
+Clock trees
+~~~~~~~~~~~
+
+The trees are built as in release 1.0, to the same targets, since the edge
+and skew figures are set by the kit and the sign-off command, not by the
+period:
+
+- Clock edge at every register and clock gate of the top at most 54 ps at
+  SS, TT and FF, a tenth under the kit's 60 ps at TT.
+- Port registers within 41.7 ps (5% of 833 ps) of the mean arrival, which
+  the sign-off command holds at every corner.
+- Partition insertion about 290 to 320 ps at SS, with the lane memories'
+  clock pins 40 ps early. The top serves each partition pin early by that
+  insertion, as the partition's timing view gives it.
+
+Building and checking the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``grade/1200.patch`` holds the grade's RTL changes, cases 1 and 3, and the
+  new file in both design lists. ``rtl/``, the 1 GHz constraints and flow
+  settings, and the release 1.1 ECO are unchanged. ``equiv`` holds the
+  grade's netlists to the patched RTL's synthesis and ``rtl`` the patched RTL
+  to the locked bench.
+- ``make GRADE=1200 formal-grade`` proves that the ring FIFO equals release
+  1.0's east FIFO at the partition's port and that the port copy of the reset
+  equals the synchroniser's output, and shows mutants of both failing
+  (verification notes).
+- Placement is judged first: placed timing at SS with scan flops, clock
+  gates, OCV and uncertainty in, repaired against ideal clocks, within 5%
+  of 833 ps at both levels before the tree. The flow after it is release
+  1.0's, with the same scripted ECO on the routed database.
+- Every own check runs on the grade's final databases as on release 1.0's,
+  with the grade's SDCs and chain lengths: 875 flops on each partition chain
+  and 1,055, 1,055 and 34 at the top (the copy of the reset is not scanned,
+  as the synchroniser's other stages are not).
+- ``make signoff`` builds and signs off the grade beside release 1.0 and the
+  release 1.1 ECO, and CI runs the grade's function checks and its early
+  sign-off on both levels.
+
+Power grids
+~~~~~~~~~~~
+
+The grade's limits split the 2.5% per rail as 1.25% in each partition and
+1.25% at the top. Release 1.0 read 0.962% (VDD) and 0.88% (VSS) in the
+partition and 1.35% and 1.09% at the top. Dynamic power follows the clock,
+so at 1.2 GHz these become about 1.15%, 1.06%, 1.62% and 1.31% before any
+SLVT leakage. The partition fits with little margin and the top does not.
+
+- Partition. The worst node is an SRAM's clock buffer (``clkbuf_sram_4``,
+  6.74 mV at 1 GHz). Each lane memory's two clock pins load 50 fF through a
+  BUFx16f in the top row west of the memory's keep-out, and the buffer drew
+  its current along the M1 and M2 rails from an M5 pair 2 to 5 um away. The
+  one buffer that stood under a pair (``clkbuf_sram_3``) read 1.16 mV. The
+  grade's tree puts every such buffer centred under the nearest M5 pair west
+  of its memory, which leaves the lane memories' own supply as the worst node,
+  5.99 mV (0.86%) at 1 GHz and about 1.03% at 1.2 GHz. Six M6 pairs in place
+  of five gained only 4% in release 1.0 (partition run 05), since the rails,
+  not the straps, carried the drop.
+- Top. An analysis of release 1.0's final top with OpenROAD's power-grid
+  solver and the sign-off run's instance powers, outside the flow, splits
+  the 7.38 mV at ``u_partition_3``'s supply as 4.62 mV along the partition's
+  own M6 pins, 1.73 mV in M7, 0.75 mV in V6, 0.20 mV in V7 and 0.08 mV in
+  V8, and nothing measurable in M8 and M9 (it reads 23 to 33% under the
+  sign-off figure, so only its ratios are used). The drop analysis ties each
+  partition pin shape to the partition at the shape's centre, so the
+  current runs along the pins to those points, and what counts is how close
+  the top's M7 and V6 land to them. Wider or more M9 straps gained about 1%.
+- The grade's top grid therefore puts the M7 pairs every 2.7 um at 0.288 um
+  in place of every 5.4 um at 0.544 um, and the M8 pairs every 2.7 um at
+  0.85 um (the deck's spacing for that width is 0.5 um) in place of every
+  5.4 um at 1.2 um. M9 stays at 21.6 um and 1.6 um. The same analysis then
+  reads 3.84 mV and 4.64 mV, which scale to about 0.84% (VDD) and 1.06%
+  (VSS) at 1.2 GHz. Pairs of 0.544 um every 2.7 um read lower still (0.78%
+  and 0.84%) but block about 960 more M7 tracks.
+- Tracks. M2 to M6 are unchanged. M8 and M9 carry no signals. On M7, where
+  the merge buses and the north pins' wires cross the partitions, a 0.288 um
+  strap blocks about 6 tracks of 64 nm against 11 for a 0.544 um strap, so
+  twice as many straps block about as many tracks as before (about 970 of
+  3,403 across the die), and global routing of the grade shows whether the
+  merge buses still fit over P0's and P3's pins.
+
+Floorplan
+~~~~~~~~~
+
+The grade keeps release 1.0's outlines, rows, macro places, pins and
+keep-outs, so the floorplan check holds the same items. Only its ceiling on
+utilisation moves. The outline was fixed from 54% at RTL freeze, and the
+partition and the band east of the sensor were held within a tenth of it
+either way. At 833 ps repair and Vt swaps grow cells in the same rows: the
+band east of the sensor already reads 58.5% routed in release 1.1, under the
+59.4% ceiling. The grade holds the partition and the east band to 48.6% to
+64.8%, a fifth over 54% at the top end, as the period is a fifth shorter,
+and the west band and the top as a whole to 64.8% from above
+(``CHECK_UTILISATION_CEILING_PCT`` in ``flow/grade_1200.mk``). Routing
+decides whether the east band can carry it, so the grade's global route
+is read for overflow there before detailed routing.

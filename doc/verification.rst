@@ -463,11 +463,16 @@ These run outside the benches. Each was seen to fail once on a bad input.
        pins, edges and layers in an empty OpenROAD floorplan, every Liberty
        file in OpenSTA and Yosys at its corner's voltage and temperature, and
        the block's timing model against flat timing of both netlists at SS
-       and FF within 5 ps at each port group
+       and FF within 5 ps at each port group, the early model's output
+       transitions included
      - a hand-off folder with the FF model under the SS name (26 items
        failed, the register port's clock-to-output 315 ps off); since the
        early models came in, the late model given as the early one (15 of 70
-       items failed, the earliest clock-to-output up to 187.4 ps off)
+       items failed, the earliest clock-to-output up to 187.4 ps off); since
+       the early transitions are compared, the early models that top run 18
+       handed over, whose transitions are the late analysis's (2 of 82 items
+       failed, the register port's early transition 30.8 ps off at SS and
+       35.1 ps at FF, both at ``reg_rdata[28]``)
    * - ``checks/floorplan_check.py``
      - Outline, utilisation per level and per side of the sensor (the
        partition and the band's east side between 48.6% and 59.4%), halo,
@@ -487,6 +492,35 @@ under that, and the flat timing run holds the top's clock pins to 54 ps at
 every corner and in both modes. The partition's tree is judged by its own
 sign-off run, and the macros' clock pins by their Liberty limits, so both are
 reported there but not held to 54 ps.
+
+The 1,200 MHz grade's two RTL changes are proved by
+``make GRADE=1200 formal-grade`` (SBY, smtbmc z3, at most two solver
+processes). Its run on the grade's patched sources took 27 s, and every
+proof passed and every faulty copy failed:
+
+- The ring FIFO of ``hist_pass_slice`` keeps the shifting FIFO's count, shows
+  the same ``lit_out_data`` in every cycle in which the count is not zero, and
+  never sees a push while full. The occupancy bound (``count_q`` plus
+  ``ready_q`` and ``enable_q`` at most 3) is one of the induction invariants.
+  While empty, both show stage C as loaded at the last edge. This is proved
+  once stage C has been loaded three times, except in the cycle after the
+  first cycle of a reset. The proof is single-clock k-induction at depth 6
+  (18 s). The ring's ``count_q``, ``nonempty_q`` and ``read_q`` take their
+  next state through ``hist_late_select``, which is read from the grade's
+  sources. Its kit cell
+  ``AO22x1_ASAP7_75t_R`` is replaced by a formal model of its function
+  (``Y = A1 & A2 | B1 & B2``). Three faulty copies of the ring fail (BMC to
+  16 cycles). One whose byte 7 read pointer never moves fails on the empty
+  FIFO's output (step 8, 1 s), and so does one that reloads a free entry only
+  on a push (step 7, under 1 s). One with ``when_high`` and ``when_low``
+  exchanged in the select's instance, so that the FIFO pops while
+  ``lit_out_ready`` is low, fails on the count and on ``lit_out_data``
+  (step 8, 1 s).
+- The port copy of the core reset synchroniser equals ``sync_reset_n`` at
+  every step, with clock and reset free between edges (multiclock
+  k-induction at depth 4, under 1 s). A copy that loads 1 in place of the
+  first stage fails at step 2, and one without its asynchronous clear fails
+  at step 0.
 
 Release 1.1 bench
 -----------------

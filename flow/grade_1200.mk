@@ -42,7 +42,7 @@ grade-src: $(BUILD_DIR)/design.json $(BUILD_DIR)/hist_partition.json
 GRADE_ADDED_RTL := rtl/hist_late_select.sv
 override hist_partition_SYNTH_FILES := $(addprefix $(GRADE_SRC)/,$(filter-out views/%,$(shell jq -r '.files[]' designs/hist_partition.json)) $(GRADE_ADDED_RTL))
 override hist_engine_SYNTH_FILES := $(addprefix $(GRADE_SRC)/,$(filter-out views/% tb/%,$(shell jq -r '.files[]' design.json)) $(GRADE_ADDED_RTL))
-$(sort $(hist_partition_SYNTH_FILES) $(hist_engine_SYNTH_FILES)): $(BUILD_DIR)/src.stamp ;
+$(sort $(hist_partition_SYNTH_FILES) $(hist_engine_SYNTH_FILES)): | $(BUILD_DIR)/src.stamp ;
 
 override hist_partition_SYNTH_CLOCK_PS := 833
 override hist_engine_SYNTH_CLOCK_PS := 833
@@ -59,6 +59,15 @@ override hist_partition_VIEWS_SDC := constraints/hist_partition_1200.func.sdc
 override hist_engine_TIMING_SDCS := constraints/hist_engine_1200.func.sdc constraints/hist_engine_1200.shift.sdc
 override hist_engine_VIEWS_SDC := constraints/hist_engine_1200.func.sdc
 
+# POWER GRID
+# The partitions' current reaches their M6 pins through the top's M7 and M8
+# pairs. Pairs every 2.7 um, at widths that keep M7's blocked tracks about as
+# they are, halve the runs along the pins (plan, Release 1.2, Power grids).
+override hist_engine_PDN_M7_PITCH_UM := 2.7
+override hist_engine_PDN_M7_WIDTH_UM := 0.288
+override hist_engine_PDN_M8_PITCH_UM := 2.7
+override hist_engine_PDN_M8_WIDTH_UM := 0.85
+
 # PLACEMENT
 # Setup is repaired against ideal clocks before the tree, so that placement is
 # judged against the period.
@@ -66,11 +75,8 @@ override hist_partition_PLACE_REPAIR_SETUP_MARGIN_PS := 10
 override hist_engine_PLACE_REPAIR_SETUP_MARGIN_PS := 10
 
 # CLOCK TREE
-# Each SRAM's clock buffer stands under an M5 supply pair. At the top, the
-# repair on a global route keeps that route up to date for the buffers that
-# it adds.
+# Each SRAM's clock buffer stands under an M5 supply pair.
 override hist_partition_CTS_EARLY_BUFFER_ON_STRAP := 1
-override hist_engine_CTS_ROUTED_REPAIR_INCREMENTAL := 1
 
 # OWN CHECKS
 # The grade's ceiling on utilisation in the partition and the band east of

@@ -36,7 +36,7 @@ $(FORMAL_DIR)/forwarding_off/status: $(FORMAL_INPUTS) $(FORMAL_DIR)/forwarding_o
 # files and must fail.
 FORMAL_GRADE_DIR := $(BUILD_DIR)/formal_grade
 FORMAL_GRADE_PROOFS := pass_slice reset_copy
-FORMAL_GRADE_MUTANTS := ring_read_stuck ring_no_reload ring_select_swapped port_copy_no_clear port_copy_early
+FORMAL_GRADE_MUTANTS := ring_read_stuck ring_no_reload ring_select_swapped port_copy_no_clear port_copy_early port_copy_first_stage
 FORMAL_GRADE_TASKS := $(FORMAL_GRADE_PROOFS) $(FORMAL_GRADE_MUTANTS)
 
 .PHONY: formal-grade
@@ -87,6 +87,7 @@ $(FORMAL_GRADE_DIR)/ring_select_swapped/status: $(FORMAL_PASS_SLICE_INPUTS) $(FO
 $(FORMAL_GRADE_DIR)/reset_copy/status: $(FORMAL_RESET_COPY_INPUTS) $(FORMAL_GRADE_DIR)/rtl/hist_reset_sync.sv
 $(FORMAL_GRADE_DIR)/port_copy_no_clear/status: $(FORMAL_RESET_COPY_INPUTS) $(FORMAL_GRADE_DIR)/port_copy_no_clear_rtl/hist_reset_sync.sv
 $(FORMAL_GRADE_DIR)/port_copy_early/status: $(FORMAL_RESET_COPY_INPUTS) $(FORMAL_GRADE_DIR)/port_copy_early_rtl/hist_reset_sync.sv
+$(FORMAL_GRADE_DIR)/port_copy_first_stage/status: $(FORMAL_RESET_COPY_INPUTS) $(FORMAL_GRADE_DIR)/port_copy_first_stage_rtl/hist_reset_sync.sv
 
 # SBY leaves no status when it cannot start, so ERROR is written in its place.
 # The task then counts as failed and runs again next time.

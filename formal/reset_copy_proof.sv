@@ -25,8 +25,23 @@ module reset_copy_proof (
     end
   end
 
+  // The port copy is the synchroniser's output delayed by one clock edge,
+  // and falls with the reset pin.
+  logic sync_before_edge;
+
+  always @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      sync_before_edge <= 1'b0;
+    end else begin
+      sync_before_edge <= sync_reset_n;
+    end
+  end
+
   always @* begin
-    assert (port_reset_n == sync_reset_n);
+    assert (port_reset_n == sync_before_edge);
+    if (!reset_n) begin
+      assert (!port_reset_n);
+    end
   end
 
 endmodule

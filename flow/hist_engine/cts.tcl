@@ -498,21 +498,11 @@ global_route -use_cugr -allow_congestion
 estimate_parasitics -global_routing
 
 report_stage 6_1_cts_routed_before_repair
-# A level may keep the route up to date for the buffers that repair adds. At
-# 833 ps the repair adds enough of them that the route of one could not be
-# rebuilt from stale guides (RSZ-0074).
-set incremental [expr {[info exists ::env(CTS_ROUTED_REPAIR_INCREMENTAL)] && $::env(CTS_ROUTED_REPAIR_INCREMENTAL)}]
-if {$incremental} {
-  global_route -start_incremental
-}
 unset_case_analysis $scan_enable
 repair_design -max_wire_length $::env(REPAIR_MAX_WIRE_UM)
 repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN_PS) -repair_tns 100
 repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN_PS)
 set_case_analysis 0 $scan_enable
-if {$incremental} {
-  global_route -end_incremental -allow_congestion
-}
 detailed_placement
 check_placement -verbose -report_file_name $level_dir/reports/6_1_check_placement.rpt
 global_connect

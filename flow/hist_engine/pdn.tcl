@@ -84,7 +84,7 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch 
 # 5.4 um keep each M7 run short: with M7 and M8 pairs every 10.8 and 21.6 um the partitions' pins read 31 mV of
 # drop at sign-off.
 set m7_pitch $::env(PDN_M7_PITCH_UM)
-set m7_width 0.544
+set m7_width [expr {[info exists ::env(PDN_M7_WIDTH_UM)] ? $::env(PDN_M7_WIDTH_UM) : 0.544}]
 add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch $m7_pitch -spacing [expr {$m7_pitch / 2 - $m7_width}] \
   -offset [expr {$m7_pitch / 4}]
 
@@ -92,7 +92,7 @@ add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch $m7_pitch -spacing [e
 set sensor [$block findInst [lindex [instances_of pm_sensor] 0]]
 set sensor_centre_y [um [expr {([[$sensor getBBox] yMin] + [[$sensor getBBox] yMax]) / 2}]]
 set m8_pitch $::env(PDN_M8_PITCH_UM)
-set m8_width 1.2
+set m8_width [expr {[info exists ::env(PDN_M8_WIDTH_UM)] ? $::env(PDN_M8_WIDTH_UM) : 1.2}]
 set m8_offset [expr {fmod($sensor_centre_y - $m8_pitch / 4 - $m8_width / 2, $m8_pitch)}]
 add_pdn_stripe -grid top -layer M8 -width $m8_width -pitch $m8_pitch -spacing [expr {$m8_pitch / 2 - $m8_width}] \
   -offset $m8_offset
