@@ -44,7 +44,6 @@ top_non_scan="u_core_reset_sync.* u_sensor_reset_sync.* core_reset_n_reg sensor_
 # and each level's sign-off and own checks follow its build. The grade adds
 # 28 flops to the partition (the east FIFO's pointers), 1,749 over two chains.
 grade_partition_lengths="875 875"
-grade_top_non_scan="$top_non_scan core_port_reset_n_reg"
 grade_steps() {
   local grade="make GRADE=1200"
   local dir=build/grade_1200
@@ -59,7 +58,7 @@ grade_steps() {
   step grade_top_signoff signoff_pass run signoff/hist_engine_1200.toml --release -j "$THREADS" \
     --out $dir/signoff/hist_engine
   step grade_top_scan_chains env CHECK_DB=$dir/hist_engine/6_final.odb CHECK_CHAINS="$top_chains" \
-    CHECK_NON_SCAN="$grade_top_non_scan" CHECK_MAX_CHAIN_FLOPS="1055 1055 34" openroad -exit -no_init -python checks/scan_check.py
+    CHECK_NON_SCAN="$top_non_scan" CHECK_MAX_CHAIN_FLOPS="1055 1055 34" openroad -exit -no_init -python checks/scan_check.py
   step grade_top_scan_shift bash checks/scan_shift.sh $dir/hist_engine/6_final.v \
     $dir/hist_engine/5_2_scan_chains.txt $dir/hist_engine/scan_shift \
     $dir/hist_partition/6_final.v $dir/hist_partition/5_2_scan_chains.txt

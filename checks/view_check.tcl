@@ -14,7 +14,8 @@ set pin_rules {
 }
 set supply_layer M9
 set corner_conditions {SS {0.63 100} TT {0.70 25} FF {0.77 0}}
-set periods {core_clk 1000 sensor_clk 20000}
+set periods [list core_clk [expr {[info exists ::env(VIEW_CORE_PERIOD_PS)] ? $::env(VIEW_CORE_PERIOD_PS) : 1000}] \
+  sensor_clk 20000]
 set sensor_ports {scan_in[10] scan_out[10] sensor_rst_n sensor_alarm}
 set tolerance 5.0 ;# ps, either way
 

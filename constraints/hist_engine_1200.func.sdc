@@ -28,6 +28,11 @@ set_input_delay {*}$sensor -max 450 [get_ports {scan_in[10]}]
 set_input_delay {*}$sensor -min 0 [get_ports {scan_in[10]}]
 set_output_delay {*}$sensor -max 450 [get_ports {scan_out[10]}]
 set_output_delay {*}$sensor -min 0 [get_ports {scan_out[10]}]
+# scan_en is 0 in this mode, so every scan flop takes its D input and no
+# scan_in value reaches a register: the sign-off equivalence check holds the
+# netlists, with scan_en at 0, to the RTL, in which scan_in drives nothing.
+# Shift mode times these paths for setup; hold stays in both modes.
+set_false_path -setup -from [get_ports {scan_in[*]}]
 
 # SENSOR ALARM
 set_output_delay {*}$sensor -max 8000 [get_ports sensor_alarm]

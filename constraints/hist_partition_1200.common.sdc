@@ -28,8 +28,8 @@ set core [at_mean_arrival core_clk]
 # budgets are too. The partition's own share is what shrinks.
 
 # West stream: the block's 400 ps, the port buffer and 3 um of wire, plus the
-# offset, 465 ps.
-set_input_delay {*}$core -max 500 [get_ports {lit_in_data[*]}]
+# offset, 465 ps (release 1.0's flat timing reached the pins at 460 ps).
+set_input_delay {*}$core -max 470 [get_ports {lit_in_data[*]}]
 set_input_delay {*}$core -min 0 [get_ports {lit_in_data[*]}]
 
 # Block ports that fan out to all four partitions: the block's budget, the port
@@ -39,16 +39,18 @@ set_input_delay {*}$core -min 0 [get_ports {lit_in_data[*]}]
 set_input_delay {*}$core -max 550 [get_ports lit_in_valid]
 set_input_delay {*}$core -min 0 [get_ports lit_in_valid]
 set_input_delay {*}$core -max 600 [get_ports lit_out_ready]
-set_input_delay {*}$core -min 0 [get_ports lit_out_ready]
+# The top reaches every partition's pin through the port buffer and a
+# repeater, so the earliest arrival is 15 ps.
+set_input_delay {*}$core -min 15 [get_ports lit_out_ready]
 
 # Top registers: clock to output, the reset gate in lit_in_ready, a fan-out
 # buffer, M7 and the offset, 200 ps.
 set_input_delay {*}$core -max 250 [get_ports {core_rst_n lit_in_ready lit_count_en merge_start}]
 set_input_delay {*}$core -min 0 [get_ports {core_rst_n lit_in_ready lit_count_en merge_start}]
 
-# East stream: 3 um of wire, the port buffer with the block's load, and the
-# block's 450 ps, plus the offset, 525 ps, and 25 ps for the top.
-set_output_delay {*}$core -max 550 [get_ports {lit_out_data[*]}]
+# East stream: 3 um of wire, the port buffer with the block's load (54 ps in
+# release 1.0's flat timing), and the block's 450 ps, plus the offset, 534 ps.
+set_output_delay {*}$core -max 540 [get_ports {lit_out_data[*]}]
 set_output_delay {*}$core -min 0 [get_ports {lit_out_data[*]}]
 
 # Merge bus into the top's registers at the adder: M7, a repeater, setup and the

@@ -21,6 +21,8 @@ source [file join [file dirname [info script]] hist_partition_1200.common.sdc]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set_input_delay {*}$core -max 750 [get_ports {scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+# The top reaches every partition's scan_in through its port buffer and a
+# repeater, 15 ps or more.
+set_input_delay {*}$core -min 15 [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max 750 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]

@@ -252,3 +252,188 @@ of the 1.1 bench, whose poller reads ``COST_BLOCK``, ``COST``, ``SYMBOLS`` and
        core chains past 1,046. The plan now has the change, its derivation
        and the chain lengths of 1,055, which the 1.1 scan checks hold.
      - scan check and scan shift on the 1.1 database
+
+Release 1.2: the 1,200 MHz grade
+--------------------------------
+
+The grade's plan section (plan, Release 1.2) was reviewed from the
+requirements, the interface note and that section alone. Rows C1 to C5 are
+the five cases that a reading of release 1.0's reports against 833 ps gave
+before the review; G1 to G22 are the review's findings. Runs are the grade's
+partition run 09 and top run 20 unless named otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 30 30
+
+   * - Id
+     - Case
+     - Severity
+     - Finding and fix
+     - Covered by
+   * - C1
+     - ``lit_out_ready`` into the east FIFO, 428 ps against 353 ps.
+     - high
+     - The east FIFO is a ring whose 27 pointer, count and flag flops take
+       the ready through one kit AO22 select. Placed against ideal clocks
+       the path meets 833 ps in partition run 09's placement.
+     - ``formal-grade`` (ring against release 1.0's FIFO, three mutants
+       fail), locked bench, partition sign-off ``slack``
+   * - C2
+     - Lane loop from ``l2_match_q``, -50 ps at 833 ps as routed in 1.0.
+     - high
+     - Repair splits the load and swaps Vt after the tree and in the ECO.
+     - partition sign-off ``slack``
+   * - C3
+     - ``reg_rdata``, ``reg_ack`` and ``lit_in_ready`` behind six or seven
+       reset-tree buffers.
+     - high
+     - Five copies of a third synchroniser stage, one for each byte of
+       ``reg_rdata`` (the first with ``reg_ack``) and one for
+       ``lit_in_ready``, each placed by its gates.
+     - ``formal-grade`` (copies against the synchroniser delayed by one
+       edge, three mutants fail), locked bench ``core_reset``, top sign-off
+       ``slack``
+   * - C4
+     - Scan budgets in every mode, 53 ps left at the partition.
+     - medium
+     - Shift budgets unchanged; in ``func``, ``scan_out`` bounds of 640 ps
+       (partition) and 450 ps (block) and ``scan_in`` setup false, which the
+       equivalence check with ``scan_en`` at 0 proves.
+     - both sign-off runs' ``sdc`` and ``slack`` in ``func``
+   * - C5
+     - Static drop at 1.2 GHz.
+     - high
+     - SRAM clock buffers under M5 pairs; top M7 and M8 pairs every 2.7 um.
+     - both sign-off runs' ``ir``, the sensor pin check
+   * - G1
+     - Core reset at 833 ps: 64 cycles is 53.3 ns, short of the three
+       ``sensor_clk`` cycles (60 ns) that an interrupted trim request needs.
+     - high
+     - The grade's minimum core reset is 77 cycles (60 ns and the four
+       cycles of the synchroniser and the partitions' reset registers),
+       given in the interface note.
+     - Derivation only: the locked bench runs its own clock periods, so the
+       grade's ratio is not simulated (release note, open items).
+   * - G2
+     - ``lit_out_ready``'s budget of 600 ps leaves the top 120 ps after the
+       offset, where release 1.0's top took 172.8 ps to P0.
+     - high
+     - The grade's top reaches the four pins through its port buffer and
+       two repeaters. The budget stands, and flat timing holds the whole
+       path from the block pin.
+     - top sign-off ``slack``, flat timing
+   * - G3
+     - ``lit_out_data`` now comes through an AND-OR of registers, which the
+       interface note's rule did not allow, and its partition budget is
+       tight.
+     - high
+     - The interface note names it. The partition's budget is 550 ps.
+     - partition sign-off ``slack``, top flat timing
+   * - G4
+     - ``lit_in_valid`` and ``lit_in_data`` into the partition.
+     - medium
+     - Repair at placement and after the tree.
+     - partition sign-off ``slack``
+   * - G5
+     - "The top's share is the same in ps" overstated it.
+     - medium
+     - The plan now says that the 50 ps which the 1 GHz budgets added to the
+       top's share are gone.
+     - plan
+   * - G6
+     - Port registers may sit 41.7 ps from the mean at 833 ps, more than the
+       30 ps offset in the budgets.
+     - medium
+     - Held by the sign-off command's port skew check at every corner.
+     - both sign-off runs' ``clocks``
+   * - G7
+     - Lane loop reserve for the early SRAM write clock.
+     - medium
+     - Repair after the tree and the ECO; the partition's repair margins.
+     - partition sign-off ``slack``
+   * - G8
+     - The histogram stream after ``hist_ready``.
+     - medium
+     - Repair at the top's placement and after the tree.
+     - top sign-off ``slack``
+   * - G9
+     - Register port inputs: setup at SS against hold buffers at FF.
+     - medium
+     - Setup at SS and hold at FF on the same paths.
+     - top sign-off ``slack`` at SS and FF
+   * - G10
+     - ``block_count``'s increment and the merge adder's first-word flag.
+     - low
+     - Repair.
+     - top sign-off ``slack``
+   * - G11
+     - Functional-mode scan bounds.
+     - medium
+     - ``scan_out`` bounds of 640 ps and 450 ps, each with the time that the
+       chain ends need to their pins; ``scan_in`` setup false in ``func``
+       (plan, case 4).
+     - both sign-off runs' ``sdc`` and ``slack`` in ``func``
+   * - G12
+     - Two last stages loaded from one first stage may resolve a cycle
+       apart after metastability.
+     - medium
+     - The copies load from the synchroniser's output and release exactly
+       one cycle after it, which no port shows (plan, case 3).
+     - ``formal-grade``, locked bench ``core_reset`` and ``resets``
+   * - G13
+     - Reset asserted just before an edge.
+     - low
+     - The set_max_delay from ``core_rst_n`` bounds the clear to every
+       output too. The interface note already says that no beat is taken
+       in the cycle in which reset is asserted.
+     - top sign-off ``slack`` (maximum delay)
+   * - G14
+     - Synchroniser MTBF with 167 ps less to resolve.
+     - medium
+     - Not computed: the kit gives no metastability figures for its flops.
+     - open (release note)
+   * - G15
+     - The top's drop rests on one analysis's ratios.
+     - medium
+     - The grade's own sign-off run measures it, with the sensor's pins.
+     - top sign-off ``ir``, the sensor pin check
+   * - G16
+     - Drop percentages need their base.
+     - low
+     - The plan gives them against 0.70 V, the sign-off command's power
+       corner (TT).
+     - plan
+   * - G17
+     - Partition VSS margin.
+     - low–medium
+     - Measured on the grade.
+     - partition sign-off ``ir``
+   * - G18
+     - The utilisation ceiling was not derived.
+     - medium
+     - The plan derives it from the growth measured at the grade's
+       placement, and global routing is read for overflow in the east band.
+     - floorplan check on the grade's final top
+   * - G19
+     - Clock edge at every tree pin and mode.
+     - low
+     - Flat timing holds every register and clock-gate clock pin at SS, TT
+       and FF in both modes to 54 ps; tree buffers' own pins are held to
+       the kit's limits by the sign-off command's electrical check.
+     - flat timing, sign-off ``electrical``
+   * - G20
+     - Port budgets in ps at 833 ps are the chip's assumption.
+     - low
+     - The integration notes state it.
+     - integration notes
+   * - G21
+     - Chain lengths.
+     - low
+     - 875 flops on each partition chain, checked with the grade's lengths.
+     - scan checks on the grade's databases
+   * - G22
+     - No CI check that the AO22 select survives repair.
+     - low
+     - Not added. Partition sign-off times the path on every release run.
+     - open

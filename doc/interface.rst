@@ -136,12 +136,15 @@ Ports
      - Scan chain outputs.
 
 Every output comes straight from a register, apart from ``lit_in_ready``,
-``reg_ack``, ``reg_rdata`` and ``sensor_alarm``. Those are a register ANDed
+``reg_ack``, ``reg_rdata`` and ``sensor_alarm``, and in the release 1.2 grade
+``lit_out_data``, which is one of three registers chosen by a one-hot read
+pointer that changes only at a clock edge. Those are a register ANDed
 with their domain's reset synchroniser output, which falls as soon as the
 reset input falls, so none of them is high in a cycle in which its domain is
-in reset. From release 1.2 the core domain's three take a copy of the
-synchroniser's last stage, which is cleared by the same pin and released in
-the same cycle.
+in reset. In the release 1.2 grade the core domain's three take copies of a
+third synchroniser stage, which is cleared by the same pin and released one
+cycle after the synchroniser's output. The registers behind the gates are
+low in that cycle, so no output changes by it.
 
 Port timing budgets (from the specification) are 400 ps on the west stream,
 450 ps on the east stream and histogram, 550 ps on the register port and
@@ -422,7 +425,7 @@ Each reset clears only its own domain.
      - Minimum length
      - Effect
    * - ``core_rst_n``
-     - 64 ``core_clk`` cycles
+     - 64 ``core_clk`` cycles (77 in the release 1.2 grade)
      - Clears every core register, the stream pipe and the histogram banks'
        state. ``lit_in_ready`` and ``reg_ack`` fall at once. After release the
        lane memories are cleared (``STATUS.init``, about 70 cycles) before
@@ -442,8 +445,10 @@ Each reset clears only its own domain.
 The core minimum covers the reset synchroniser, the two reset registers in
 front of the partitions and three ``sensor_clk`` cycles, in which the sensor
 domain sees an interrupted request fall before the core may start a new
-transfer. The sensor minimum covers its synchroniser and lets the core see the
-reset. Both resets may be asserted alone or together at any time.
+transfer. At 833 ps three ``sensor_clk`` cycles take 73 core cycles, so the
+release 1.2 grade needs 77. The sensor minimum covers its synchroniser and
+lets the core see the reset. Both resets may be asserted alone or together at
+any time.
 
 Scan
 ----

@@ -1207,18 +1207,24 @@ close by repair and Vt at 833 ps without a change. Five do not.
    750 ps leaves 53 ps at 833 ps against about 65 ps of clock to output, and
    the block's ``scan_out`` path takes about 324 ps against 253 ps. The
    budgets stay as they were in ``shift`` (5 ns). In ``func`` the chains hold
-   functional data and the chip reads no ``scan_out``, so the ports take a
-   bound derived for 833 ps: 650 ps at the partition, which leaves a chain
-   end 153 ps to its pin, and 450 ps at the block, the east stream's figure,
-   which the path from P3's chain ends meets.
+   functional data and the chip reads no ``scan_out``, so ``scan_out`` takes
+   a bound derived for 833 ps: 640 ps at the partition, which leaves a chain
+   end 163 ps to its pin, and 450 ps at the block, the east stream's figure,
+   which the path from P3's chain ends meets. ``scan_in`` keeps the same
+   delays, and its setup is a false path in ``func``: with ``scan_en`` at 0
+   no ``scan_in`` value reaches a register, which the sign-off equivalence
+   check proves by holding the netlist, with ``scan_en`` at 0, to the RTL, in
+   which ``scan_in`` drives nothing. Its hold check stays in both modes.
 5. The static drop (Power grids below).
 
 Partition budgets
 ~~~~~~~~~~~~~~~~~
 
-The top's share of each path that crosses a partition's pins is the same in
-ps as at 1 GHz. The 1 GHz budgets added 50 ps to the top's share where they
-could; at 833 ps the partition cannot spare it.
+The top's own delays on each path that crosses a partition's pins are the
+same in ps as at 1 GHz. The 1 GHz budgets gave the top 50 ps more than the
+derivation where they could. At 833 ps the partition cannot spare it, so the
+budgets are the derivations themselves, and flat timing holds every path
+whole.
 
 .. list-table::
    :header-rows: 1
@@ -1230,22 +1236,26 @@ could; at 833 ps the partition cannot spare it.
      - Derivation
    * - ``lit_in_data``
      - 500
-     - 500
-     - Block 400, port buffer, 3 um, offset 30: 465.
+     - 470
+     - Block 400, port buffer, 3 um, offset 30: 465. Release 1.0's flat
+       timing reached the pins at 460 ps.
    * - ``lit_in_valid``
      - 600
      - 550
      - Block 400, port buffer, fan-out buffer, M7, offset: 550.
    * - ``lit_out_ready``
      - 650
-     - 600
+     - 600, at least 15
      - Block 450, port buffer, fan-out buffer, M7, offset: 600. The
-       partition keeps 203 ps, for one buffer, one gate and setup.
+       partition keeps 203 ps, for an inverter, one buffer, the select and
+       setup. The top reaches every pin through its port buffer and a
+       repeater, so the earliest arrival is 15 ps, which spares the ring's
+       flops hold buffers on the ready.
    * - ``lit_out_data``
      - 600
-     - 550
-     - 3 um, the port buffer with the block's load, block 450, offset: 525,
-       and 25 ps for the top.
+     - 540
+     - 3 um, the port buffer with the block's load (54 ps in release 1.0's
+       flat timing), block 450, offset: 534.
    * - ``core_rst_n``, ``lit_in_ready``, ``lit_count_en``, ``merge_start``
      - 250
      - 250
@@ -1256,11 +1266,13 @@ could; at 833 ps the partition cannot spare it.
      - M7, a repeater, setup and offset.
    * - ``scan_in``, ``scan_out`` in ``shift``
      - 750
-     - 750
+     - 750, ``scan_in`` at least 15
      - Block 550, the port buffer, a repeater, 125 um of M7 to P3, offset.
+       The earliest arrival at ``scan_in`` is the top's port buffer and a
+       repeater.
    * - ``scan_in``, ``scan_out`` in ``func``
      - 750
-     - 650
+     - 640
      - Case 4.
 
 Vt plan
@@ -1320,7 +1332,8 @@ The grade's limits split the 2.5% per rail as 1.25% in each partition and
 1.25% at the top. Release 1.0 read 0.962% (VDD) and 0.88% (VSS) in the
 partition and 1.35% and 1.09% at the top. Dynamic power follows the clock,
 so at 1.2 GHz these become about 1.15%, 1.06%, 1.62% and 1.31% before any
-SLVT leakage. The partition fits with little margin and the top does not.
+SLVT leakage. Every percentage is of 0.70 V, the supply at the sign-off
+command's power corner (TT). The partition fits with little margin and the top does not.
 
 - Partition. The worst node is an SRAM's clock buffer (``clkbuf_sram_4``,
   6.74 mV at 1 GHz). Each lane memory's two clock pins load 50 fF through a
@@ -1364,9 +1377,10 @@ utilisation moves. The outline was fixed from 54% at RTL freeze, and the
 partition and the band east of the sensor were held within a tenth of it
 either way. At 833 ps repair and Vt swaps grow cells in the same rows: the
 band east of the sensor already reads 58.5% routed in release 1.1, under the
-59.4% ceiling. The grade holds the partition and the east band to 48.6% to
-64.8%, a fifth over 54% at the top end, as the period is a fifth shorter,
-and the west band and the top as a whole to 64.8% from above
+59.4% ceiling. Vt swaps keep a cell's footprint, so only upsizing and
+repair buffers add area. The grade holds the partition and the east band to
+48.6% to 64.8% (54% and a fifth) and the west band and the top as a whole to
+64.8% from above
 (``CHECK_UTILISATION_CEILING_PCT`` in ``flow/grade_1200.mk``). Routing
 decides whether the east band can carry it, so the grade's global route
 is read for overflow there before detailed routing.

@@ -219,7 +219,7 @@ report_stage 6_1_cts_before_repair
 # TIMING REPAIR
 # Setup at SS, then hold at FF. SLVT cells are open to repair alone, which
 # swaps them in on failing paths.
-repair_design
+repair_design {*}[repair_design_margin]
 repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN_PS) -repair_tns 100
 repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN_PS)
 detailed_placement

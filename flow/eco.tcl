@@ -97,7 +97,7 @@ if {[info exists ::env(ECO_MAX_SLEW_PS)]} {
   }
   puts "ECO: $slew_buffers slew buffers on macro outputs"
 }
-repair_design {*}$max_wire
+repair_design {*}$max_wire {*}[repair_design_margin]
 repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 
 # Hold, for the same reason, by one buffer beside each endpoint that falls

@@ -61,6 +61,13 @@ set height [expr {$core_height + 2 * $margin}]
 set core_area [expr {($cell_area + $macro_area) / ($::env(FLOORPLAN_UTILIZATION) / 100.0)}]
 set east_strip [snap_down [um $::env(FLOORPLAN_EAST_STRIP_UM)] $site_width]
 set tile [expr {int(ceil(($core_area / $core_height - $east_strip) / $lanes / $site_width)) * $site_width}]
+
+# A speed grade takes the outline of the release whose slot it fills, so it
+# may give the tile's width, which then stands whatever its netlist's area.
+if {[info exists ::env(FLOORPLAN_TILE_UM)] && $::env(FLOORPLAN_TILE_UM) ne ""} {
+  puts [format "Tile %.3f um from the area, %.3f um given" [expr {$tile / double($::dbu)}] $::env(FLOORPLAN_TILE_UM)]
+  set tile [expr {round([um $::env(FLOORPLAN_TILE_UM)] / double($site_width)) * $site_width}]
+}
 set width [expr {$lanes * $tile + $east_strip}]
 
 proc microns {value} {

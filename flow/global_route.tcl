@@ -26,7 +26,7 @@ report_stage 6_2_global_route_before_repair
 # +3.3 ps.
 foreach round {1 2} {
   global_route -start_incremental
-  repair_design
+  repair_design {*}[repair_design_margin]
   repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN_PS) -repair_tns 100
   repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN_PS)
   detailed_placement

@@ -48,9 +48,9 @@ override hist_partition_SYNTH_CLOCK_PS := 833
 override hist_engine_SYNTH_CLOCK_PS := 833
 
 # SCAN
-# The reset synchroniser's port copy has an asynchronous clear, as its other
-# stages have, and stays out of the chains with them.
-override hist_engine_SCAN_EXCLUDE := u_core_reset_sync.* u_sensor_reset_sync.* core_reset_n_reg core_port_reset_n_reg \
+# The reset synchroniser's port copies have an asynchronous clear, as its
+# other stages have, and stay out of the chains with them.
+override hist_engine_SCAN_EXCLUDE := u_core_reset_sync.* u_sensor_reset_sync.* core_reset_n_reg core_port_reset_n* \
   sensor_reset_n_reg macro_enable_reg macro_trim*
 
 # TIMING
@@ -58,6 +58,11 @@ override hist_partition_TIMING_SDCS := constraints/hist_partition_1200.func.sdc 
 override hist_partition_VIEWS_SDC := constraints/hist_partition_1200.func.sdc
 override hist_engine_TIMING_SDCS := constraints/hist_engine_1200.func.sdc constraints/hist_engine_1200.shift.sdc
 override hist_engine_VIEWS_SDC := constraints/hist_engine_1200.func.sdc
+
+# FLOORPLAN
+# The partition keeps the 1 GHz grade's tiles, so both outlines stay as they
+# are: 214.704 x 29.16 um and 217.782 x 154.44 um.
+override hist_partition_FLOORPLAN_TILE_UM := 26.298
 
 # POWER GRID
 # The partitions' current reaches their M6 pins through the top's M7 and M8
@@ -74,6 +79,14 @@ override hist_engine_PDN_M8_WIDTH_UM := 0.85
 override hist_partition_PLACE_REPAIR_SETUP_MARGIN_PS := 10
 override hist_engine_PLACE_REPAIR_SETUP_MARGIN_PS := 10
 
+# REPAIR
+# In the partition, slew is repaired to four fifths of the kit's limit: a
+# placement buffer driving 124 loads of a lane's forward select reached
+# 331 ps at FF once routed, against 320 ps. The hold margin covers what
+# extraction took back at FF (from -7.0 ps at global route to -13.7 ps).
+override hist_partition_REPAIR_SLEW_MARGIN_PCT := 20
+override hist_partition_REPAIR_HOLD_MARGIN_PS := 10
+
 # CLOCK TREE
 # Each SRAM's clock buffer stands under an M5 supply pair.
 override hist_partition_CTS_EARLY_BUFFER_ON_STRAP := 1
@@ -83,3 +96,10 @@ override hist_partition_CTS_EARLY_BUFFER_ON_STRAP := 1
 # the sensor (plan, Release 1.2, Floorplan).
 FLAT_SDC_NAME := hist_engine_1200
 override hist_engine_CHECK_UTILISATION_CEILING_PCT := 64.8
+
+# HAND-OFF
+# The grade's views, from its own top, go into grade_1200/ of the hand-off
+# folder, and the view check times them at 833 ps.
+HANDOFF_TOP_DIR := $(BUILD_DIR)/hist_engine
+HANDOFF_RELEASE := 1.2
+HANDOFF_CORE_PERIOD_PS := 833

@@ -13,8 +13,11 @@ handoff_level = $(1).gds:$(3)/6_final.gds $(1).lef:$(3)/$(1).lef \
   $(1).v:$(3)/6_final.v $(1).spef:$(3)/6_final.spef \
   $(foreach sdc,$(call handoff_sdcs,$(1)),$(notdir $(sdc)):$(sdc))
 
-# Release 1.1: the top's views come from the SYMBOLS ECO's database.
+# Release 1.1: the top's views come from the SYMBOLS ECO's database. The
+# speed grade's come from its own top.
 HANDOFF_TOP_DIR ?= $(BUILD_DIR)/eco
+HANDOFF_RELEASE ?= 1.1
+HANDOFF_CORE_PERIOD_PS ?= 1000
 
 # The sensor views that the project wrote, and the simulation models that the
 # netlists need: the sensor's, the package that sets its readings, and the
@@ -36,7 +39,7 @@ handoff_sources = $(foreach pair,$(HANDOFF_FILES),$(lastword $(subst :, ,$(pair)
 handoff: $(handoff_sources)
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
-	{ echo "hist_engine release 1.1 hand-off views, commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)$$(git diff --quiet HEAD -- 2>/dev/null || echo ' with local changes')"; \
+	{ echo "hist_engine release $(HANDOFF_RELEASE) hand-off views, commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)$$(git diff --quiet HEAD -- 2>/dev/null || echo ' with local changes')"; \
 	  echo; \
 	  echo "- hist_engine_{slow,typical,fast}.lib, hist_engine_{slow,typical,fast}_early.lib and hist_partition_{slow,typical,fast}.lib"; \
 	  echo "  are timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), each corner written alone from the"; \
@@ -59,6 +62,9 @@ handoff: $(handoff_sources)
 	  echo "$$(sha256sum < $(HANDOFF_DIR)/$$name | cut -d' ' -f1) $$name $$source" >> $(HANDOFF_DIR)/MANIFEST.txt; \
 	done
 	@echo "[handoff] $(words $(HANDOFF_FILES)) files in $(HANDOFF_DIR)"
+ifeq ($(GRADE),)
+	$(MAKE) GRADE=1200 handoff HANDOFF_DIR=$(abspath $(HANDOFF_DIR))/grade_1200
+endif
 
 # SENSOR VIEWS
 # The committed sensor views written again from their generators, for the
@@ -95,7 +101,7 @@ handoff_flat_libs = $(patsubst views/%,$(handoff_check_from)/%,$(call flat_libs,
 
 .PHONY: handoff-check
 handoff-check: $(if $(HANDOFF_CHECK_FROM),,handoff) checks/view_check.tcl
-	env VIEW_OUT=$(HANDOFF_CHECK_DIR) VIEW_STA=$(STA) VIEW_YOSYS=$(YOSYS) \
+	env VIEW_OUT=$(HANDOFF_CHECK_DIR) VIEW_STA=$(STA) VIEW_YOSYS=$(YOSYS) VIEW_CORE_PERIOD_PS=$(HANDOFF_CORE_PERIOD_PS) \
 	  VIEW_TECH_LEF=$(KIT_TECH_LEF) VIEW_BLOCK_LEF=$(handoff_check_from)/hist_engine.lef \
 	  VIEW_LEFS='$(KIT_LEFS) $(hist_partition_MACRO_LEFS) $(filter $(KIT_DIR)/%,$(hist_engine_MACRO_LEFS)) $(handoff_check_from)/pm_sensor.lef $(handoff_check_from)/hist_partition.lef' \
 	  VIEW_MODELS='$(HANDOFF_CHECK_MODELS)' VIEW_LIBERTY='$(handoff_check_liberty)' \

@@ -103,3 +103,13 @@ proc row_point_nearest {x y toward_y} {
   }
   return $best
 }
+
+# REPAIR MARGIN
+# A level may repair slew to a share of the kit's limit, in percent, where the
+# final wires would otherwise tip a long net over it.
+proc repair_design_margin {} {
+  if {[info exists ::env(REPAIR_SLEW_MARGIN_PCT)] && $::env(REPAIR_SLEW_MARGIN_PCT) ne ""} {
+    return [list -slew_margin $::env(REPAIR_SLEW_MARGIN_PCT)]
+  }
+  return {}
+}

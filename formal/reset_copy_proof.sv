@@ -5,10 +5,11 @@ module reset_copy_proof (
 );
 
   logic sync_reset_n;
-  logic port_reset_n;
+  logic [4:0] port_reset_n;
 
   hist_reset_sync #(
-    .PORT_COPY (1'b1)
+    .PORT_COPY   (1'b1),
+    .PORT_COPIES (5)
   ) u_reset_sync (
     .clk          (clk),
     .reset_n      (reset_n),
@@ -38,9 +39,9 @@ module reset_copy_proof (
   end
 
   always @* begin
-    assert (port_reset_n == sync_before_edge);
+    assert (port_reset_n == {5{sync_before_edge}});
     if (!reset_n) begin
-      assert (!port_reset_n);
+      assert (port_reset_n == '0);
     end
   end
 

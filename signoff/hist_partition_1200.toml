@@ -45,15 +45,15 @@ load_ff = 5.0
 
 [[timing.port]]
 name = "lit_in_data"
-input_ns = [0.0, 0.50]
+input_ns = [0.0, 0.47]
 
 [[timing.port]]
 name = "lit_in_valid"
-input_ns = [0.0, 0.60]
+input_ns = [0.0, 0.55]
 
 [[timing.port]]
 name = "lit_out_ready"
-input_ns = [0.0, 0.65]
+input_ns = [0.015, 0.60]
 
 [[timing.port]]
 name = "lit_in_ready"
@@ -73,7 +73,7 @@ input_ns = [0.0, 0.25]
 
 [[timing.port]]
 name = "lit_out_data"
-output_ns = [0.0, 0.60]
+output_ns = [0.0, 0.54]
 
 [[timing.port]]
 name = "merge_*"
@@ -85,7 +85,7 @@ output_ns = [0.0, 0.50]
 [[timing.port]]
 name = "scan_in"
 modes = ["shift"]
-input_ns = [0.0, 0.75]
+input_ns = [0.015, 0.75]
 
 [[timing.port]]
 name = "scan_out"
@@ -95,12 +95,12 @@ output_ns = [0.0, 0.75]
 [[timing.port]]
 name = "scan_in"
 modes = ["func"]
-input_ns = [0.0, 0.65]
+input_ns = [0.015, 0.64]
 
 [[timing.port]]
 name = "scan_out"
 modes = ["func"]
-output_ns = [0.0, 0.65]
+output_ns = [0.0, 0.64]
 
 # SCAN
 [[inserted]]
