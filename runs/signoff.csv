@@ -48,3 +48,16 @@ hist_partition,setup_slack_ns,0.015269
 hist_partition,synth_cells,9944
 hist_partition,timed_endpoints,9446
 hist_partition,wire_length_um,71129.3
+hist_partition_1200,bench_cycles,4801
+hist_partition_1200,cell_area_um2,1563.54
+hist_partition_1200,core_area_um2,6144.83
+hist_partition_1200,die_area_um2,6260.77
+hist_partition_1200,excepted_endpoints,2
+hist_partition_1200,exceptions,3
+hist_partition_1200,hold_slack_ns,0.010315
+hist_partition_1200,period_ns,0.833
+hist_partition_1200,power_mw,70.1448
+hist_partition_1200,setup_slack_ns,0.003743
+hist_partition_1200,synth_cells,9902
+hist_partition_1200,timed_endpoints,9556
+hist_partition_1200,wire_length_um,71783
