@@ -34,6 +34,16 @@ step() {
   fi
 }
 
+# signoff's verdict line decides: PARTIAL and OPEN pass, FAIL and ERROR do not.
+signoff_step() {
+  local log="$1"
+  shift
+  signoff "$@" >"$log.out" 2>&1
+  local status=$?
+  cat "$log.out"
+  tail -1 "$log.out" | grep -Eq "^SIGNOFF (PARTIAL|OPEN|PASS)" && [ $status -eq 0 ]
+}
+
 # The plan's chain lengths: 1,721 flops over two chains in a partition.
 partition_chains="scan_in[0] scan_out[0] core_clk;scan_in[1] scan_out[1] core_clk"
 
