@@ -699,6 +699,59 @@ and are estimates:
 
 The timing at the block's pins does not pass through an SRAM.
 
+Speed grade 1.2
+---------------
+
+Release 1.2 is a second speed grade of release 1.1 for a core clock of
+833 ps (1.2 GHz) at SS, in the same slot. ``make handoff`` puts its views in
+``grade_1200/`` of the hand-off folder, with the same names and a manifest of
+their own. What the chip sees change between the grades:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - Release 1.1
+     - Release 1.2 grade
+   * - Outline, pins, pin order and layers
+     - 217.782 x 154.44 um
+     - the same; the abstract's M7 and M8 obstructions follow the grade's
+       denser supply straps
+   * - Core clock
+     - 1.0 ns at SS
+     - 0.833 ns at SS; ``sensor_clk``, shift and every port budget in ps
+       unchanged, which the chip's neighbours must also keep
+   * - Minimum core reset
+     - 64 cycles
+     - 77 cycles (three ``sensor_clk`` cycles at 833 ps and four more)
+   * - ``lit_out_data``
+     - a register
+     - one of three registers chosen by a one-hot pointer, which changes only
+       at a clock edge
+   * - ``reg_rdata``, ``reg_ack``, ``lit_in_ready``
+     - gated by the reset synchroniser's output
+     - gated by copies of a third stage, released a cycle later; no port
+       changes by it
+   * - Timing models
+     - written at 1 GHz
+     - written at 833 ps from the grade's databases, early and late per
+       corner as before
+   * - Partition power, workload run
+     - 58.5 mW
+     - 70.1 mW (partition run 09; estimates, typical-only SRAM views)
+   * - Partition drop
+     - 0.962% VDD, 0.88% VSS of its 1.0%
+     - 1.02% VDD, 0.97% VSS of its 1.25% (partition run 09)
+   * - Top drop
+     - 1.35% VDD, 1.09% VSS of its 1.5%
+     - 0.86% VDD, 0.87% VSS of its 1.25% (top run 20), with M7 and M8 supply
+       pairs every 2.7 um
+
+The grade is not signed off yet: its first top (run 20) misses setup on the
+register port's inputs and two edges (see the plan, Release 1.2, and
+``signoff/pending``), so no release 1.2 views have been handed over.
+
 Open items
 ----------
 

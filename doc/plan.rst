@@ -1367,6 +1367,10 @@ command's power corner (TT). The partition fits with little margin and the top d
   twice as many straps block about as many tracks as before (about 970 of
   3,403 across the die), and global routing of the grade shows whether the
   merge buses still fit over P0's and P3's pins.
+- Measured by the sign-off command on the grade's first runs: the partition
+  1.02% (VDD) and 0.97% (VSS) (partition run 09), the top 0.86% and 0.87%
+  (top run 20), where the bank SRAMs are now the worst nodes. The top's
+  merge buses routed over the partitions.
 
 Floorplan
 ~~~~~~~~~
@@ -1383,4 +1387,8 @@ repair buffers add area. The grade holds the partition and the east band to
 64.8% from above
 (``CHECK_UTILISATION_CEILING_PCT`` in ``flow/grade_1200.mk``). Routing
 decides whether the east band can carry it, so the grade's global route
-is read for overflow there before detailed routing.
+is read for overflow there before detailed routing. The first runs
+grew the cells far less than that: the partition's core reads 56.8% and the
+band east of the sensor 58.5% routed (partition run 09, top run 20), against
+56.1% and 58.5% in release 1.1. Global routing of the top left 146 overflows,
+which detailed routing cleared.

@@ -516,11 +516,15 @@ proof passed and every faulty copy failed:
   exchanged in the select's instance, so that the FIFO pops while
   ``lit_out_ready`` is low, fails on the count and on ``lit_out_data``
   (step 8, 1 s).
-- The port copy of the core reset synchroniser equals ``sync_reset_n`` at
-  every step, with clock and reset free between edges (multiclock
-  k-induction at depth 4, under 1 s). A copy that loads 1 in place of the
-  first stage fails at step 2, and one without its asynchronous clear fails
-  at step 0.
+- The five port copies of the core reset synchroniser (the instance proved
+  has ``PORT_COPIES`` at 5, as the top's) each equal ``sync_reset_n`` as it
+  stood before the last clock edge, and are low whenever ``core_rst_n`` is,
+  with clock and reset free between edges (multiclock k-induction at
+  depth 4, under 1 s). Three faulty copies fail: one that loads 1 (step 2),
+  one that loads the first stage, as the grade's first version did (step 4),
+  and one without its asynchronous clear (step 0).
+- The placement of the copies and of the ring's select, and their timing,
+  are not proved here; the sign-off runs time them.
 
 Release 1.1 bench
 -----------------

@@ -131,6 +131,14 @@ scheme = "synchroniser"
 from = ["sensor_reset_n_reg"]
 reason = "sensor domain out of reset, which the core needs before it takes readings and the alarm"
 
+# In the functional mode scan_en is 0, so no scan_in value reaches a
+# register, and the constraints leave scan_in untimed for setup there.
+[[crossing]]
+scheme = "static"
+modes = ["func"]
+from = ["scan_in"]
+reason = "scan_en is 0 in this mode, so every scan flop takes its D input; the equivalence check holds the netlists, with scan_en at 0, to the RTL, in which scan_in drives nothing; shift mode times scan_in"
+
 [[crossing]]
 scheme = "qualified"
 from = ["u_sensor_interface.transfer_q*_reg"]

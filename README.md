@@ -60,6 +60,21 @@ column gives release 1.0's figure (top run 16) where it differs.
 | Hand-off views | model within 5 ps of flat timing | early and late model per corner; 70 of 70 items, worst error 4.9 ps (`make handoff-check`) | late models only, 52 of 52 items |
 | Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS with `--release` at `hist_partition`, `hist_engine` (release 1.0's top) and `hist_engine_eco` (the ECO) | both levels |
 
+**Release 1.2, a 1,200 MHz speed grade of release 1.1, is being built and
+is not signed off.** It is release 1.1's function at 833 ps in the same slot,
+built by `make GRADE=1200` in `build/grade_1200` from a patch on a copy of
+the sources (`grade/1200.patch`) and signed off by
+`signoff/hist_partition_1200.toml` and `signoff/hist_engine_1200.toml`. The
+plan's section Release 1.2 derives it. In development runs (not clean
+runs), the grade's partition gives SIGNOFF PASS at 833 ps (partition run 09:
+setup +3.7 ps at SS, hold +10.3 ps at FF, drop 1.02% of its 1.25%), and the
+first top (run 20) meets the drop (0.86% of its 1.25%), the floorplan, scan
+and SLVT checks but misses setup by 97 ps on the register port's inputs,
+which run 90 um from the north pins to the registers in the band, and two
+merge outputs' edges and one clock leaf's edge (`signoff/pending`,
+`runs/hist_engine_20_grade_1200.rst`). The next top moves the register
+port's registers beside the pins; release 1.2 is then one clean run.
+
 Open items, none of which misses a bar (details in `doc/release.rst` and the
 integration notes):
 
@@ -108,6 +123,9 @@ Other targets:
 | `make eco-views` | release 1.1's abstract and timing models, from the ECO database |
 | `make eco-checks` | the own checks on the ECO database: final floorplan, flat timing, SLVT share, drop at the sensor's pins, scan chains, scan shift, four-state |
 | `make eco-image` | the layout picture of release 1.1 (`doc/layout.png`) |
+| `make GRADE=1200 grade-src` | the 1,200 MHz grade's sources (`eco/symbols.patch` and `grade/1200.patch` applied to a copy in `build/grade_1200/src`) and design files |
+| `make GRADE=1200 hist_engine-gds` | the grade's flow of both levels to the block's GDS in `build/grade_1200`; every level target and own check takes `GRADE=1200` the same way |
+| `make GRADE=1200 formal-grade` | proofs that the grade's east FIFO equals release 1.0's at the partition's port and that its reset copies follow the synchroniser, with mutants that must fail |
 | `make size-breakdown` | cells by unit at synthesis and what placement added (`flow/synth_breakdown.py`), the plan's size tables |
 | `make signoff` | every level from RTL to GDS, the sign-off command with `--release` (nothing may stand open in `signoff/pending`), the layout picture, the hand-off and every own check; fails where any fails |
 
@@ -141,10 +159,11 @@ releases were built with 6), and results repeat exactly at a fixed count.
 | `rtl/` | SystemVerilog, one module per file (release 1.0) |
 | `tb/`, `model/`, `tests/cases/` | testbenches, reference model, directed cases (release 1.0) |
 | `eco/` | release 1.1: the patch of RTL, bench, model and cases, the patch logic, its mapping and the ECO stage |
+| `grade/` | release 1.2: the 1,200 MHz grade's RTL patch, applied after release 1.1's; its settings are `flow/grade_1200.mk` |
 | `views/` | sensor abstract, timing and simulation models, SRAM simulation models |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
-| `formal/` | lane forwarding proof |
+| `formal/` | lane forwarding proof; the grade's FIFO and reset copy proofs |
 | `checks/` | own checks for what the sign-off command does not measure |
 | `signoff/` | sign-off configurations, locked limits, pending list |
 | `doc/` | plan, interface, design review, verification, integration notes, release notes |
