@@ -75,9 +75,17 @@ override hist_engine_PDN_M8_WIDTH_UM := 0.85
 
 # PLACEMENT
 # Setup is repaired against ideal clocks before the tree, so that placement is
-# judged against the period.
+# judged against the period. The register port's registers, its reset copies
+# and its read data stand in the north margin's rows beside its pins (x 6 to
+# 60 um), since in the band, 90 um south, the register port's 253 ps did not
+# hold the wire and the hold buffers after it (top run 20).
 override hist_partition_PLACE_REPAIR_SETUP_MARGIN_PS := 10
 override hist_engine_PLACE_REPAIR_SETUP_MARGIN_PS := 10
+override hist_engine_PLACE_REGIONS := register_port {3.0 152.55 66.0 154.44} \
+  {u_register_file.write_q_reg u_register_file.address_q* u_register_file.write_data_q* u_register_file.request_q_reg \
+   u_register_file.ack_q_reg u_register_file.read_data_q* u_core_reset_sync.gen_port_copy.gen_copy?0?.port_q_reg \
+   u_core_reset_sync.gen_port_copy.gen_copy?1?.port_q_reg u_core_reset_sync.gen_port_copy.gen_copy?2?.port_q_reg \
+   u_core_reset_sync.gen_port_copy.gen_copy?3?.port_q_reg port:reg_rdata* port:reg_ack}
 
 # REPAIR
 # In the partition, slew is repaired to four fifths of the kit's limit: a

@@ -67,3 +67,19 @@ database, since the partition's stitch file had been rewritten by a
 restarted build. Flat timing failed in all six mode and corner runs: func
 setup -73.8 ps at SS, hold -1.3 ps (func) and -3.5 ps (shift) at FF, and the
 register port's leaf over the 54 ps bar.
+
+The view check on this database's views at 833 ps passed 79 of 82 items. The
+grade's functional models hold no setup arc at ``scan_in``, since the
+functional constraints leave it untimed for setup, and the late model's
+latest clock-to-output at ``reg_rdata[30]`` at FF is 5.0 ps early against
+flat timing, at the check's tolerance.
+
+The next top (run 21) moves the register port's registers, its four reset
+copies, the gates and buffers at ``reg_rdata`` and ``reg_ack`` and the
+buffers that global placement put on their outputs into the north margin's
+rows beside the pins (``PLACE_REGIONS`` in ``flow/grade_1200.mk``; the placer
+diverged with the box as a region, so the cells are moved after global
+placement and legalised there). Placed against ideal clocks, the register
+port's inputs went from the band's wire to +175 ps, and the worst path of the
+top is -4.5 ps, from ``ack_q`` to the read data registers through the read
+mux in the band, a register-to-register path with a whole cycle.

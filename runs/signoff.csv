@@ -17,6 +17,25 @@ hist_engine,setup_slack_ns,0.049588
 hist_engine,synth_cells,13256
 hist_engine,timed_endpoints,10360
 hist_engine,wire_length_um,96297.2
+hist_engine_1200,bench_block_end_cycles,72
+hist_engine_1200,bench_cost_pass_cycles,149
+hist_engine_1200,bench_cycles,5277
+hist_engine_1200,bench_in_block_stall_cycles,0
+hist_engine_1200,bench_pass_latency_cycles,4
+hist_engine_1200,cell_area_um2,2334.54
+hist_engine_1200,core_area_um2,33634.3
+hist_engine_1200,die_area_um2,33634.3
+hist_engine_1200,excepted_endpoints,183
+hist_engine_1200,exceptions,19
+hist_engine_1200,hold_slack_ns,0.008567
+hist_engine_1200,max_delays_ns,5.833
+hist_engine_1200,period_ns,0.833
+hist_engine_1200,power_mw,37.052
+hist_engine_1200,setup_slack_ns,-0.097403
+hist_engine_1200,synth_cells,13379
+hist_engine_1200,throughput_gbyte_s,38.4154
+hist_engine_1200,timed_endpoints,10441
+hist_engine_1200,wire_length_um,98650.7
 hist_engine_eco,bench_block_end_cycles,72
 hist_engine_eco,bench_cost_pass_cycles,149
 hist_engine_eco,bench_cycles,5214
