@@ -360,8 +360,10 @@ partition run 09 and top run 20 unless named otherwise.
    * - G9
      - Register port inputs: setup at SS against hold buffers at FF.
      - medium
-     - Setup at SS and hold at FF on the same paths.
-     - top sign-off ``slack`` at SS and FF
+     - Top run 20 missed setup by 97 ps there. The port's registers and pin
+       gates now stand in the north margin beside the pins (plan, Release
+       1.2, Register port).
+     - top sign-off ``slack`` at SS and FF (open after top run 20)
    * - G10
      - ``block_count``'s increment and the merge adder's first-word flag.
      - low

@@ -1325,6 +1325,23 @@ Building and checking the grade
   release 1.1 ECO, and CI runs the grade's function checks and its early
   sign-off on both levels.
 
+Register port
+~~~~~~~~~~~~~
+
+The register port's pins stand on the north edge over the register file,
+which lies in the band about 90 um south, across P0 and P1. At 1 GHz its
+registers in the band had 100 ps to spare. At 833 ps the port has 253 ps
+inside the block, and the first top (run 20) spent it on the wire from the
+north pins to the band and on hold buffers at the far end of that wire,
+which the register leaf's skew (45 ps early at SS, late at FF) needed:
+setup missed by 97 ps at SS. The grade therefore takes the registers that
+face the pins (``request_q``, ``write_q``, ``address_q``,
+``write_data_q``, ``ack_q`` and ``read_data_q``), the four register port
+reset copies and the gates and buffers at ``reg_rdata`` and ``reg_ack``
+into the north margin's rows beside their pins, each at the x of its pin.
+The long wire then lies inside register-to-register paths in the band's
+logic, which have a whole cycle.
+
 Power grids
 ~~~~~~~~~~~
 
