@@ -27,3 +27,5 @@ hist_engine,17,e82c6f3,eco,50.2,0,9.9,0,0,33634,release 1.1 ECO development run 
 hist_engine,18,1d199b4,signoff,50.2,0,9.9,0,0,33634,release 1.1: clean make signoff from a fresh clone (2 h 57 min) then make handoff; 23 of 23 steps; SIGNOFF PASS with --release at hist_partition (29 checks) hist_engine (31) and hist_engine_eco (32); release 1.0 netlists and DEF equal run 16's; ECO 112 cells added 0 moved 228 nets rerouted; flat setup +35.9 ps SS hold +6.0 ps FF; view check 70 of 70
 hist_partition,08,c01025e,signoff,-8.2,-13.6,-1.4,0,1,6286,1200 MHz grade first run; ring east FIFO with AO22 select; placed +8.6 ps ideal; final SS -7.4 FF hold -2.2; sign-off fails slew (331 ps at FF) slack sdc drc (1 V0.M1.AUX.3) goals (die 215.568 um wide); see record
 hist_partition,09,5ff4c34,signoff,3.7,0,10.3,0,0,6260.8,1200 MHz grade; tile width given (outline kept); slew margin 20%; hold margin 10 ps; SIGNOFF PASS (28 checks) with the final budgets and --record; drop 1.022% VDD 0.972% VSS of 1.25%; power 70.1 mW; SLVT 0.6% at placement; built in build/grade_1200_p2
+hist_engine,19,c01025e,detail_route,-86.9,-426.8,-45.4,,,33760,1200 MHz grade development top on partition run 08's views (0.86 um too wide) and before on interim views (1449 ps of insertion, 264 delay buffers); stopped; see run 20's record
+hist_engine,20,5ff4c34,signoff,-97.4,-667.5,-3.2,146,,33634,1200 MHz grade first top on partition run 09; placed +10.4 ps ideal; CTS -1.2 ps; ECO hold buffers after the register port's 90 um wire left setup -97 ps at SS; slew 418 ps on two merge outputs; leaf 60.2 ps at TT; drop 0.86%/0.87% of 1.25%; floorplan scan SLVT pass; view check 79 of 82
