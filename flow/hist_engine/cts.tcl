@@ -16,10 +16,24 @@ set clock_net [[$block findBTerm $::env(CTS_CLOCK_PORT)] getNet]
 # removed here, and repair after the tree buffers only wires longer than the
 # block is high.
 set partition_box [[$block findInst [lindex [instances_of hist_partition] 0]] getBBox]
+# Buffers that placement moved into a level's box beside its pins stay.
+set kept_boxes {}
+if {[info exists ::env(PLACE_REGIONS)]} {
+  foreach {name box patterns} $::env(PLACE_REGIONS) {
+    lappend kept_boxes [lmap value $box {expr {round($value * $dbu)}}]
+  }
+}
 set repeaters {}
 foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
-  if {[string match BUF* [[$inst getMaster] getName]]
+  set kept 0
+  foreach box $kept_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      set kept 1
+    }
+  }
+  if {!$kept && [string match BUF* [[$inst getMaster] getName]]
       && ($x < [$partition_box xMin] || $x >= [$partition_box xMax] || $y >= [$partition_box yMax])} {
     lappend repeaters [$inst getName]
   }
