@@ -83,3 +83,12 @@ placement and legalised there). Placed against ideal clocks, the register
 port's inputs went from the band's wire to +175 ps, and the worst path of the
 top is -4.5 ps, from ``ack_q`` to the read data registers through the read
 mux in the band, a register-to-register path with a whole cycle.
+
+Run 21's tree stage, started at landing, read the routed estimate before its
+repair at -1,293 ps at SS: the moved input registers drive the write decode
+in the band through their own weak outputs (``address_q[7]``'s QN on
+107 fF, 465 ps with a 1,742 ps edge), so the long wire moved from the pins'
+side to the registers' side without a driver for it. The tree stage's
+repair buffers such nets; whether it recovers them, and whether the moved
+registers need a stronger driver or only the read data side should move,
+is the next session's to read from run 21.
