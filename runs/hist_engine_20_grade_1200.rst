@@ -91,4 +91,15 @@ in the band through their own weak outputs (``address_q[7]``'s QN on
 side to the registers' side without a driver for it. The tree stage's
 repair buffers such nets; whether it recovers them, and whether the moved
 registers need a stronger driver or only the read data side should move,
-is the next session's to read from run 21.
+was to be read from run 21. That repair then stopped on the tool's own
+error, as run 19's first start had, after about 30 minutes of buffering:
+
+.. code-block:: text
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'load_slew1337/Y' and net 'net1335' at grid (67545, 84075): found route to 5 pins, expected 6
+
+So run 21 ended in the tree stage. Moving the whole register port beside its
+pins traded one long wire for many; the next attempt moves only the read
+data side (``read_data_q``, its gates and copies), whose outputs are the
+pins, and keeps the input registers in the band with the hold fixed before
+the long wire.

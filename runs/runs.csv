@@ -29,3 +29,4 @@ hist_partition,08,c01025e,signoff,-8.2,-13.6,-1.4,0,1,6286,1200 MHz grade first 
 hist_partition,09,5ff4c34,signoff,3.7,0,10.3,0,0,6260.8,1200 MHz grade; tile width given (outline kept); slew margin 20%; hold margin 10 ps; SIGNOFF PASS (28 checks) with the final budgets and --record; drop 1.022% VDD 0.972% VSS of 1.25%; power 70.1 mW; SLVT 0.6% at placement; built in build/grade_1200_p2
 hist_engine,19,c01025e,detail_route,-86.9,-426.8,-45.4,,,33760,1200 MHz grade development top on partition run 08's views (0.86 um too wide) and before on interim views (1449 ps of insertion, 264 delay buffers); stopped; see run 20's record
 hist_engine,20,5ff4c34,signoff,-97.4,-667.5,-3.2,146,,33634,1200 MHz grade first top on partition run 09; placed +10.4 ps ideal; CTS -1.2 ps; ECO hold buffers after the register port's 90 um wire left setup -97 ps at SS; slew 418 ps on two merge outputs; leaf 60.2 ps at TT; drop 0.86%/0.87% of 1.25%; floorplan scan SLVT pass; view check 79 of 82
+hist_engine,21,7272328,cts,-1293.0,-90259.4,-12.5,,,33634,1200 MHz grade second top: register port registers and pin gates moved to the north margin; placed -4.5 ps ideal (+175 ps on the register inputs); routed estimate -1293 ps on the moved registers' own long wires; repair stopped on RSZ-0074; see run 20's record
