@@ -49,6 +49,15 @@ proc boundary_constraints {} {
   # exception was set, so the ports come in a variable.
   set resets [get_ports {core_rst_n sensor_rst_n}]
   set_false_path -hold -from $resets
+
+  # Inputs that the block's functional constraints leave untimed for setup
+  # (VIEW_SETUP_FALSE_INPUTS) have no setup arc in its models; flat timing
+  # leaves them untimed too, and the check below requires that the models
+  # hold no such arc.
+  if {[info exists ::env(VIEW_SETUP_FALSE_INPUTS)] && $::env(VIEW_SETUP_FALSE_INPUTS) ne ""} {
+    set untimed [get_ports $::env(VIEW_SETUP_FALSE_INPUTS)]
+    set_false_path -setup -from $untimed
+  }
 }
 
 # {name direction width} of each port of the top netlist's module.
@@ -435,6 +444,35 @@ foreach corner {SS FF} {
       }
       verdict [expr {![llength $missing] && abs([lindex $worst 0]) <= $tolerance}] $text
     }
+  }
+}
+
+# Inputs left untimed for setup in the functional mode: the late model of
+# each corner must hold no setup arc at them, as flat timing has none.
+if {[info exists ::env(VIEW_SETUP_FALSE_INPUTS)] && $::env(VIEW_SETUP_FALSE_INPUTS) ne ""} {
+  foreach corner {SS FF} {
+    lassign [corner_models $corner] early late
+    set pins 0
+    set arcs {}
+    set pin ""
+    set file [open $late]
+    while {[gets $file line] >= 0} {
+      if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> name]} {
+        set pin ""
+        foreach pattern $::env(VIEW_SETUP_FALSE_INPUTS) {
+          if {[string match $pattern $name]} {
+            set pin $name
+            incr pins
+          }
+        }
+      } elseif {$pin ne "" && [regexp {timing_type\s*:\s*(setup|recovery)_} $line]} {
+        lappend arcs $pin
+      }
+    }
+    close $file
+    verdict [expr {$pins > 0 && ![llength $arcs]}] [format "%s inputs untimed for setup in func (%s): %s" $corner \
+      $::env(VIEW_SETUP_FALSE_INPUTS) [expr {!$pins ? "no such pin in [file tail $late]" : [llength $arcs] ? \
+      "a setup arc in the late model at [sample $arcs]" : "no setup arc in the late model at $pins pins"}]]
   }
 }
 

@@ -120,6 +120,15 @@ proc macro_driven {pin} {
   return 0
 }
 
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
 set added 0
 set kept 0
 set endpoints {}
@@ -139,6 +148,21 @@ foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endp
   set inst [sta::sta_to_db_inst [$pin instance]]
   lassign [$inst getLocation] x y
   set name [get_full_name $pin]
+  # A level may put the buffer beside the driver of the endpoint's net where
+  # that driver stands farther off than ECO_HOLD_DRIVER_SIDE_UM: beside the
+  # endpoint, after a long wire, the buffer takes a slow edge and costs setup
+  # (top run 20: 169 ps at SS after 90 um on the register port's inputs).
+  if {[info exists ::env(ECO_HOLD_DRIVER_SIDE_UM)]} {
+    set driver [driver_of [sta::sta_to_db_net [$pin net]]]
+    if {$driver ne "" && ![[$driver getMaster] isBlock]} {
+      lassign [$driver getLocation] driver_x driver_y
+      if {abs($driver_x - $x) + abs($driver_y - $y) > $::env(ECO_HOLD_DRIVER_SIDE_UM) * $dbu} {
+        set x $driver_x
+        set y $driver_y
+        puts [format "ECO: %s gets its hold buffer beside its driver %s" $name [$driver getName]]
+      }
+    }
+  }
   insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -load_pins [get_pins $name] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name eco_hold_$added -net_name eco_hold_net_$added

@@ -75,17 +75,24 @@ override hist_engine_PDN_M8_WIDTH_UM := 0.85
 
 # PLACEMENT
 # Setup is repaired against ideal clocks before the tree, so that placement is
-# judged against the period. The register port's registers, its reset copies
-# and its read data stand in the north margin's rows beside its pins (x 6 to
-# 60 um), since in the band, 90 um south, the register port's 253 ps did not
-# hold the wire and the hold buffers after it (top run 20).
+# judged against the period. The register port's read side (read_data_q, the
+# acknowledge register, the pin gates and their four reset copies) stands in
+# the north margin's rows beside its pins (x 3 to 66 um), whose outputs are
+# the pins: in the band, 90 um south, the register port's 253 ps did not hold
+# that wire (top run 20). The input registers stay in the band beside the
+# write decode they drive: moved north, their own outputs drove the long wires
+# and read -1,293 ps before repair (top run 21).
 override hist_partition_PLACE_REPAIR_SETUP_MARGIN_PS := 10
 override hist_engine_PLACE_REPAIR_SETUP_MARGIN_PS := 10
 override hist_engine_PLACE_REGIONS := register_port {3.0 152.55 66.0 154.44} \
-  {u_register_file.write_q_reg u_register_file.address_q* u_register_file.write_data_q* u_register_file.request_q_reg \
-   u_register_file.ack_q_reg u_register_file.read_data_q* u_core_reset_sync.gen_port_copy.gen_copy?0?.port_q_reg \
+  {u_register_file.ack_q_reg u_register_file.read_data_q* u_core_reset_sync.gen_port_copy.gen_copy?0?.port_q_reg \
    u_core_reset_sync.gen_port_copy.gen_copy?1?.port_q_reg u_core_reset_sync.gen_port_copy.gen_copy?2?.port_q_reg \
    u_core_reset_sync.gen_port_copy.gen_copy?3?.port_q_reg port:reg_rdata* port:reg_ack}
+
+# The partition's outputs leave through BUFx4 in place of BUFx2: two merge
+# outputs of P3, routed round P2 through the east margin, reached 346 and
+# 418 ps of edge at the top (top run 20, limit 320).
+override hist_partition_PLACE_OUTPUT_PORT_BUFFER := BUFx4_ASAP7_75t_R
 
 # REPAIR
 # In the partition, slew is repaired to four fifths of the kit's limit: a
@@ -94,6 +101,12 @@ override hist_engine_PLACE_REGIONS := register_port {3.0 152.55 66.0 154.44} \
 # extraction took back at FF (from -7.0 ps at global route to -13.7 ps).
 override hist_partition_REPAIR_SLEW_MARGIN_PCT := 20
 override hist_partition_REPAIR_HOLD_MARGIN_PS := 10
+
+# ECO
+# A hold buffer whose endpoint stands over 30 um from its net's driver goes
+# beside the driver: after the register port's 90 um input wires, a BUFx2
+# beside the register took 169 ps at SS with a 130 ps edge (top run 20).
+override hist_engine_ECO_HOLD_DRIVER_SIDE_UM := 30
 
 # CLOCK TREE
 # Each SRAM's clock buffer stands under an M5 supply pair.
@@ -111,3 +124,4 @@ override hist_engine_CHECK_UTILISATION_CEILING_PCT := 64.8
 HANDOFF_TOP_DIR := $(BUILD_DIR)/hist_engine
 HANDOFF_RELEASE := 1.2
 HANDOFF_CORE_PERIOD_PS := 833
+HANDOFF_SETUP_FALSE_INPUTS := scan_in*

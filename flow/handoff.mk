@@ -18,6 +18,9 @@ handoff_level = $(1).gds:$(3)/6_final.gds $(1).lef:$(3)/$(1).lef \
 HANDOFF_TOP_DIR ?= $(BUILD_DIR)/eco
 HANDOFF_RELEASE ?= 1.1
 HANDOFF_CORE_PERIOD_PS ?= 1000
+# Inputs that the functional constraints leave untimed for setup, whose
+# models the view check requires to hold no setup arc.
+HANDOFF_SETUP_FALSE_INPUTS ?=
 
 # The sensor views that the project wrote, and the simulation models that the
 # netlists need: the sensor's, the package that sets its readings, and the
@@ -101,7 +104,7 @@ handoff_flat_libs = $(patsubst views/%,$(handoff_check_from)/%,$(call flat_libs,
 
 .PHONY: handoff-check
 handoff-check: $(if $(HANDOFF_CHECK_FROM),,handoff) checks/view_check.tcl
-	env VIEW_OUT=$(HANDOFF_CHECK_DIR) VIEW_STA=$(STA) VIEW_YOSYS=$(YOSYS) VIEW_CORE_PERIOD_PS=$(HANDOFF_CORE_PERIOD_PS) \
+	env VIEW_OUT=$(HANDOFF_CHECK_DIR) VIEW_STA=$(STA) VIEW_YOSYS=$(YOSYS) VIEW_CORE_PERIOD_PS=$(HANDOFF_CORE_PERIOD_PS) VIEW_SETUP_FALSE_INPUTS='$(HANDOFF_SETUP_FALSE_INPUTS)' \
 	  VIEW_TECH_LEF=$(KIT_TECH_LEF) VIEW_BLOCK_LEF=$(handoff_check_from)/hist_engine.lef \
 	  VIEW_LEFS='$(KIT_LEFS) $(hist_partition_MACRO_LEFS) $(filter $(KIT_DIR)/%,$(hist_engine_MACRO_LEFS)) $(handoff_check_from)/pm_sensor.lef $(handoff_check_from)/hist_partition.lef' \
 	  VIEW_MODELS='$(HANDOFF_CHECK_MODELS)' VIEW_LIBERTY='$(handoff_check_liberty)' \
