@@ -89,11 +89,6 @@ override hist_engine_PLACE_REGIONS := register_port {3.0 152.55 66.0 154.44} \
    u_core_reset_sync.gen_port_copy.gen_copy?1?.port_q_reg u_core_reset_sync.gen_port_copy.gen_copy?2?.port_q_reg \
    u_core_reset_sync.gen_port_copy.gen_copy?3?.port_q_reg port:reg_rdata* port:reg_ack}
 
-# The partition's outputs leave through BUFx4 in place of BUFx2: two merge
-# outputs of P3, routed round P2 through the east margin, reached 346 and
-# 418 ps of edge at the top (top run 20, limit 320).
-override hist_partition_PLACE_OUTPUT_PORT_BUFFER := BUFx4_ASAP7_75t_R
-
 # REPAIR
 # In the partition, slew is repaired to four fifths of the kit's limit: a
 # placement buffer driving 124 loads of a lane's forward select reached

@@ -14,15 +14,8 @@ set_routing_layers -signal $routing_layers -clock $routing_layers
 # the pin. The port budgets allow for it. The scan ports are still unused
 # here and get theirs when the chains are stitched. A level that buffers its
 # ports later leaves PLACE_PORT_BUFFER unset.
-# A level may give its outputs a stronger buffer (PLACE_OUTPUT_PORT_BUFFER),
-# for outputs whose wires at the parent are long.
 if {[info exists ::env(PLACE_PORT_BUFFER)]} {
-  if {[info exists ::env(PLACE_OUTPUT_PORT_BUFFER)]} {
-    buffer_ports -inputs -buffer_cell $::env(PLACE_PORT_BUFFER)
-    buffer_ports -outputs -buffer_cell $::env(PLACE_OUTPUT_PORT_BUFFER)
-  } else {
-    buffer_ports -inputs -outputs -buffer_cell $::env(PLACE_PORT_BUFFER)
-  }
+  buffer_ports -inputs -outputs -buffer_cell $::env(PLACE_PORT_BUFFER)
 }
 
 # GLOBAL PLACEMENT
