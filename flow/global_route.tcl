@@ -10,6 +10,13 @@ read_constraints [lindex $::env(TIMING_SDCS) 0]
 # whose resistance the flow estimated for it.
 set_routing_layers -signal $::env(ROUTE_SIGNAL_LAYERS) -clock $::env(ROUTE_CLOCK_LAYERS)
 set_global_routing_layer_adjustment $::env(ROUTE_SIGNAL_LAYERS) $::env(ROUTE_LAYER_ADJUSTMENT)
+# A level may set single layers apart (ROUTE_LAYER_ADJUSTMENTS, layer and
+# value pairs).
+if {[info exists ::env(ROUTE_LAYER_ADJUSTMENTS)]} {
+  foreach {layer value} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $value
+  }
+}
 
 # GLOBAL ROUTE
 global_route \

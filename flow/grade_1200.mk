@@ -75,17 +75,21 @@ override hist_engine_PDN_M8_WIDTH_UM := 0.85
 
 # PLACEMENT
 # Setup is repaired against ideal clocks before the tree, so that placement is
-# judged against the period. The register port's read side (read_data_q, the
-# acknowledge register, the pin gates and their four reset copies) stands in
-# the north margin's rows beside its pins (x 3 to 66 um), whose outputs are
-# the pins: in the band, 90 um south, the register port's 253 ps did not hold
-# that wire (top run 20). The input registers stay in the band beside the
-# write decode they drive: moved north, their own outputs drove the long wires
-# and read -1,293 ps before repair (top run 21).
+# judged against the period. The register port's registers, its pin gates and
+# their four reset copies stand in the band's top rows below its pins (pins at
+# x 54 to 62 um on the north edge, box x 40 to 76 um), the nearest rows to the
+# pins that the band has: 64 um of wire over P0 and P1 in place of the 90 to
+# 115 um that placement chose in top run 20, where the register port missed
+# by 97 ps. The north margin beside the pins (7 rows) cannot take them: with
+# the input registers there, their outputs drove the long wires to the write
+# decode (top run 21, -1,293 ps before repair); with the read side alone, its
+# local nets, next to 75 pins within 8 um, were routed through the band and
+# back (top run 22, reg_rdata[29] behind 21 repeaters, -319 ps after the tree).
 override hist_partition_PLACE_REPAIR_SETUP_MARGIN_PS := 10
 override hist_engine_PLACE_REPAIR_SETUP_MARGIN_PS := 10
-override hist_engine_PLACE_REGIONS := register_port {3.0 152.55 66.0 154.44} \
-  {u_register_file.ack_q_reg u_register_file.read_data_q* u_core_reset_sync.gen_port_copy.gen_copy?0?.port_q_reg \
+override hist_engine_PLACE_REGIONS := register_port {40.0 88.0 76.0 90.72} \
+  {u_register_file.write_q_reg u_register_file.address_q* u_register_file.write_data_q* u_register_file.request_q_reg \
+   u_register_file.ack_q_reg u_register_file.read_data_q* u_core_reset_sync.gen_port_copy.gen_copy?0?.port_q_reg \
    u_core_reset_sync.gen_port_copy.gen_copy?1?.port_q_reg u_core_reset_sync.gen_port_copy.gen_copy?2?.port_q_reg \
    u_core_reset_sync.gen_port_copy.gen_copy?3?.port_q_reg port:reg_rdata* port:reg_ack}
 
@@ -102,6 +106,15 @@ override hist_partition_REPAIR_HOLD_MARGIN_PS := 10
 # beside the driver: after the register port's 90 um input wires, a BUFx2
 # beside the register took 169 ps at SS with a 130 ps edge (top run 20).
 override hist_engine_ECO_HOLD_DRIVER_SIDE_UM := 30
+
+# ROUTING
+# The partition's merge pins lie on the south edge under lane 4's SRAM
+# (x 122.6 to 130.9 um), so its merge wires reach them over the SRAM on M4 and
+# M6. With the final budgets the first global route there overflowed by 111
+# (M4 26, M6 85, every one within that column) with a quarter of each layer
+# held back for detailed routing; with 15% held back on M4 and M6 it
+# overflowed by none (the same tree stage's database).
+override hist_partition_ROUTE_LAYER_ADJUSTMENTS := M4 0.15 M6 0.15
 
 # CLOCK TREE
 # Each SRAM's clock buffer stands under an M5 supply pair.
