@@ -87,7 +87,7 @@ override hist_engine_PDN_M8_WIDTH_UM := 0.85
 # back (top run 22, reg_rdata[29] behind 21 repeaters, -319 ps after the tree).
 override hist_partition_PLACE_REPAIR_SETUP_MARGIN_PS := 10
 override hist_engine_PLACE_REPAIR_SETUP_MARGIN_PS := 10
-override hist_engine_PLACE_REGIONS := register_port {40.0 88.0 76.0 90.72} \
+override hist_engine_PLACE_REGIONS := register_port {40.0 84.0 76.0 90.72} \
   {u_register_file.write_q_reg u_register_file.address_q* u_register_file.write_data_q* u_register_file.request_q_reg \
    u_register_file.ack_q_reg u_register_file.read_data_q* u_core_reset_sync.gen_port_copy.gen_copy?0?.port_q_reg \
    u_core_reset_sync.gen_port_copy.gen_copy?1?.port_q_reg u_core_reset_sync.gen_port_copy.gen_copy?2?.port_q_reg \
