@@ -59,6 +59,8 @@ grade_steps() {
   step grade_top_function signoff_step "$OUT/grade_top_function" run signoff/hist_engine_1200.toml \
     --only lock,design,bench,coverage,mutants -j 3 --out "$OUT/signoff_grade_top_function"
   step grade_partition_flow make GRADE=1200 hist_partition-place THREADS=3
+  step grade_partition_late_select env CHECK_DB=$dir/hist_partition/5_3_detail_place.odb \
+    openroad -exit -no_init -python checks/late_select_check.py
   step grade_partition_early signoff_step "$OUT/grade_partition_early" run signoff/hist_partition_1200.toml \
     --early $dir/hist_partition/5_3_detail_place.odb -j 3 --out "$OUT/signoff_grade_partition_early"
   step grade_top_synth make GRADE=1200 hist_engine-synth THREADS=3

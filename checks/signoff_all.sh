@@ -54,6 +54,8 @@ grade_steps() {
     CHECK_MAX_CHAIN_FLOPS="$grade_partition_lengths" openroad -exit -no_init -python checks/scan_check.py
   step grade_partition_scan_shift bash checks/scan_shift.sh $dir/hist_partition/6_final.v \
     $dir/hist_partition/5_2_scan_chains.txt $dir/hist_partition/scan_shift
+  step grade_partition_late_select env CHECK_DB=$dir/hist_partition/6_final.odb \
+    openroad -exit -no_init -python checks/late_select_check.py
   step grade_top_build $grade hist_engine-gds hist_engine-eco pm_sensor-views THREADS="$THREADS"
   step grade_top_signoff signoff_pass run signoff/hist_engine_1200.toml --release -j "$THREADS" \
     --out $dir/signoff/hist_engine

@@ -437,5 +437,9 @@ partition run 09 and top run 20 unless named otherwise.
    * - G22
      - No CI check that the AO22 select survives repair.
      - low
-     - Not added. Partition sign-off times the path on every release run.
-     - open
+     - ``checks/late_select_check.py`` requires the 27 AO22 cells, their
+       select and inverse on separate nets, each reached from
+       ``lit_out_ready`` through buffers and inverters only. It passed on
+       partition run 09's placed and final databases and failed on release
+       1.0's final partition, which has no such cells.
+     - CI (placed grade partition), ``make signoff`` (final grade partition)

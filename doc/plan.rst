@@ -1328,19 +1328,27 @@ Building and checking the grade
 Register port
 ~~~~~~~~~~~~~
 
-The register port's pins stand on the north edge over the register file,
-which lies in the band about 90 um south, across P0 and P1. At 1 GHz its
-registers in the band had 100 ps to spare. At 833 ps the port has 253 ps
-inside the block, and the first top (run 20) spent it on the wire from the
-north pins to the band and on hold buffers at the far end of that wire,
-which the register leaf's skew (45 ps early at SS, late at FF) needed:
-setup missed by 97 ps at SS. The grade therefore takes the registers that
-face the pins (``request_q``, ``write_q``, ``address_q``,
-``write_data_q``, ``ack_q`` and ``read_data_q``), the four register port
-reset copies and the gates and buffers at ``reg_rdata`` and ``reg_ack``
-into the north margin's rows beside their pins, each at the x of its pin.
-The long wire then lies inside register-to-register paths in the band's
-logic, which have a whole cycle.
+The register port's 75 pins stand on the north edge within 8 um (x 53.8 to
+61.5 um), over the register file, which lies in the band at least 64 um
+south, across P0 and P1. At 1 GHz its registers in the band had 100 ps to
+spare. At 833 ps the port has 253 ps inside the block, and the first top
+(run 20) spent it on the wire from the north pins to registers that
+placement had put at the band's west end, 90 to 115 um away, and on hold
+buffers at the far end of that wire: setup missed by 97 ps at SS.
+
+The north margin beside the pins has only seven rows. With the registers
+there (top run 21) the input registers' own outputs drove the long wires to
+the write decode and read -1,293 ps before repair; with the read side alone
+there (top run 22) its local nets, beside 75 pins within 8 um, were routed
+through the band and back, and ``reg_rdata[29]`` read -319 ps after the
+tree. The grade therefore takes the register port's registers
+(``request_q``, ``write_q``, ``address_q``, ``write_data_q``, ``ack_q`` and
+``read_data_q``), its four reset copies and the gates and buffers at
+``reg_rdata`` and ``reg_ack`` into a box in the band's top rows below the
+pins (x 40 to 76 um, y 84 to 90.7 um), each at the x of its pin, which
+shortens every pin's wire to the 64 um crossing over P0 and P1. The ECO puts
+a hold buffer whose endpoint stands over 30 um from its net's driver beside
+the driver, before the long wire rather than after it.
 
 Power grids
 ~~~~~~~~~~~
