@@ -93,6 +93,12 @@ override hist_engine_PLACE_REGIONS := register_port {40.0 84.0 76.0 90.72} \
    u_core_reset_sync.gen_port_copy.gen_copy?1?.port_q_reg u_core_reset_sync.gen_port_copy.gen_copy?2?.port_q_reg \
    u_core_reset_sync.gen_port_copy.gen_copy?3?.port_q_reg port:reg_rdata* port:reg_ack}
 
+# The partition's repairs leave at most 64 loads on a net: a placement buffer
+# (BUFx24) drove 123 loads of a lane's forward select, which the global route
+# estimate kept within four fifths of the slew limit and the extracted layout
+# read at 355 ps at FF (partition run 11, limit 320).
+override hist_partition_PLACE_MAX_FANOUT := 64
+
 # REPAIR
 # In the partition, slew is repaired to four fifths of the kit's limit: a
 # placement buffer driving 124 loads of a lane's forward select reached
@@ -119,6 +125,12 @@ override hist_partition_ROUTE_LAYER_ADJUSTMENTS := M4 0.15 M6 0.15
 # CLOCK TREE
 # Each SRAM's clock buffer stands under an M5 supply pair.
 override hist_partition_CTS_EARLY_BUFFER_ON_STRAP := 1
+# At the top, a leaf takes at most 24 stray registers, and strays without room
+# get leaves of their own: the register port's registers in the band's top
+# rows stand 16 to 22 um from the tree's leaf buffers, and the clean top
+# (top run 24) hung 106 of them on one leaf (239 ps of edge at SS).
+override hist_engine_CTS_STRAY_LEAF_MAX := 24
+override hist_engine_CTS_STRAY_BUFFER := BUFx8_ASAP7_75t_R
 
 # OWN CHECKS
 # The grade's ceiling on utilisation in the partition and the band east of

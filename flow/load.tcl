@@ -76,6 +76,12 @@ proc read_constraints {sdc} {
       set_case_analysis 0 $test_enable
     }
   }
+
+  # A level may bound the fanout that its repairs leave (PLACE_MAX_FANOUT),
+  # where a buffer's many loads read over the slew limit only once extracted.
+  if {[info exists ::env(PLACE_MAX_FANOUT)] && $::env(PLACE_MAX_FANOUT) ne ""} {
+    set_max_fanout $::env(PLACE_MAX_FANOUT) [current_design]
+  }
 }
 
 # ROW POINT

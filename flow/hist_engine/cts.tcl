@@ -218,8 +218,26 @@ foreach port $::env(CTS_CLOCK_PORTS) {
   }
 }
 
+# A level may bound the registers that a leaf takes this way
+# (CTS_STRAY_LEAF_MAX). Strays far from their buffer that find no leaf with
+# room get new leaves instead: each group of at most CTS_CLUSTER_SIZE, in
+# order of x, takes a buffer (CTS_STRAY_BUFFER) at its centre, driven from
+# the input of the buffer that drove them, in that buffer's place in time.
+# Without the bound, the grade's clean top (top run 24) hung 106 registers of
+# the register port on one leaf, whose edge read 239 ps at SS.
+set leaf_max [expr {[info exists ::env(CTS_STRAY_LEAF_MAX)] ? $::env(CTS_STRAY_LEAF_MAX) : 0}]
+proc leaf_registers {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_register [$iterm getInst]]} {
+      incr count
+    }
+  }
+  return $count
+}
 set far [expr {round(2 * $::env(CTS_CLUSTER_DIAMETER_UM) * $dbu)}]
 set moved 0
+set stray_leaves 0
 foreach root $roots {
   set nets [tree_nets $root]
   set leaves {}
@@ -248,25 +266,58 @@ foreach root $roots {
       }
     }
   }
+  set leftovers [dict create]
   foreach stray $strays {
     lassign $stray iterm net current
     set inst [$iterm getInst]
     set best ""
     foreach leaf $leaves {
+      if {$leaf eq $net || ($leaf_max && [leaf_registers $leaf] >= $leaf_max)} {
+        continue
+      }
       set candidate [distance $inst [driver_of $leaf]]
-      if {$leaf ne $net && ($best eq "" || $candidate < $best_distance)} {
+      if {$best eq "" || $candidate < $best_distance} {
         set best $leaf
         set best_distance $candidate
       }
     }
-    if {$best ne "" && $best_distance < $current} {
+    if {$best ne "" && $best_distance < $current && (!$leaf_max || $best_distance <= $far)} {
       $iterm connect $best
       incr moved
       puts "[$inst getName] moved from [$net getName] to [$best getName], [expr {$best_distance / $dbu}] um from its buffer"
+    } elseif {$leaf_max && $current ne "inf"} {
+      dict lappend leftovers [$net getName] $iterm
+    }
+  }
+  dict for {net_name iterms} $leftovers {
+    set source [[[driver_of [$block findNet $net_name]] findITerm A] getNet]
+    set iterms [lsort -command {apply {{a b} {expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}}}} $iterms]
+    for {set first 0} {$first < [llength $iterms]} {incr first $::env(CTS_CLUSTER_SIZE)} {
+      set group [lrange $iterms $first [expr {$first + $::env(CTS_CLUSTER_SIZE) - 1}]]
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $group {
+        lassign [$iterm getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set name stray_leaf_$stray_leaves
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_STRAY_BUFFER)] $name]
+      set buffer_net [odb::dbNet_create $block ${name}_net]
+      $buffer_net setSigType CLOCK
+      [$buffer findITerm A] connect $source
+      [$buffer findITerm Y] connect $buffer_net
+      foreach iterm $group {
+        $iterm connect $buffer_net
+      }
+      $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      puts "$name takes [llength $group] registers from $net_name"
+      incr stray_leaves
     }
   }
 }
-puts "$moved stray registers moved to their nearest register leaf"
+puts "$moved stray registers moved to their nearest register leaf, $stray_leaves new leaves for the rest"
 
 # CLOCK GATES OFF THE LEAVES
 # A clock gate that the tree builder hangs on a branch or on the partitions'

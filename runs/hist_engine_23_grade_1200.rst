@@ -1,0 +1,84 @@
+hist_engine runs 22 and 23: the register port beside its pins, then below them
+==============================================================================
+
+Two development tops of the 1,200 MHz grade, the third and fourth attempts at
+the register port, built in ``build/grade_1200_p4`` on partition run 09's
+final views (held with ``make -o``), with 8 threads. Both placed the
+register port's cells in a box of rows after global placement
+(``PLACE_REGIONS``), and both ran with the ECO's new rule that a hold buffer
+whose endpoint stands over 30 um from its net's driver goes beside the
+driver (``ECO_HOLD_DRIVER_SIDE_UM``).
+
+Run 22: the read side in the north margin
+-----------------------------------------
+
+Commit 74d510b: ``read_data_q``, ``ack_q``, the four register port reset
+copies and the gates and buffers at ``reg_rdata`` and ``reg_ack`` moved into
+the north margin beside the pins (x 3 to 66 um, seven rows); the input
+registers stayed in the band, so that their outputs, which drive the write
+decode, were not the long wires (run 21's cause).
+
+.. code-block:: text
+
+   worst slack max 5.8   (placement, ideal clocks)
+   STAGE 6_1_cts_routed_before_repair: SS setup -587.2 tns -20586.9 hold -176.8
+   STAGE 6_1_cts: SS setup -319.2 tns -1211.1 hold 27.7; FF setup -89.2 tns -131.3 hold 15.1
+   STAGE 6_2_global_route: SS setup -1059.0 tns -9206.1 hold -5.1; FF setup -535.2 tns -1220.9 hold -8.5
+
+The 75 register port pins stand within 8 um (x 53.8 to 61.5 um), and the
+moved registers were placed at x 55 to 70 um in the seven rows beside them,
+with 290 cells in the margin between x 45 and 75 um. Their local nets were
+routed through the band and back: ``read_data_q[29]`` stands 6 um from its
+pin gate, yet after the tree stage's repair its output passed 21 repeaters,
+one of them at (38.7, 90.2) um in the band, before the gate (-319 ps). The
+routed estimate also gave those registers up to 757 ps of clock latency
+against a mean of 459 ps. Run 22 was stopped at the start of detailed
+routing.
+
+Run 23: the register port in the band's top rows
+------------------------------------------------
+
+Commits d777925 and 64ff55b: every register port register, the four reset
+copies and the pin gates moved to the band's top rows below the pins, each
+at the x of its pin (box x 40 to 76 um; first y 88 to 90.72 um, then y 84 to
+90.72 um). That shortens every pin's wire to the 64 um crossing over P0 and
+P1, against 90 to 115 um in run 20, where placement had put the register
+file at the band's west end.
+
+With the box in rows 88 to 90.7 um (run 23a), the tree stage read +9.1 ps
+and the global route -6.2 ps at ``reg_rdata[7]``, whose reset copy stood on
+a leaf that the stray-register step had loaded with 35 registers (104.8 ps
+of edge before sizing, 91 ps at the copy's clock pin at global route). The
+box was made taller (y 84 um) and the run restarted from placement:
+
+.. code-block:: text
+
+   worst slack max 8.7   (placement, ideal clocks)
+   STAGE 6_1_cts: SS setup 0.8 tns 0.0 hold 22.0; FF setup 88.4 tns 0.0 hold 10.4
+   STAGE 6_2_global_route: SS setup -99.1 tns -99.1 hold -0.5; FF setup 36.8 tns 0.0 hold 3.1
+   STAGE 6_4_fill_extracted: SS setup -67.4 tns -67.4 hold -6.9; FF setup 57.1 tns 0.0 hold 1.7
+   ECO: merge_data[47] at 385.5 ps gets eco_slew_0
+   ECO: merge_data[229] at 336.1 ps gets eco_slew_1
+   ECO: 66 hold buffers, 4 endpoints on macro-driven nets kept
+   RUN23_FINAL
+
+At the global route every register port output met (+6.0 ps at worst) and
+one input missed: ``reg_addr[5]``'s wire from its port buffer to
+``address_q[5]`` was routed through the west margin on M2 to M4 (guides
+from x 0.6 um, no M7), 39 fF behind a BUFx4, -99.1 ps. Its routed length
+was about 200 um against 64 um straight. Release 1.0's top, as run 18 rebuilt
+it, routed the same two inputs over 186 um (``reg_addr[5]``) and 206 um
+(``reg_wdata[6]``) from their port buffers, which the 1 GHz budget absorbed.
+
+The ECO put 13 of its 66 hold buffers beside their drivers at the pins'
+side of the register port's wires, as intended. Two merge outputs of P0 and
+P3 again read over 320 ps before the ECO. In run 20's final layout the two
+such nets ran from P3's pins east along the channel between P3 and P2 on M4
+and back west along the band's bottom on M2, about 208 um with no M7, while
+release 1.1's top routed all 158 merge nets of P0 and P3 over the
+partitions on M7 (131 um at most). The channel above P3's merge pins holds
+only M7 and M8 supply straps and their vias; a VSS strap of the grade's
+2.7 um M7 grid stands over ``merge_data[46]``'s pin, so its via stack must
+jog on M6 in the 3.2 um channel.
+
+RUN23_AFTER
