@@ -360,10 +360,13 @@ partition run 09 and top run 20 unless named otherwise.
    * - G9
      - Register port inputs: setup at SS against hold buffers at FF.
      - medium
-     - Top run 20 missed setup by 97 ps there. The port's registers and pin
-       gates now stand in the north margin beside the pins (plan, Release
-       1.2, Register port).
-     - top sign-off ``slack`` at SS and FF (open after top run 20)
+     - Top run 20 missed setup by 97 ps there. In the north margin beside
+       the pins the registers' own nets detoured (top runs 21 and 22); they
+       now stand in the band's top rows below the pins, the ECO puts hold
+       buffers on long wires beside their drivers, and a tree leaf takes at
+       most 24 stray registers (plan, Release 1.2, Register port and Clock
+       trees). Top run 25's global route met +3.7 ps at SS.
+     - top sign-off ``slack`` at SS and FF (release run)
    * - G10
      - ``block_count``'s increment and the merge adder's first-word flag.
      - low

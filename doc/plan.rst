@@ -1300,6 +1300,12 @@ period:
 - Partition insertion about 290 to 320 ps at SS, with the lane memories'
   clock pins 40 ps early. The top serves each partition pin early by that
   insertion, as the partition's timing view gives it.
+- The tree builder puts the leaf buffers of the band's west half on rows
+  near y = 68 um, 16 to 22 um from the register port's box, so the stray
+  step, which moves a register whose leaf buffer stands over 32 um away to
+  the nearest leaf, finds most of the box's registers. In the grade it
+  gives a leaf at most 24 strays, and the rest get leaves of their own: one
+  leaf had taken 106 of them, with a 239 ps edge (top run 24).
 
 Building and checking the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1317,6 +1323,12 @@ Building and checking the grade
   gates, OCV and uncertainty in, repaired against ideal clocks, within 5%
   of 833 ps at both levels before the tree. The flow after it is release
   1.0's, with the same scripted ECO on the routed database.
+- The partition's merge pins lie under lane 4's SRAM, where its merge wires
+  cross on M4 and M6, and its global route holds back 15% of those two
+  layers in place of 25% (111 overflows there, none with it; partition run
+  10). Its repairs leave at most 64 loads a net: a placement buffer with 123
+  loads met the slew limit in the estimates and read 355 ps at FF once
+  extracted (partition run 11).
 - Every own check runs on the grade's final databases as on release 1.0's,
   with the grade's SDCs and chain lengths: 875 flops on each partition chain
   and 1,055, 1,055 and 34 at the top (the copy of the reset is not scanned,

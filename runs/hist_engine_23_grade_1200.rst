@@ -1,5 +1,5 @@
-hist_engine runs 22 and 23: the register port beside its pins, then below them
-==============================================================================
+hist_engine runs 22 to 25: the register port beside its pins, then below them
+=============================================================================
 
 Two development tops of the 1,200 MHz grade, the third and fourth attempts at
 the register port, built in ``build/grade_1200_p4`` on partition run 09's
@@ -81,4 +81,51 @@ only M7 and M8 supply straps and their vias; a VSS strap of the grade's
 2.7 um M7 grid stands over ``merge_data[46]``'s pin, so its via stack must
 jog on M6 in the 3.2 um channel.
 
-RUN23_AFTER
+Run 24: the first clean release run, stopped
+--------------------------------------------
+
+One clean ``make signoff`` from a fresh clone at 64ff55b, with ``build/``
+linked to an empty folder and an empty ``HOME``, started at 05:28. Its grade
+partition (partition run 11) failed sign-off on one net's slew (record of
+partition runs 10 to 12). Its grade top, on that partition's views, read:
+
+.. code-block:: text
+
+   worst slack max 4.2   (placement, ideal clocks)
+   STAGE 6_1_cts: SS setup -21.8 tns -425.0 hold -4.1; FF setup 91.5 tns 0.0 hold -7.8
+   STAGE 6_2_global_route: SS setup -62.1 tns -861.3 hold -61.4; FF setup 52.4 tns 0.0 hold -63.1
+
+``read_data_q[13]``'s clock pin had a 239 ps edge at SS and its
+clock-to-output took 149 ps: the stray-register step, which moves a register
+whose leaf buffer stands over 32 um away to the nearest leaf, had hung 106
+registers of the register port's box on ``clknet_leaf_9``, one BUFx16f. The
+tree builder puts every leaf buffer of that part of the band on rows near
+y = 68 um, 16 to 22 um from the box, so most of the box's registers were
+strays and all chose the same nearest leaf.
+
+Run 24 was stopped at 07:05, with release 1.0's top in its ECO and the
+grade's top in detailed routing, so that a second release run could start
+with the two fixes below; its release 1.0 and 1.1 levels had not reached
+sign-off.
+
+Run 25: a bound on the leaves that strays join
+----------------------------------------------
+
+Commit cbfd3df: a leaf takes at most 24 stray registers
+(``CTS_STRAY_LEAF_MAX``), and strays that find no leaf with room within
+32 um get new leaves, at most 12 registers each, driven from the input of
+the buffer that drove them. Development run in ``build/grade_1200_p5`` from
+run 24's placed top and run 24's partition views, 8 threads:
+
+.. code-block:: text
+
+   82 stray registers moved to their nearest register leaf, 0 new leaves for the rest
+   STAGE 6_1_cts: SS setup -17.2 tns -76.0 hold 27.4; FF setup 102.9 tns 0.0 hold 12.6
+   STAGE 6_2_global_route: SS setup 3.7 tns 0.0 hold 15.7; FF setup 116.1 tns 0.0 hold 6.7
+   RUN25_FINAL
+
+At the global route every path met at SS and FF, the register port's
+inputs with +3.7 ps at worst (``address_q[5]``), for the first time in the
+grade.
+
+RUN25_AFTER

@@ -1,5 +1,5 @@
-hist_partition run 10: the grade's partition with its final budgets
-===================================================================
+hist_partition runs 10 to 12: the grade's partition with its final budgets
+==========================================================================
 
 The grade's partition built from its synthesis with the final port budgets
 (partition run 09's layout had been made with the earlier ones), in a folder
@@ -45,3 +45,36 @@ swaps closed them.
 The release run (partition run 11) builds the same commit's partition with
 6 threads; its first stages gave the same figures as this run's. No sign-off
 was run on this database: the release run's sign-off judges the same build.
+
+Partition run 11: the first clean release run's partition
+---------------------------------------------------------
+
+The first clean ``make signoff`` from a fresh clone at 64ff55b (top run 24)
+built the grade's partition with 6 threads. Its stages gave run 10's figures
+to the tenth of a picosecond, and sign-off failed one check:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed
+        fail slew/func/SS: 12 pins over; worst _13686_/A 0.3225 ns (at most 0.32)
+        fail slew/func/TT: 24 pins over; worst _13686_/A 0.331 ns (at most 0.32)
+        fail slew/func/FF: 45 pins over; worst _13686_/A 0.3551 ns (at most 0.32)
+   figures: ... setup_slack_ns=0.002109 hold_slack_ns=0.01009 ... power_mw=70.114
+   SIGNOFF FAIL hist_partition_1200 (not signed off): 28 passed; failed: electrical
+
+Every pin over the limit is a load of one net: ``place1390``, a BUFx24 that
+global placement's timing-driven repair put on a lane's forward select,
+drives 123 loads over 11 x 13 um (another such net, ``net1419``, also has
+123). The flow's own report on the extracted layout shows the same 355 ps at
+FF; its global route estimate, repaired to four fifths of the limit, had
+not, and the ECO's repair on the extracted wires found only three other
+nets. Partition run 08 had met the same class of net (331 ps at FF) and the
+slew margin had closed it then; with the final budgets it did not.
+
+The grade's partition now bounds the fanout that its repairs leave at 64
+(``PLACE_MAX_FANOUT``, set as ``set_max_fanout`` wherever the flow reads the
+constraints). Partition run 12, a development run of that in
+``build/grade_1200_p4part`` with 5 threads, reached its global route with no
+net over 64 loads and met setup +6.8 ps and hold +10.1 ps at FF there; it was
+stopped in detailed routing when the second release run (partition run 13)
+started, which builds the same partition.
