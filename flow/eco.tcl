@@ -152,18 +152,35 @@ foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endp
   # that driver stands farther off than ECO_HOLD_DRIVER_SIDE_UM: beside the
   # endpoint, after a long wire, the buffer takes a slow edge and costs setup
   # (top run 20: 169 ps at SS after 90 um on the register port's inputs).
+  # There it drives the long wire, so it is the level's buffer for long wires
+  # (ECO_SLEW_BUFFER): a BUFx2 there left a 418 ps edge at the register and
+  # -171 ps of setup (top run 23).
+  set master $::env(ECO_HOLD_BUFFER)
   if {[info exists ::env(ECO_HOLD_DRIVER_SIDE_UM)]} {
     set driver [driver_of [sta::sta_to_db_net [$pin net]]]
     if {$driver ne "" && ![[$driver getMaster] isBlock]} {
       lassign [$driver getLocation] driver_x driver_y
       if {abs($driver_x - $x) + abs($driver_y - $y) > $::env(ECO_HOLD_DRIVER_SIDE_UM) * $dbu} {
+        # Such an endpoint that meets hold keeps its net where its setup
+        # slack is under the level's setup margin, which the buffer's stage
+        # would take.
+        # get_property gives the user's unit, ps.
+        set setup_slack [get_property [get_pins $name] slack_max]
+        if {[$path_end slack] >= 0 && [string is double -strict $setup_slack]
+            && $setup_slack < $::env(REPAIR_SETUP_MARGIN_PS)} {
+          puts [format "ECO: %s keeps its long wire at %.1f ps of hold slack, %.1f ps of setup slack" $name \
+            [expr {[$path_end slack] * 1e12}] $setup_slack]
+          incr kept
+          continue
+        }
         set x $driver_x
         set y $driver_y
+        set master $::env(ECO_SLEW_BUFFER)
         puts [format "ECO: %s gets its hold buffer beside its driver %s" $name [$driver getName]]
       }
     }
   }
-  insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -load_pins [get_pins $name] \
+  insert_buffer -buffer_cell $master -load_pins [get_pins $name] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name eco_hold_$added -net_name eco_hold_net_$added
   incr added
