@@ -60,7 +60,7 @@ box was made taller (y 84 um) and the run restarted from placement:
    ECO: merge_data[47] at 385.5 ps gets eco_slew_0
    ECO: merge_data[229] at 336.1 ps gets eco_slew_1
    ECO: 66 hold buffers, 4 endpoints on macro-driven nets kept
-   RUN23_FINAL
+   STAGE 6_final_extracted: SS setup -171.1 tns -867.2 hold 17.8; FF setup 14.2 tns 0.0 hold 12.1; cells 16110 SLVT 1.9%
 
 At the global route every register port output met (+6.0 ps at worst) and
 one input missed: ``reg_addr[5]``'s wire from its port buffer to
@@ -71,8 +71,21 @@ it, routed the same two inputs over 186 um (``reg_addr[5]``) and 206 um
 (``reg_wdata[6]``) from their port buffers, which the 1 GHz budget absorbed.
 
 The ECO put 13 of its 66 hold buffers beside their drivers at the pins'
-side of the register port's wires, as intended. Two merge outputs of P0 and
-P3 again read over 320 ps before the ECO. In run 20's final layout the two
+side of the register port's wires, and that made the final miss: each was a
+BUFx2 (the level's hold buffer), which then drove the whole 64 um wire
+(337 ps at its own output, up to 418 ps at ``write_data_q[10]``), and the
+register port's inputs went from +91 to +100 ps of setup before the ECO to
+-171.1 ps after it (``write_data_q[9]``). The endpoints that took them had
+-6.9 to +7.6 ps of hold before the ECO. The ECO now uses the level's buffer
+for long wires there (BUFx4), and leaves such an endpoint that meets hold
+alone while its setup slack is under the setup margin (b13658e); the release
+run 26 was started before that change and has the BUFx2 rule.
+
+Two merge outputs of P0 and P3 again read over 320 ps before the ECO
+(``merge_data[47]`` and ``merge_data[229]``, routed 182 and 225 um, of
+which only 3.5 and 32 um on M7); after the ECO's slew buffers and reroute
+no merge output read over the limit in the flow's final report. In run 20's
+final layout the two
 such nets ran from P3's pins east along the channel between P3 and P2 on M4
 and back west along the band's bottom on M2, about 208 um with no M7, while
 release 1.1's top routed all 158 merge nets of P0 and P3 over the
