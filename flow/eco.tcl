@@ -131,23 +131,30 @@ proc driver_of {net} {
 
 set added 0
 set kept 0
+# The endpoints and their hold slacks are read before any buffer goes in: a
+# query that times the changed netlist frees the paths that
+# find_timing_paths returned (a crash in top run 25).
 set endpoints {}
+set candidates {}
 foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
     -slack_max $::env(REPAIR_HOLD_MARGIN_PS)] {
-  set pin [$path_end pin]
-  if {[get_full_name $pin] in $endpoints} {
+  set name [get_full_name [$path_end pin]]
+  if {$name in $endpoints} {
     continue
   }
-  lappend endpoints [get_full_name $pin]
-  if {[info exists ::env(ECO_KEEP_MACRO_NETS)] && [$path_end slack] >= 0 && [macro_driven $pin]} {
-    puts [format "ECO: %s keeps its macro-driven net at %.1f ps of hold slack" [get_full_name $pin] \
-      [expr {[$path_end slack] * 1e12}]]
+  lappend endpoints $name
+  lappend candidates [list $name [$path_end slack]]
+}
+foreach candidate $candidates {
+  lassign $candidate name hold_slack
+  set pin [get_pins $name]
+  if {[info exists ::env(ECO_KEEP_MACRO_NETS)] && $hold_slack >= 0 && [macro_driven $pin]} {
+    puts [format "ECO: %s keeps its macro-driven net at %.1f ps of hold slack" $name [expr {$hold_slack * 1e12}]]
     incr kept
     continue
   }
   set inst [sta::sta_to_db_inst [$pin instance]]
   lassign [$inst getLocation] x y
-  set name [get_full_name $pin]
   # A level may put the buffer beside the driver of the endpoint's net where
   # that driver stands farther off than ECO_HOLD_DRIVER_SIDE_UM: beside the
   # endpoint, after a long wire, the buffer takes a slow edge and costs setup
@@ -166,10 +173,10 @@ foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endp
         # would take.
         # get_property gives the user's unit, ps.
         set setup_slack [get_property [get_pins $name] slack_max]
-        if {[$path_end slack] >= 0 && [string is double -strict $setup_slack]
+        if {$hold_slack >= 0 && [string is double -strict $setup_slack]
             && $setup_slack < $::env(REPAIR_SETUP_MARGIN_PS)} {
           puts [format "ECO: %s keeps its long wire at %.1f ps of hold slack, %.1f ps of setup slack" $name \
-            [expr {[$path_end slack] * 1e12}] $setup_slack]
+            [expr {$hold_slack * 1e12}] $setup_slack]
           incr kept
           continue
         }
@@ -185,7 +192,7 @@ foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endp
     -buffer_name eco_hold_$added -net_name eco_hold_net_$added
   incr added
 }
-puts "ECO: $added hold buffers, $kept endpoints on macro-driven nets kept"
+puts "ECO: $added hold buffers, $kept endpoints kept as routed"
 
 # LEGALISATION
 # Cells that stand already are locked, so that only the new and the resized

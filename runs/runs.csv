@@ -30,3 +30,9 @@ hist_partition,09,5ff4c34,signoff,3.7,0,10.3,0,0,6260.8,1200 MHz grade; tile wid
 hist_engine,19,c01025e,detail_route,-86.9,-426.8,-45.4,,,33760,1200 MHz grade development top on partition run 08's views (0.86 um too wide) and before on interim views (1449 ps of insertion, 264 delay buffers); stopped; see run 20's record
 hist_engine,20,5ff4c34,signoff,-97.4,-667.5,-3.2,146,,33634,1200 MHz grade first top on partition run 09; placed +10.4 ps ideal; CTS -1.2 ps; ECO hold buffers after the register port's 90 um wire left setup -97 ps at SS; slew 418 ps on two merge outputs; leaf 60.2 ps at TT; drop 0.86%/0.87% of 1.25%; floorplan scan SLVT pass; view check 79 of 82
 hist_engine,21,7272328,cts,-1293.0,-90259.4,-12.5,,,33634,1200 MHz grade second top: register port registers and pin gates moved to the north margin; placed -4.5 ps ideal (+175 ps on the register inputs); routed estimate -1293 ps on the moved registers' own long wires; repair stopped on RSZ-0074; see run 20's record
+hist_partition,10,d777925,final,2.1,0,10.1,0,0,6260.8,1200 MHz grade partition with the final budgets (development); first global route overflowed by 111 over lane 4's SRAM; M4 and M6 reserve 15%; final flow figures; no sign-off run on it
+hist_engine,22,74d510b,global_route,-1059.0,-9206.1,-5.1,,,33634,1200 MHz grade: register port read side in the north margin; local nets routed through the band and back (reg_rdata[29] behind 21 repeaters); stopped at detailed routing
+hist_engine,23,64ff55b,final,-171.1,-867.2,12.1,,,33634,1200 MHz grade: register port in the band's top rows below the pins; global route -99.1 (one input detoured through the west margin); ECO's BUFx2 hold buffers beside the input drivers left -171 ps; flow figures; no sign-off run
+hist_partition,11,64ff55b,signoff,2.1,0,10.1,0,0,6260.8,first clean release run (top run 24); SIGNOFF FAIL hist_partition_1200 on electrical only: one 123-load net 355 ps at FF; 28 passed
+hist_engine,24,64ff55b,global_route,-62.1,-861.3,-63.1,,,33634,first clean release run stopped at 07:05 with the grade top in detailed routing; 106 register port registers on one leaf (239 ps edge); release 1.0 and 1.1 levels had not reached sign-off
+hist_partition,12,cbfd3df,global_route,6.8,0,10.1,0,,6260.8,1200 MHz grade partition with at most 64 loads a net (development); stopped in detailed routing when release run 26 started
