@@ -250,10 +250,34 @@ proc violation_nets {report} {
   return $nets
 }
 
+# The router can stop with DRT-1231 on a pin that lost its access point,
+# on a net that the ECO did not touch (top run 25's ECO, at a merge
+# register's scan input). That net loses its wire too and the route starts
+# again, up to four times.
+proc detailed_route_retrying {args} {
+  for {set attempt 1} {$attempt <= 5} {incr attempt} {
+    if {![catch {tee -variable output [list detailed_route {*}$args]} message]} {
+      return
+    }
+    if {$attempt == 5 || ![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $output -> inst_name pin_name]} {
+      error $message
+    }
+    set inst [[ord::get_db_block] findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error $message
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "ECO: $inst_name/$pin_name has no access point; [$net getName] loses its wire and the route starts again"
+  }
+}
+
 if {[llength $changed]} {
   set_thread_count $::env(ROUTE_THREADS)
   set drc_report $level_dir/reports/6_5_route_drc.rpt
-  detailed_route -output_drc $drc_report -droute_end_iter 16 -verbose 1
+  detailed_route_retrying -output_drc $drc_report -droute_end_iter 16 -verbose 1
   for {set round 1} {$round <= 2} {incr round} {
     set stuck [violation_nets $drc_report]
     if {![llength $stuck]} {
@@ -266,7 +290,7 @@ if {[llength $changed]} {
         odb::dbWire_destroy $wire
       }
     }
-    detailed_route -output_drc $drc_report -droute_end_iter 16 -verbose 1
+    detailed_route_retrying -output_drc $drc_report -droute_end_iter 16 -verbose 1
   }
   check_antennas -report_file $level_dir/reports/6_5_antenna.rpt
 }
