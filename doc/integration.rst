@@ -745,12 +745,16 @@ their own. What the chip sees change between the grades:
      - 1.02% VDD, 0.97% VSS of its 1.25% (partition run 09)
    * - Top drop
      - 1.35% VDD, 1.09% VSS of its 1.5%
-     - 0.86% VDD, 0.87% VSS of its 1.25% (top run 20), with M7 and M8 supply
-       pairs every 2.7 um
+     - 1.12% VDD, 1.27% VSS of its 1.25% (top run 26), with M7 and M8 supply
+       pairs every 2.7 um; VSS is over its share (top run 20's 0.86% and
+       0.87% left the partitions' power out)
 
-The grade is not signed off yet: its first top (run 20) misses setup on the
-register port's inputs and two edges (see the plan, Release 1.2, and
-``signoff/pending``), so no release 1.2 views have been handed over.
+The grade is not signed off: in its release run (top run 26) the partition
+passed sign-off, and the top missed setup on the register port's inputs
+after its ECO, one edge there and the VSS drop (see the plan, Release 1.2,
+and ``signoff/pending``). ``make handoff`` writes the grade's views from
+that top into ``build/handoff/grade_1200`` for early integration only; they
+are not release 1.2.
 
 Open items
 ----------

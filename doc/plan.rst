@@ -1404,10 +1404,13 @@ command's power corner (TT). The partition fits with little margin and the top d
   twice as many straps block about as many tracks as before (about 970 of
   3,403 across the die), and global routing of the grade shows whether the
   merge buses still fit over P0's and P3's pins.
-- Measured by the sign-off command on the grade's first runs: the partition
-  1.02% (VDD) and 0.97% (VSS) (partition run 09), the top 0.86% and 0.87%
-  (top run 20), where the bank SRAMs are now the worst nodes. The top's
-  merge buses routed over the partitions.
+- Measured by the sign-off command: the partition 1.02% (VDD) and 0.97%
+  (VSS) (partition run 09). Top run 20 read 0.86% and 0.87% at the bank
+  SRAMs, but its sign-off counted the partitions with no power (none of the
+  grade's partition runs had been recorded yet: 37 mW for the whole block).
+  With the four partitions at their recorded 70.1 mW, the release run read
+  1.12% (VDD) and 1.27% (VSS) at ``u_partition_3`` (top run 26): the top's
+  VSS grid misses its 1.25% by 0.02 points and is open.
 
 Floorplan
 ~~~~~~~~~

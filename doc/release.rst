@@ -23,6 +23,15 @@ records only, until the next release.
      - top run 16
      - the block as specified
 
+Release 1.2, the 1,200 MHz grade, is not released. Its second release run
+(top run 26, cbfd3df, ``runs/hist_engine_26_release_run.rst``) rebuilt
+releases 1.0 and 1.1 with the netlists and DEF of runs 16 and 18 and gave
+SIGNOFF PASS with ``--release`` at the grade's partition; the grade's top
+missed setup after its ECO, one edge and the VSS drop (``signoff/pending``).
+Its build and checks are in the plan's section Release 1.2 and in the
+README; a release section follows once one clean run signs off all five
+configurations.
+
 Building a release again
 ------------------------
 

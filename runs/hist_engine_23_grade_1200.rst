@@ -135,10 +135,20 @@ run 24's placed top and run 24's partition views, 8 threads:
    82 stray registers moved to their nearest register leaf, 0 new leaves for the rest
    STAGE 6_1_cts: SS setup -17.2 tns -76.0 hold 27.4; FF setup 102.9 tns 0.0 hold 12.6
    STAGE 6_2_global_route: SS setup 3.7 tns 0.0 hold 15.7; FF setup 116.1 tns 0.0 hold 6.7
-   RUN25_FINAL
 
 At the global route every path met at SS and FF, the register port's
 inputs with +3.7 ps at worst (``address_q[5]``), for the first time in the
 grade.
 
-RUN25_AFTER
+Run 25's ECO did not finish. Its first start, with b13658e's setup guard,
+crashed inside OpenSTA (signal 11 in ``sta::Path::minMax``): the guard's
+setup query timed the netlist after the first hold buffer and freed the
+paths that the hold loop still held. The loop now reads every endpoint and
+its hold slack first (84cf9c8). The second start stopped in its detailed
+route with DRT-1231 (``u_merge_adder.input_data_q[186]_reg/SI`` without an
+access point, a net that the ECO had not touched), the tool's trap that the
+sign-off command's notes describe; the ECO now takes such a net's wire away
+too and routes again, up to four times (e0c0a88). The third start was
+stopped at 08:37 for run 27, which runs the corrected ECO on the release
+run's own grade top (top run 26 before its ECO), which had met timing
+better than run 25's before the ECO (+3.9 against -16.3 ps at SS).

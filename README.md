@@ -60,20 +60,25 @@ column gives release 1.0's figure (top run 16) where it differs.
 | Hand-off views | model within 5 ps of flat timing | early and late model per corner; 70 of 70 items, worst error 4.9 ps (`make handoff-check`) | late models only, 52 of 52 items |
 | Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS with `--release` at `hist_partition`, `hist_engine` (release 1.0's top) and `hist_engine_eco` (the ECO) | both levels |
 
-**Release 1.2, a 1,200 MHz speed grade of release 1.1, is being built and
-is not signed off.** It is release 1.1's function at 833 ps in the same slot,
-built by `make GRADE=1200` in `build/grade_1200` from a patch on a copy of
-the sources (`grade/1200.patch`) and signed off by
-`signoff/hist_partition_1200.toml` and `signoff/hist_engine_1200.toml`. The
-plan's section Release 1.2 derives it. In development runs (not clean
-runs), the grade's partition gives SIGNOFF PASS at 833 ps (partition run 09:
-setup +3.7 ps at SS, hold +10.3 ps at FF, drop 1.02% of its 1.25%), and the
-first top (run 20) meets the drop (0.86% of its 1.25%), the floorplan, scan
-and SLVT checks but misses setup by 97 ps on the register port's inputs,
-which run 90 um from the north pins to the registers in the band, and two
-merge outputs' edges and one clock leaf's edge (`signoff/pending`,
-`runs/hist_engine_20_grade_1200.rst`). The next top moves the register
-port's registers beside the pins; release 1.2 is then one clean run.
+**Release 1.2, a 1,200 MHz speed grade of release 1.1, is not signed off.**
+It is release 1.1's function at 833 ps in the same slot, built by
+`make GRADE=1200` in `build/grade_1200` from a patch on a copy of the
+sources (`grade/1200.patch`) and signed off by
+`signoff/hist_partition_1200.toml` and `signoff/hist_engine_1200.toml`; the
+plan's section Release 1.2 derives it. In the second clean release run (top
+run 26, commit cbfd3df, `runs/hist_engine_26_release_run.rst`) the grade's
+partition gave SIGNOFF PASS with `--release` (setup +6.4 ps at SS, hold
++8.9 ps at FF, 70.1 mW), and release 1.0's partition and top came out with
+the netlists and DEF of runs 16 and 18. The grade's top met 833 ps before
+its ECO (setup +3.9 ps at SS, hold -0.8 ps at SS and +4.3 ps at FF on the
+extracted layout) and missed after it (-208 ps at SS): the ECO put BUFx2
+hold buffers beside the register port's input drivers, which then drove the
+64 um wires. The ECO now uses the level's long-wire buffer there and leaves
+an endpoint that meets hold alone when its setup is short (b13658e); that
+fix is not yet in a clean run. The top's VSS drop also reads 1.27% of its
+1.25% now that sign-off counts the partitions' power. The grade's misses stand in
+`signoff/pending` with their causes, and its hand-off views come from run
+26's top.
 
 Open items, none of which misses a bar (details in `doc/release.rst` and the
 integration notes):
