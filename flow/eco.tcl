@@ -155,35 +155,27 @@ foreach candidate $candidates {
   }
   set inst [sta::sta_to_db_inst [$pin instance]]
   lassign [$inst getLocation] x y
-  # A level may put the buffer beside the driver of the endpoint's net where
-  # that driver stands farther off than ECO_HOLD_DRIVER_SIDE_UM: beside the
-  # endpoint, after a long wire, the buffer takes a slow edge and costs setup
-  # (top run 20: 169 ps at SS after 90 um on the register port's inputs).
-  # There it drives the long wire, so it is the level's buffer for long wires
-  # (ECO_SLEW_BUFFER): a BUFx2 there left a 418 ps edge at the register and
-  # -171 ps of setup (top run 23).
+  # A level may leave alone an endpoint that meets hold and stands farther
+  # than ECO_HOLD_LONG_WIRE_UM from its net's driver: a buffer beside it
+  # takes the long wire's slow edge (top run 20: a BUFx2 took 169 ps at SS
+  # after 90 um), and one beside the driver has the incremental router route
+  # the long wire again, round the partitions (top run 23: -171 ps with a
+  # BUFx2, top run 27: -152 ps and a 438 ps edge with a BUFx4, where the
+  # layout had met setup before the ECO). One that misses hold gets its
+  # buffer beside it, the level's buffer for long wires (ECO_SLEW_BUFFER),
+  # which takes the slow edge in less time.
   set master $::env(ECO_HOLD_BUFFER)
-  if {[info exists ::env(ECO_HOLD_DRIVER_SIDE_UM)]} {
+  if {[info exists ::env(ECO_HOLD_LONG_WIRE_UM)]} {
     set driver [driver_of [sta::sta_to_db_net [$pin net]]]
     if {$driver ne "" && ![[$driver getMaster] isBlock]} {
       lassign [$driver getLocation] driver_x driver_y
-      if {abs($driver_x - $x) + abs($driver_y - $y) > $::env(ECO_HOLD_DRIVER_SIDE_UM) * $dbu} {
-        # Such an endpoint that meets hold keeps its net where its setup
-        # slack is under the level's setup margin, which the buffer's stage
-        # would take.
-        # get_property gives the user's unit, ps.
-        set setup_slack [get_property [get_pins $name] slack_max]
-        if {$hold_slack >= 0 && [string is double -strict $setup_slack]
-            && $setup_slack < $::env(REPAIR_SETUP_MARGIN_PS)} {
-          puts [format "ECO: %s keeps its long wire at %.1f ps of hold slack, %.1f ps of setup slack" $name \
-            [expr {$hold_slack * 1e12}] $setup_slack]
+      if {abs($driver_x - $x) + abs($driver_y - $y) > $::env(ECO_HOLD_LONG_WIRE_UM) * $dbu} {
+        if {$hold_slack >= 0} {
+          puts [format "ECO: %s keeps its long wire at %.1f ps of hold slack" $name [expr {$hold_slack * 1e12}]]
           incr kept
           continue
         }
-        set x $driver_x
-        set y $driver_y
         set master $::env(ECO_SLEW_BUFFER)
-        puts [format "ECO: %s gets its hold buffer beside its driver %s" $name [$driver getName]]
       }
     }
   }

@@ -108,10 +108,11 @@ override hist_partition_REPAIR_SLEW_MARGIN_PCT := 20
 override hist_partition_REPAIR_HOLD_MARGIN_PS := 10
 
 # ECO
-# A hold buffer whose endpoint stands over 30 um from its net's driver goes
-# beside the driver: after the register port's 90 um input wires, a BUFx2
-# beside the register took 169 ps at SS with a 130 ps edge (top run 20).
-override hist_engine_ECO_HOLD_DRIVER_SIDE_UM := 30
+# An endpoint over 30 um from its net's driver that meets hold gets no hold
+# buffer: beside the register after the register port's input wires a BUFx2
+# took 169 ps at SS (top run 20), and beside the driver the rerouted wire
+# went round the partitions (top runs 23 and 27).
+override hist_engine_ECO_HOLD_LONG_WIRE_UM := 30
 
 # ROUTING
 # The partition's merge pins lie on the south edge under lane 4's SRAM
