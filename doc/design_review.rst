@@ -362,11 +362,13 @@ partition run 09 and top run 20 unless named otherwise.
      - medium
      - Top run 20 missed setup by 97 ps there. In the north margin beside
        the pins the registers' own nets detoured (top runs 21 and 22); they
-       now stand in the band's top rows below the pins, the ECO puts hold
-       buffers on long wires beside their drivers, and a tree leaf takes at
-       most 24 stray registers (plan, Release 1.2, Register port and Clock
-       trees). Top run 25's global route met +3.7 ps at SS.
-     - top sign-off ``slack`` at SS and FF (release run)
+       now stand in the band's top rows below the pins and a tree leaf takes
+       at most 24 stray registers (plan, Release 1.2, Register port and Clock
+       trees): release run 26's extracted layout met setup (+3.9 ps at SS)
+       before its ECO, whose hold buffers beside the input drivers then left
+       -215 ps. The ECO now leaves long-wire endpoints that meet hold as
+       routed; not yet run.
+     - top sign-off ``slack`` at SS and FF (open after top run 26)
    * - G10
      - ``block_count``'s increment and the merge adder's first-word flag.
      - low

@@ -1358,9 +1358,11 @@ tree. The grade therefore takes the register port's registers
 ``read_data_q``), its four reset copies and the gates and buffers at
 ``reg_rdata`` and ``reg_ack`` into a box in the band's top rows below the
 pins (x 40 to 76 um, y 84 to 90.7 um), each at the x of its pin, which
-shortens every pin's wire to the 64 um crossing over P0 and P1. The ECO puts
-a hold buffer whose endpoint stands over 30 um from its net's driver beside
-the driver, before the long wire rather than after it.
+shortens every pin's wire to the 64 um crossing over P0 and P1. The ECO leaves
+an endpoint over 30 um from its net's driver that meets hold as routed, and
+gives one that misses a BUFx4 beside it: a BUFx2 beside the register took
+169 ps at SS (top run 20), and buffers beside the drivers had the rerouted
+wires go round the partitions (top runs 23 and 27).
 
 Power grids
 ~~~~~~~~~~~

@@ -1,5 +1,5 @@
-hist_engine runs 22 to 25: the register port beside its pins, then below them
-=============================================================================
+hist_engine runs 22 to 25 and 27: the register port beside its pins, then below them
+====================================================================================
 
 Two development tops of the 1,200 MHz grade, the third and fourth attempts at
 the register port, built in ``build/grade_1200_p4`` on partition run 09's
@@ -152,3 +152,28 @@ too and routes again, up to four times (e0c0a88). The third start was
 stopped at 08:37 for run 27, which runs the corrected ECO on the release
 run's own grade top (top run 26 before its ECO), which had met timing
 better than run 25's before the ECO (+3.9 against -16.3 ps at SS).
+
+Run 27: the corrected ECO on the release run's top
+--------------------------------------------------
+
+Development run in ``build/grade_1200_p6`` from release run 26's grade top
+before its ECO (run 26's partition views, 6 threads at low priority), with
+the ECO of e0c0a88: BUFx4 beside the drivers of long-wire endpoints under
+the hold margin, the setup guard, and the DRT-1231 retry (not needed).
+
+.. code-block:: text
+
+   STAGE 6_5_eco_before: SS setup 3.9 tns 0.0 hold -0.8; FF setup 113.7 tns 0.0 hold 4.3
+   ECO: 62 hold buffers, 0 endpoints kept as routed
+   STAGE 6_final_extracted: SS setup -151.5 tns -393.5 hold 35.8; FF setup -20.8 tns -20.8 hold 14.4; cells 16162 SLVT 1.9%
+
+The guard kept none: every such endpoint had over 25 ps of setup slack
+before the ECO. ``write_data_q[9]`` still read -151.5 ps at SS with a
+438 ps edge at its D pin behind its BUFx4: the ECO routes every net whose
+pins changed again, and the incremental router took the register port's
+long wires round the partitions, as top run 11 had seen with the merge
+outputs. Hold went from -0.8 to +35.8 ps at SS. The ECO now leaves a
+long-wire endpoint that meets hold as routed and gives one that misses a
+BUFx4 beside it (17caf3a): on run 26's pre-ECO database that means two
+buffers (at -0.8 and -0.4 ps) and five endpoints kept, read without routing.
+No full run of that rule has been made. Run 27 was not signed off.

@@ -20,7 +20,7 @@ netlists and DEF of top runs 16 and 18, byte for byte (``cmp`` of
 partition and release 1.0's top gave SIGNOFF PASS with ``--release`` (29 and
 31 checks) and their own checks passed, as in run 18.
 
-RUN26_ECO
+RUN26_ECO_RESULT
 
 The grade's partition: partition run 13
 ---------------------------------------
@@ -64,4 +64,41 @@ inputs went to -208 ps at SS with 543 ps of edge at ``write_data_q[9]``.
 Top run 23 had shown the same; the rule was corrected in b13658e, after this
 run had started.
 
-RUN26_GRADE_SIGNOFF
+Sign-off of the grade's top, with ``--release``:
+
+.. code-block:: text
+
+   FAIL  electrical   fail slew/func/SS: 4 pins over; worst u_register_file.write_data_q[9]_reg/D 0.5429 ns (at most 0.32)
+   FAIL  slack        fail setup/func/SS: -0.2153 ns, reg_wdata[9] to u_register_file.write_data_q[9]_reg/D; 4 of 4823 endpoints miss
+                      fail setup/func/TT: -0.10478 ns; fail setup/func/FF: -0.04264 ns (same path)
+   FAIL  clocks       fail pending/*: nothing fails under the pending row hist_engine_1200:clocks: remove the row
+   FAIL  ir           fail drop/VSS: 1.267 % (at most 1.25), 8.87 mV at u_partition_3 (109.101, 15.013)
+   FAIL  record       power_mw 317.48 (recorded 37.052), setup_slack_ns -0.2153 (-0.097403), wire_length_um 1.0107e+05 (98651)
+   SIGNOFF FAIL hist_engine_1200 (not signed off): 26 passed; failed: ir, slack, clocks, electrical, record
+
+- ``clocks``: the register port's leaf edge of top run 20 is gone (the
+  row for it in ``signoff/pending`` is removed); the check failed only on
+  that stale row.
+- ``ir``: VDD reads 1.12% (7.83 mV). Top run 20's 0.86% and 0.87% had been
+  signed off with the partitions at no power: its whole block read 37 mW,
+  since no grade partition run had yet been recorded in
+  ``runs/signoff.csv``. With the four partitions at 70.1 mW the block reads
+  317 mW and VSS misses its 1.25% by 0.02 points. The top's grid is short.
+- ``record`` compares with top run 20's recorded figures, which this run
+  does not repeat.
+
+Own checks on the grade's top: floorplan passed (top 49.3% of its placeable
+area, band east of the sensor 58.4%, west 45.7%, partition 56.6%, all within
+the grade's 64.8%), both scan checks and the shift of all 11 chains passed
+(874 and 875 flops a partition chain, 1,055 a top core chain, 34 the
+sensor's), and flat timing failed in ``func``:
+
+.. code-block:: text
+
+   func SS: RESULT setup -190.6 ps, tns -544.7 ps, hold 14.6 ps
+   func TT: RESULT setup -89.9 ps, tns -137.3 ps, hold 8.4 ps
+   func FF: RESULT setup -30.9 ps, tns -30.9 ps, hold 5.3 ps
+   shift SS: RESULT setup 2266.6 ps, hold 13.0 ps
+   shift TT: RESULT setup 2329.4 ps, hold 7.7 ps
+
+RUN26_TAIL

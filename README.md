@@ -69,13 +69,14 @@ plan's section Release 1.2 derives it. In the second clean release run (top
 run 26, commit cbfd3df, `runs/hist_engine_26_release_run.rst`) the grade's
 partition gave SIGNOFF PASS with `--release` (setup +6.4 ps at SS, hold
 +8.9 ps at FF, 70.1 mW), and release 1.0's partition and top came out with
-the netlists and DEF of runs 16 and 18. The grade's top met 833 ps before
-its ECO (setup +3.9 ps at SS, hold -0.8 ps at SS and +4.3 ps at FF on the
-extracted layout) and missed after it (-208 ps at SS): the ECO put BUFx2
-hold buffers beside the register port's input drivers, which then drove the
-64 um wires. The ECO now uses the level's long-wire buffer there and leaves
-an endpoint that meets hold alone when its setup is short (b13658e); that
-fix is not yet in a clean run. The top's VSS drop also reads 1.27% of its
+the netlists and DEF of runs 16 and 18. The grade's top met setup at 833 ps
+on its extracted layout before its ECO (+3.9 ps at SS, hold -0.8 ps at SS
+and +4.3 ps at FF) and missed after it (sign-off -215 ps at SS): the ECO put
+BUFx2 hold buffers beside the register port's input drivers, which then
+drove the 64 um wires. A development run of the same stage with BUFx4 there
+(top run 27) still missed (-152 ps), since the rerouted wires went round the
+partitions; the ECO now leaves a long-wire endpoint that meets hold as
+routed (17caf3a), which no full run has tried yet. The top's VSS drop also reads 1.27% of its
 1.25% now that sign-off counts the partitions' power. The grade's misses stand in
 `signoff/pending` with their causes, and its hand-off views come from run
 26's top.
