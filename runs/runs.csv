@@ -36,3 +36,7 @@ hist_engine,23,64ff55b,final,-171.1,-867.2,12.1,,,33634,1200 MHz grade: register
 hist_partition,11,64ff55b,signoff,2.1,0,10.1,0,0,6260.8,first clean release run (top run 24); SIGNOFF FAIL hist_partition_1200 on electrical only: one 123-load net 355 ps at FF; 28 passed
 hist_engine,24,64ff55b,global_route,-62.1,-861.3,-63.1,,,33634,first clean release run stopped at 07:05 with the grade top in detailed routing; 106 register port registers on one leaf (239 ps edge); release 1.0 and 1.1 levels had not reached sign-off
 hist_partition,12,cbfd3df,global_route,6.8,0,10.1,0,,6260.8,1200 MHz grade partition with at most 64 loads a net (development); stopped in detailed routing when release run 26 started
+hist_partition,13,cbfd3df,signoff,6.4,0,8.9,0,0,6260.8,release run 26's grade partition: fanout at most 64; SIGNOFF PASS hist_partition_1200 with --release (29 checks); chains 874/875; shift and late select pass; 70.1 mW
+hist_engine,25,cbfd3df,eco,-16.3,-20.1,8.5,,,33634,1200 MHz grade dev top with the stray-leaf bound on run 24's placed top: global route +3.7 ps SS hold +15.7/+6.7; before the ECO -16.3; ECO crashed (freed paths) then stopped on DRT-1231; both fixed; stopped for run 27
+hist_engine,26,cbfd3df,signoff,-215.3,-585.4,14.5,,,33634,second release run: releases 1.0/1.1 netlists and DEF equal runs 16/18; grade partition SIGNOFF PASS; grade top +3.9 ps SS before its ECO, -215 ps after (ECO BUFx2 beside the register port's input drivers); VSS drop 1.267%; SIGNOFF FAIL hist_engine_1200
+hist_engine,27,e0c0a88,eco,-151.5,-393.5,14.4,,,33634,1200 MHz grade dev: run 26's pre-ECO top with BUFx4 beside the long-wire drivers: -152 ps and a 438 ps edge after the reroute; rule withdrawn in 17caf3a; no sign-off
