@@ -20,7 +20,8 @@ netlists and DEF of top runs 16 and 18, byte for byte (``cmp`` of
 partition and release 1.0's top gave SIGNOFF PASS with ``--release`` (29 and
 31 checks) and their own checks passed, as in run 18.
 
-RUN26_ECO_RESULT
+The release 1.1 ECO gave SIGNOFF PASS with ``--release`` (32 checks; not
+applicable: antenna, faults).
 
 The grade's partition: partition run 13
 ---------------------------------------
@@ -101,4 +102,65 @@ sensor's), and flat timing failed in ``func``:
    shift SS: RESULT setup 2266.6 ps, hold 13.0 ps
    shift TT: RESULT setup 2329.4 ps, hold 7.7 ps
 
-RUN26_TAIL
+Flat timing's clock edges: top registers 45.1, 39.7 and 38.4 ps at SS, TT
+and FF (under the plan's 54 ps), partition registers 62.3 ps at SS, the
+sensor's clock pin 78.7 ps at SS; shift at FF setup met, hold +4.5 ps. SLVT
+share 2.1% at the top and 1.9% in the partition, drop at the sensor's pins
+0.04%. Four-state on the grade's netlists and ``formal-grade`` passed.
+
+The view check on the grade's views passed 82 of 82 items at 833 ps,
+among them the new one that the late models hold no setup arc at
+``scan_in``, which the functional constraints leave untimed for setup (the
+grade's pending row for it is removed). The views are those of a top that
+misses sign-off.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.1 (top run 18)
+     - Grade (run 26)
+   * - Partition sign-off: setup at SS, hold at FF
+     - +15.3 ps, +5.7 ps
+     - +6.4 ps, +8.9 ps (SIGNOFF PASS)
+   * - Top sign-off: setup at SS, hold at FF
+     - +50.2 ps, +9.9 ps
+     - -215.3 ps (TT -104.8, FF -42.6), hold met (SIGNOFF FAIL)
+   * - Top before the ECO, flow's extraction: setup at SS, hold at SS and FF
+     - (not recorded here)
+     - +3.9 ps; -0.8 ps, +4.3 ps
+   * - Flat timing func: setup SS, TT, FF; hold SS, TT, FF
+     - +35.9 ps at SS, hold +6.0 ps at FF
+     - -190.6, -89.9, -30.9 ps; +14.6, +8.4, +5.3 ps
+   * - Top clock edges in flat timing, SS, TT, FF
+     - 46.4, 40.9, 39.3 ps
+     - 45.1, 39.7, 38.4 ps
+   * - Drop: top VDD, VSS; partition; sensor pins
+     - 1.35%, 1.09% of 1.5%; 0.962% of 1.0%; 0.04%
+     - 1.12%, 1.267% of 1.25%; sign-off pass of 1.25%; 0.04%
+   * - Cells (final), SLVT share
+     - top 16,414, partition 10,534; 1.2%, 0.6%
+     - top 16,242, partition 10,638; 2.1%, 1.9%
+   * - Utilisation: top, east, west of the sensor; partition
+     - 49.4%, 58.5%, 46.1%; 56.1%
+     - 49.3%, 58.4%, 45.7%; 56.6%
+   * - Power (sign-off, workload)
+     - 264.9 mW
+     - 317.5 mW (partitions 70.1 mW each)
+   * - Stage time, grade levels
+     - (one grade did not exist)
+     - partition 2,203 s, top 5,430 s
+
+Whole run
+---------
+
+``make signoff THREADS=6`` ran from 07:05. Every step of releases 1.0 and
+1.1 passed up to the release 1.1 hand-off views (partition, top and ECO
+sign-off with ``--release``, chain checks, scan shift, own checks,
+four-state, formal, layout pictures), and of the grade's steps all but two
+passed: ``grade_top_signoff`` and ``grade_top_checks`` failed, as above.
+RUN26_END
