@@ -163,4 +163,12 @@ Whole run
 sign-off with ``--release``, chain checks, scan shift, own checks,
 four-state, formal, layout pictures), and of the grade's steps all but two
 passed: ``grade_top_signoff`` and ``grade_top_checks`` failed, as above.
-RUN26_END
+
+.. code-block:: text
+
+   make signoff THREADS=6     37 steps, 35 passed, 2 failed (grade_top_signoff, grade_top_checks), 12,039 s (3 h 20 min)
+   make handoff THREADS=6     31 files in build/handoff (release 1.1) and 31 in build/handoff/grade_1200, 3 s
+
+The grade's hand-off views in ``build/handoff/grade_1200`` come from this
+run's grade top, which misses sign-off; they are for early integration only
+and are not release 1.2.
