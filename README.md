@@ -68,8 +68,8 @@ sources (`grade/1200.patch`) and signed off by
 plan's section Release 1.2 derives it. In the second clean release run (top
 run 26, commit cbfd3df, `runs/hist_engine_26_release_run.rst`) the grade's
 partition gave SIGNOFF PASS with `--release` (setup +6.4 ps at SS, hold
-+8.9 ps at FF, 70.1 mW), and release 1.0's partition and top came out with
-the netlists and DEF of runs 16 and 18. The grade's top met setup at 833 ps
++8.9 ps at FF, 70.1 mW), and releases 1.0 and 1.1 came out with the
+netlists and DEF of runs 16 and 18 and signed off again with `--release`. The grade's top met setup at 833 ps
 on its extracted layout before its ECO (+3.9 ps at SS, hold -0.8 ps at SS
 and +4.3 ps at FF) and missed after it (sign-off -215 ps at SS): the ECO put
 BUFx2 hold buffers beside the register port's input drivers, which then
