@@ -1393,26 +1393,28 @@ command's power corner (TT). The partition fits with little margin and the top d
   partition pin shape to the partition at the shape's centre, so the
   current runs along the pins to those points, and what counts is how close
   the top's M7 and V6 land to them. Wider or more M9 straps gained about 1%.
-- The grade's top grid therefore puts the M7 pairs every 2.7 um at 0.288 um
-  in place of every 5.4 um at 0.544 um, and the M8 pairs every 2.7 um at
-  0.85 um (the deck's spacing for that width is 0.5 um) in place of every
-  5.4 um at 1.2 um. M9 stays at 21.6 um and 1.6 um. The same analysis then
-  reads 3.84 mV and 4.64 mV, which scale to about 0.84% (VDD) and 1.06%
-  (VSS) at 1.2 GHz. Pairs of 0.544 um every 2.7 um read lower still (0.78%
-  and 0.84%) but block about 960 more M7 tracks.
+- The same analysis reads 3.84 mV (VDD) and 4.64 mV (VSS) for M7 and M8
+  pairs every 2.7 um with M7 straps of 0.288 um, which scale to about 0.84%
+  and 1.06% at 1.2 GHz, and 0.78% and 0.84% with straps of 0.544 um. The
+  sign-off command read 1.12% and 1.27% for the 0.288 um straps once the four
+  partitions counted at their recorded 70.1 mW (top run 26), 1.2 times the
+  analysis on VSS, so VSS missed its 1.25%. (Top run 20 had read 0.86% and
+  0.87% with the partitions at no power.)
+- The grade's top grid therefore puts the M7 pairs every 2.7 um at 0.416 um in
+  place of every 5.4 um at 0.544 um, and the M8 pairs every 2.7 um at 0.85 um
+  (the deck's spacing for that width is 0.5 um) in place of every 5.4 um at
+  1.2 um. M9 stays at 21.6 um and 1.6 um. Between the two widths analysed,
+  0.416 um, the kit's next M7 width, gives about 0.96% on VSS by the
+  analysis and 1.15% at the sign-off ratio (est., by linear interpolation in
+  width).
 - Tracks. M2 to M6 are unchanged. M8 and M9 carry no signals. On M7, where
-  the merge buses and the north pins' wires cross the partitions, a 0.288 um
-  strap blocks about 6 tracks of 64 nm against 11 for a 0.544 um strap, so
-  twice as many straps block about as many tracks as before (about 970 of
-  3,403 across the die), and global routing of the grade shows whether the
+  the merge buses and the north pins' wires cross the partitions, a 0.416 um
+  strap blocks about 8 tracks of 64 nm against 11 for a 0.544 um strap, so
+  the pairs block about 1,300 of the 3,403 tracks across the die against
+  about 970 in release 1.0, and global routing of the grade shows whether the
   merge buses still fit over P0's and P3's pins.
 - Measured by the sign-off command: the partition 1.02% (VDD) and 0.97%
-  (VSS) (partition run 09). Top run 20 read 0.86% and 0.87% at the bank
-  SRAMs, but its sign-off counted the partitions with no power (none of the
-  grade's partition runs had been recorded yet: 37 mW for the whole block).
-  With the four partitions at their recorded 70.1 mW, the release run read
-  1.12% (VDD) and 1.27% (VSS) at ``u_partition_3`` (top run 26): the top's
-  VSS grid misses its 1.25% by 0.02 points and is open.
+  (VSS) (partition run 09).
 
 Floorplan
 ~~~~~~~~~

@@ -66,10 +66,11 @@ override hist_partition_FLOORPLAN_TILE_UM := 26.298
 
 # POWER GRID
 # The partitions' current reaches their M6 pins through the top's M7 and M8
-# pairs. Pairs every 2.7 um, at widths that keep M7's blocked tracks about as
-# they are, halve the runs along the pins (plan, Release 1.2, Power grids).
+# pairs. Pairs every 2.7 um halve the runs along the pins, and M7 straps of
+# 0.416 um give VSS its margin at the partitions' full power (plan, Release 1.2,
+# Power grids).
 override hist_engine_PDN_M7_PITCH_UM := 2.7
-override hist_engine_PDN_M7_WIDTH_UM := 0.288
+override hist_engine_PDN_M7_WIDTH_UM := 0.416
 override hist_engine_PDN_M8_PITCH_UM := 2.7
 override hist_engine_PDN_M8_WIDTH_UM := 0.85
 
