@@ -602,9 +602,9 @@ any time.
      - 64 ``core_clk`` cycles
      - ``core_clk`` must run. ``lit_in_ready`` and ``reg_ack`` fall at once.
        The length covers the synchroniser, the two reset registers in front
-       of the partitions and three ``sensor_clk`` cycles. About 70 cycles
-       after release the lane memories are clear and ``lit_in_ready`` can
-       rise.
+       of the partitions and three ``sensor_clk`` cycles. The lane memories
+       are clear and ``lit_in_ready`` can rise 75 cycles after the cycle in
+       which ``core_rst_n`` rises.
    * - ``sensor_rst_n``
      - 4 ``sensor_clk`` cycles
      - ``sensor_alarm`` falls at once, even with ``sensor_clk`` stopped. The
@@ -614,7 +614,10 @@ At power-up, assert both resets, start both clocks, hold each reset for its
 minimum length and release them in either order. Registers can be accessed
 once the core domain is out of reset. The block sends the current
 ``CTRL.sensor_en`` and ``SENSOR_TRIM`` to the sensor after each reset, so the
-sensor is set up whichever reset ends last.
+sensor is set up whichever reset ends last. ``sensor_clk`` may stop and start
+again at any time, with or without ``sensor_rst_n`` asserted, provided that it
+runs for three cycles within each core reset. The core domain works on, and
+transfers and readings wait for the clock.
 
 Scan
 ----

@@ -166,15 +166,19 @@ at most the number of cycles in which ``lit_out_ready`` was low from two cycles
 before its acceptance until it leaves, and with ``lit_out_ready`` high
 throughout the latency is exactly four again. A
 three-entry buffer at the east end holds the beats that are in flight while a
-stall travels back to the west edge.
+stall travels back to the west edge. ``lit_out_valid`` and ``lit_out_data`` are
+held while ``lit_out_valid`` is high and ``lit_out_ready`` is low.
 
 ``lit_in_ready`` is high when the pipe enable is high, a block is open, and
 the core domain is out of reset. It is low in these cases:
 
-- for two cycles after ``lit_out_ready`` has been low (the pipe holds),
+- in the second cycle after each cycle in which ``lit_out_ready`` is low
+  (the pipe holds),
 - from the cycle after a block's last beat until the merge of that block has
-  cleared the lane memories (at most 80 cycles, see Blocks),
-- while the lane memories are cleared after core reset (about 70 cycles),
+  cleared the lane memories (at most 80 cycles after the block's last beat,
+  whatever ``lit_out_ready`` does, see Blocks),
+- while the lane memories are cleared after core reset, until
+  ``STATUS.init`` ends 75 cycles after cycle R (see Register port),
 - while core reset is asserted.
 
 Blocks
@@ -191,15 +195,22 @@ every write acknowledged in or before the cycle of the first beat applies to
 that block, and later writes apply to the next one.
 
 After the last beat of a block, ``lit_in_ready`` stays low while the lanes
-drain, the four partitions read and clear their lane memories and the sums are
-written into a histogram bank. Blocks alternate between bank 0 and bank 1 in
-order. The merge of block n waits for its bank only when the histogram of
-block n-2 in that bank has not been read out yet, which happens only when
-``hist_ready`` has been held low for about two block lengths (block n+2
-ends about 2 x (``BLOCK_BEATS`` + 70) cycles after block n, and block n's
-stream can start about 200 cycles after its end, so the stall must exceed about
-2 x ``BLOCK_BEATS`` - 120 cycles, about 900 cycles at 512 beats). Apart from that case, ``lit_in_ready`` is low
-for at most 80 cycles at each block end.
+drain and the four partitions read and clear their lane memories. Blocks
+alternate between bank 0 and bank 1 in order. The merge of block n waits for
+its bank only when the histogram of block n-2 in that bank has not been read
+out yet, which happens only when ``hist_ready`` has been held low for about two
+block lengths (block n+2 ends about 2 x (``BLOCK_BEATS`` + 70) cycles after
+block n, and block n's stream can start about 200 cycles after its end, so the
+stall must exceed about 2 x ``BLOCK_BEATS`` - 120 cycles, about 900 cycles at
+512 beats). Apart from that case, the block end holds ``lit_in_ready`` low for
+at most 80 cycles after the block's last beat, whatever ``lit_out_ready`` does.
+After a bank wait, it holds ``lit_in_ready`` low for at most 80 cycles after
+the bank is free.
+
+A bank is free from the second cycle after its last histogram beat is taken.
+With ``hist_en`` at 0 it is free from the first cycle in which ``COST`` holds
+the block's cost, and with ``cost_en`` also at 0 from the first cycle in which
+``BLOCK_COUNT`` holds the block's number.
 
 A block with ``count_en`` at 0 still ends and merges. Its histogram is all
 zero and its cost is 0.
@@ -243,10 +254,10 @@ Register port
 
 A request is held stable (``reg_req``, ``reg_write``, ``reg_addr`` and
 ``reg_wdata``) from the cycle in which ``reg_req`` rises until the ack cycle.
-If ``reg_req`` is first high in cycle q, ``reg_ack`` is high in cycle q+2 for
-one cycle. A write takes effect at the edge between q+1 and q+2. A read returns
-the register contents of cycle q+1 on ``reg_rdata`` in cycle q+2.
-``reg_rdata`` is zero in every other cycle.
+``reg_req`` may fall in the ack cycle. If ``reg_req`` is first high in cycle
+q, ``reg_ack`` is high in cycle q+2 for one cycle. A write takes effect at the
+edge between q+1 and q+2. A read returns the register contents of cycle q+1
+on ``reg_rdata`` in cycle q+2. ``reg_rdata`` is zero in every other cycle.
 
 ``reg_req`` still high in the cycle after the ack starts a new request, which
 is acknowledged two cycles later, so back-to-back accesses take three cycles
@@ -255,8 +266,9 @@ four, read zero, ignore writes and are acknowledged.
 No request is taken while core reset is asserted, and a request that is in
 flight when reset is asserted is dropped without an ack. The core leaves
 reset two cycles after ``core_rst_n`` rises, through its reset synchroniser,
-so a request that is high from the first cycle after the release (cycle R)
-is taken two cycles later and acknowledged in cycle R+4. Requests meeting on
+so a request that is high from cycle R (the cycle in which ``core_rst_n``
+rises, which ends with the first ``core_clk`` edge that samples it high) is
+taken two cycles later and acknowledged in cycle R+4. Requests meeting on
 one register are served in order, so no two can collide.
 
 Registers
@@ -276,14 +288,13 @@ Registers
      - RW
      - 0x7
      - Bit 0 ``count_en``, bit 1 ``cost_en``, bit 2 ``hist_en``, bit 3
-       ``sensor_en``. Other bits read 0. Bits 2:0 apply from the next block.
+       ``sensor_en``. Bits 2:0 apply from the next block.
    * - 0x04
      - BLOCK_BEATS
      - RW
      - 512
-     - Bits 15:0, block length in beats. Bits 31:16 of a write are ignored,
-       and a value below 512 in bits 15:0 is stored as 512. Applies from the
-       next block.
+     - Bits 15:0, block length in beats. A value below 512 is stored as 512.
+       Applies from the next block.
    * - 0x08
      - SENSOR_TRIM
      - RW
@@ -324,10 +335,14 @@ Registers
      - RO
      - 0
      - From release 1.1. Bits 8:0, the number of symbol values (0 to 256)
-       whose count in that block was not zero. Bits 31:9 read 0. In
-       release 1.0, 0x24 is unmapped and reads 0.
+       whose count in that block was not zero. In release 1.0, 0x24 is
+       unmapped and reads 0.
 
-``BLOCK_COUNT`` increments in the cycle after the last bank write of a merge.
+Bits that the table does not name read 0 and ignore writes.
+
+``BLOCK_COUNT`` increments in the cycle after the last bank write of a merge,
+at most 80 cycles after the block's last beat, or after its bank is free where
+the merge waits.
 The new value is that block's number, so the first block after reset is
 block 1 and its ``COST_BLOCK`` is 1.
 
@@ -401,9 +416,11 @@ transfer as pending. The core then copies both values into a transfer register
 and passes them to the sensor domain with a four-phase request and
 acknowledge. The sensor domain loads both values together, so the sensor never
 sees a mixture of two writes, and the values that arrive last are the latest
-written. Writes made while a transfer runs are sent by the next transfer.
-A transfer takes about three sensor-clock cycles and two core cycles for each
-phase, about 130 ns at 50 MHz.
+written. Writes made while a transfer runs are sent by the next transfer,
+which starts when the running one ends. Each of the four phases crosses a
+two-flop synchroniser, so with the sensor domain out of reset and no transfer
+running, ``STATUS.sensor_transfer`` falls at most six ``sensor_clk`` cycles and
+six ``core_clk`` cycles after the ack of the write.
 
 Each ``reading_valid`` from the sensor loads ``SENSOR_READING`` with the
 20-bit reading and sets bit 31. The alarm is registered once on
@@ -428,11 +445,11 @@ Each reset clears only its own domain.
      - 64 ``core_clk`` cycles (77 in the release 1.2 grade)
      - Clears every core register, the stream pipe and the histogram banks'
        state. ``lit_in_ready`` and ``reg_ack`` fall at once. After release the
-       lane memories are cleared (``STATUS.init``, about 70 cycles) before
-       ``lit_in_ready`` rises. A pending or running sensor transfer either
-       completes with the values it started with or does not happen, and a
-       new transfer of the reset values of ``CTRL.sensor_en`` and
-       ``SENSOR_TRIM`` follows.
+       lane memories are cleared. ``STATUS.init`` ends and ``lit_in_ready``
+       can rise 75 cycles after cycle R (see Register port). A pending or
+       running sensor transfer either completes with the values it started
+       with or does not happen, and a new transfer of the reset values of
+       ``CTRL.sensor_en`` and ``SENSOR_TRIM`` follows.
    * - ``sensor_rst_n``
      - 4 ``sensor_clk`` cycles
      - Clears the sensor-domain registers: the macro sees ``enable`` 0 and
@@ -448,7 +465,10 @@ domain sees an interrupted request fall before the core may start a new
 transfer. At 833 ps three ``sensor_clk`` cycles take 73 core cycles, so the
 release 1.2 grade needs 77. The sensor minimum covers its synchroniser and
 lets the core see the reset. Both resets may be asserted alone or together at
-any time.
+any time. ``sensor_clk`` may stop and start again at any time, with or without
+``sensor_rst_n`` asserted, provided that it runs for the three cycles within
+each core reset that the core minimum covers. The core domain works on, and
+transfers and readings wait for the clock.
 
 Scan
 ----
