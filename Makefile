@@ -205,6 +205,7 @@ include flow/hist_partition.mk
 -include flow/hist_engine/hist_engine.mk
 -include flow/handoff.mk
 include eco/eco.mk
+include eco/reading.mk
 
 synth: $(LEVEL)-synth
 scan: $(LEVEL)-scan

@@ -84,6 +84,13 @@ step eco_sources make eco-src
 step eco_function signoff_step "$OUT/eco_function" run signoff/hist_engine_eco.toml \
   --only lock,design,bench,coverage,mutants -j "$THREADS" --out "$OUT/signoff_eco_function"
 
+# RELEASE 1.1.1
+# The mend's patch after the SYMBOLS patch, with its bench, coverage and
+# mutants.
+step reading_sources make reading-src
+step reading_function signoff_step "$OUT/reading_function" run signoff/hist_engine_reading.toml \
+  --only lock,design,bench,coverage,mutants -j "$THREADS" --out "$OUT/signoff_reading_function"
+
 # PARTITION FLOW THROUGH PLACEMENT
 step partition_flow make ci-flow THREADS=4
 step partition_early signoff_step "$OUT/partition_early" run signoff/hist_partition.toml \

@@ -92,9 +92,10 @@ step top_build make hist_engine-gds THREADS="$THREADS"
 step layout_image make hist_engine-image
 step sensor_views make pm_sensor-views
 
-# RELEASE 1.1
-# The SYMBOLS patch as an ECO on release 1.0's final top, its own sign-off and
-# the own checks on its database, beside release 1.0's sign-off and checks.
+# RELEASES 1.1 AND 1.1.1
+# The SYMBOLS patch as an ECO on release 1.0's final top, then the mend as an
+# ECO on release 1.1's, each with its own sign-off and the own checks on its
+# database, beside release 1.0's sign-off and checks.
 eco_steps() {
   step eco_build make eco-src eco-synth eco eco-gds THREADS="$THREADS"
   step eco_image make eco-image
@@ -103,6 +104,18 @@ eco_steps() {
   step eco_scan_shift make eco-scan-shift
   step eco_checks make -k eco-final-floorplan-check eco-flat-timing eco-vt-check eco-ir-check THREADS="$THREADS"
   step eco_four_state make eco-four-state
+
+  # RELEASE 1.1.1
+  # The SENSOR_READING mend as an ECO on release 1.1's final top.
+  step reading_build make reading-src reading-synth reading reading-gds THREADS="$THREADS"
+  step reading_image make reading-image
+  step reading_signoff signoff_pass run signoff/hist_engine_reading.toml --release -j "$THREADS" \
+    --out build/signoff/hist_engine_reading
+  step reading_scan_chains make reading-scan-chains
+  step reading_scan_shift make reading-scan-shift
+  step reading_checks make -k reading-final-floorplan-check reading-flat-timing reading-vt-check reading-ir-check \
+    THREADS="$THREADS"
+  step reading_four_state make reading-four-state
 }
 eco_steps &
 eco_group=$!
@@ -119,8 +132,8 @@ step four_state_netlist make four-state-netlist
 wait "$partition_group" "$eco_group" "$grade_group"
 
 # HAND-OFF
-# Release 1.1's views: the top's from the ECO database.
-step eco_handoff make eco-views handoff THREADS="$THREADS"
+# Release 1.1.1's views: the top's from the mend's ECO database.
+step reading_handoff make reading-views handoff THREADS="$THREADS"
 step view_check make handoff-check THREADS="$THREADS"
 
 # ACROSS LEVELS

@@ -956,6 +956,10 @@ failing test, and is listed here with that reason.
 - Release 1.1 adds ``SYMBOLS`` (interface note, Registers), because the
   specification gained the register. The change is the patch in ``eco/`` and
   leaves ``rtl/`` as release 1.0 froze it (Release 1.1 below).
+- Release 1.1.1 makes two core-side registers of the sensor interface follow
+  the sensor domain through a core reset, because a bench case read a reading
+  from before the reset in ``SENSOR_READING``, marked valid. The change is a
+  second patch in ``eco/`` (Release 1.1.1 below).
 
 Release 1.1: SYMBOLS as an ECO
 ------------------------------
@@ -1063,10 +1067,69 @@ The ECO configuration bounds what the stage may change:
        the detailed router rips up and routes again to clear its violations
        (25 in top run 17).
 
+Release 1.1.1: SENSOR_READING after a core reset
+------------------------------------------------
+
+The core side of the sensor interface watches two signals of the sensor
+domain for a change: the reading toggle, which loads ``SENSOR_READING``, and
+the sensor domain's up flag, whose rise leaves a transfer pending. Each is
+compared with a copy one cycle old (``toggle_seen_q``, ``up_delay_q``), and
+in release 1.1.1 both copies follow the synchronised signal in every cycle,
+core reset included, so only a change seen after the reset counts. Release
+1.1 cleared them in core reset while the sensor side kept its state: after
+an odd number of readings ``SENSOR_READING`` then showed the last reading
+from before the reset, marked valid, and with the sensor domain up a second
+transfer followed the one that the reset leaves pending. No other core-side
+register compares a sensor-domain signal with an earlier value of it. The
+acknowledge and the alarm are used as levels.
+
+The change is an ECO on release 1.1's routed top, made as release 1.1 was
+made on release 1.0's:
+
+- ``eco/reading.patch`` holds the RTL change and the bench steps that catch
+  both faults (in the ``core_reset`` test). ``make reading-src`` applies
+  ``eco/symbols.patch`` and then this patch to a copy of the sources in
+  ``build/reading/src``, and ``make reading-synth`` runs release 1.0's
+  synthesis on it, the reference of the equivalence check.
+- In release 1.1 each register's next state is a NOR2 of the synchroniser's
+  QN and the asserted core reset. The stage ``eco/reading_eco.tcl``
+  (``make reading``) replaces each NOR2 by an ``INVx1`` of the same QN net at
+  the NOR2's place, with every other cell locked, and routes again only the
+  nets whose pins changed. ``make reading-gds`` and the extraction script give
+  its GDS and SPEF. The partition, the chains and the clock tree are
+  untouched.
+- ``signoff/hist_engine_reading.toml`` signs it off with the same limits
+  file, a ``[frozen]`` table against release 1.1's final database, and the
+  goals below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - ``cells_added``
+     - 2
+     - One inverter for each register. The inverter's delay is about the
+       NOR2's, so the paths keep their hold slack and get no buffer.
+   * - ``cells_removed``
+     - 2
+     - The two NOR2s. The reset net that each read keeps its other loads.
+   * - ``cells_moved``
+     - 0
+     - Every release 1.1 cell is locked during legalisation.
+   * - ``nets_rerouted``
+     - 20
+     - At most six nets whose pins change (each register's D net, its
+       synchroniser's QN net and the reset net that the NOR2 read), and up
+       to 14 neighbours that the detailed router rips up and routes again
+       (12 in top run 28).
+
 Release 1.2: the 1,200 MHz grade
 --------------------------------
 
-Release 1.2 is a second speed grade of release 1.1: the same function, cycle
+Release 1.2 is a second speed grade of release 1.1.1: the same function, cycle
 for cycle at every port, with ``core_clk`` at 833 ps at SS in ``func``. It
 takes release 1.0's slot in the chip unchanged: the outlines, the pin sides,
 order and positions, the 41 macros and the routing layers. The sensor clock,
@@ -1078,7 +1141,7 @@ The grade builds in ``build/grade_1200`` with ``make GRADE=1200``, which
 includes ``flow/grade_1200.mk`` ahead of the levels' settings. The levels keep
 their names, so every stage, rule and own check serves the grade, and only
 the settings that differ are overridden there. Its sources are a copy with
-``eco/symbols.patch`` and then ``grade/1200.patch`` applied
+``eco/symbols.patch``, ``eco/reading.patch`` and ``grade/1200.patch`` applied
 (``make GRADE=1200 grade-src``). Its constraints are
 ``constraints/hist_partition_1200.*.sdc`` and
 ``constraints/hist_engine_1200.*.sdc``, arranged as release 1.0's, and it is

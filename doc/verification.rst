@@ -592,6 +592,39 @@ The model's self-test failed on copies with the N slot counted, with
 Verilator starts every register at 0, so a lost reset on ``SYMBOLS`` shows
 only after a later reset, which the ``core_reset`` and ``symbols`` runs make.
 
+Release 1.1.1 bench
+-------------------
+
+``eco/reading.patch`` adds a step at the end of the ``core_reset`` test, with
+the RTL change, and leaves the other runs as they are.
+
+- Two rounds write ``SENSOR_TRIM``, enable the sensor, let readings arrive,
+  disable it and wait for the transfer to end, so that no reading can arrive.
+  In the second round the sensor model's readings come 32 ``sensor_clk``
+  cycles apart, and the bench disables the sensor after exactly one new
+  reading. The two rounds therefore leave the sensor side's reading toggle at
+  opposite values, and one of them leaves it at 1.
+- ``SENSOR_READING`` must show bit 31 before each core reset. A read posted
+  in cycle R must be acknowledged in R+4, and every read of
+  ``SENSOR_READING`` from then on, alternating with ``STATUS`` until the
+  transfer ends and twelve more after it, must return 0.
+- The transfer that the core reset leaves pending must show in the first
+  ``STATUS`` read and end within one transfer's bound (interface note,
+  Sensor) plus three cycles to its launch and six for the alternating reads,
+  135 cycles at 1 GHz.
+
+On release 1.1's sources both ``core_reset`` runs fail, each on both faults:
+the pre-reset reading (for example 0x80070C7D) three cycles after R in one of
+the two rounds, and the transfer ending 237 to 249 cycles after R where a
+single transfer ends within 135 (105 to 129 cycles over 14 seeds on the
+mended sources). With only one of the two registers mended, only the other
+fault's check fails. On the patched design (``signoff run
+signoff/hist_engine_reading.toml --only lock,design,bench,coverage,mutants``)
+all twelve runs pass, line and branch coverage pass and the mutants reach 29
+of 30 and 18 of 20, with release 1.0's three survivors. The grade's bench,
+with the same patch, passes too (``signoff run signoff/hist_engine_1200.toml
+--only bench``).
+
 Not covered
 -----------
 

@@ -13,10 +13,10 @@ handoff_level = $(1).gds:$(3)/6_final.gds $(1).lef:$(3)/$(1).lef \
   $(1).v:$(3)/6_final.v $(1).spef:$(3)/6_final.spef \
   $(foreach sdc,$(call handoff_sdcs,$(1)),$(notdir $(sdc)):$(sdc))
 
-# Release 1.1: the top's views come from the SYMBOLS ECO's database. The
+# Release 1.1.1: the top's views come from the mend's ECO database. The
 # speed grade's come from its own top.
-HANDOFF_TOP_DIR ?= $(BUILD_DIR)/eco
-HANDOFF_RELEASE ?= 1.1
+HANDOFF_TOP_DIR ?= $(BUILD_DIR)/reading
+HANDOFF_RELEASE ?= 1.1.1
 HANDOFF_CORE_PERIOD_PS ?= 1000
 # Inputs that the functional constraints leave untimed for setup, whose
 # models the view check requires to hold no setup arc.

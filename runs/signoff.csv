@@ -54,6 +54,24 @@ hist_engine_eco,setup_slack_ns,0.050239
 hist_engine_eco,synth_cells,13444
 hist_engine_eco,timed_endpoints,10432
 hist_engine_eco,wire_length_um,98839.8
+hist_engine_reading,bench_block_end_cycles,72
+hist_engine_reading,bench_cost_pass_cycles,149
+hist_engine_reading,bench_cycles,5214
+hist_engine_reading,bench_in_block_stall_cycles,0
+hist_engine_reading,bench_pass_latency_cycles,4
+hist_engine_reading,cell_area_um2,2333.5
+hist_engine_reading,core_area_um2,33634.3
+hist_engine_reading,die_area_um2,33634.3
+hist_engine_reading,excepted_endpoints,152
+hist_engine_reading,exceptions,18
+hist_engine_reading,hold_slack_ns,0.009914
+hist_engine_reading,max_delays_ns,6
+hist_engine_reading,period_ns,1
+hist_engine_reading,power_mw,31.0727
+hist_engine_reading,setup_slack_ns,0.050152
+hist_engine_reading,synth_cells,13369
+hist_engine_reading,timed_endpoints,10432
+hist_engine_reading,wire_length_um,98841
 hist_partition,bench_cycles,4801
 hist_partition,cell_area_um2,1522.49
 hist_partition,core_area_um2,6144.83
