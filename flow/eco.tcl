@@ -145,9 +145,28 @@ foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endp
   lappend endpoints $name
   lappend candidates [list $name [$path_end slack]]
 }
+set setup_slacks [dict create]
+if {[info exists ::env(ECO_HOLD_SETUP_GUARD_PS)]} {
+  foreach candidate $candidates {
+    set name [lindex $candidate 0]
+    set setup_path [lindex [find_timing_paths -path_delay max -to [get_pins $name]] 0]
+    dict set setup_slacks $name [expr {$setup_path eq "" ? 1.0 : [$setup_path slack]}]
+  }
+}
 foreach candidate $candidates {
   lassign $candidate name hold_slack
   set pin [get_pins $name]
+  # A level may leave alone an endpoint that meets hold and has less setup
+  # slack than ECO_HOLD_SETUP_GUARD_PS, about one buffer's delay at SS: in top
+  # run 29 a BUFx2 beside address_q[4], which met hold at FF by 11.3 ps with
+  # 27.6 ps of setup slack, left setup at -4.4 ps.
+  if {[dict exists $setup_slacks $name] && $hold_slack >= 0 \
+      && [dict get $setup_slacks $name] < $::env(ECO_HOLD_SETUP_GUARD_PS) * 1e-12} {
+    puts [format "ECO: %s keeps its path at %.1f ps of hold slack and %.1f ps of setup slack" $name \
+      [expr {$hold_slack * 1e12}] [expr {[dict get $setup_slacks $name] * 1e12}]]
+    incr kept
+    continue
+  }
   if {[info exists ::env(ECO_KEEP_MACRO_NETS)] && $hold_slack >= 0 && [macro_driven $pin]} {
     puts [format "ECO: %s keeps its macro-driven net at %.1f ps of hold slack" $name [expr {$hold_slack * 1e12}]]
     incr kept

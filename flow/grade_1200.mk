@@ -6,7 +6,7 @@
 # with override, which later plain assignments leave alone.
 BUILD_DIR ?= build/grade_1200
 GRADE_SRC := $(BUILD_DIR)/src
-GRADE_PATCHES := eco/symbols.patch grade/1200.patch
+GRADE_PATCHES := eco/symbols.patch eco/reading.patch grade/1200.patch
 GRADE_COPIED := design.json designs/hist_partition.json $(shell find rtl tb model tests -type f -not -name '*.pyc' | sort)
 GRADE_PERIOD_NS := 0.833
 
@@ -71,6 +71,8 @@ override hist_partition_FLOORPLAN_TILE_UM := 26.298
 # Power grids).
 override hist_engine_PDN_M7_PITCH_UM := 2.7
 override hist_engine_PDN_M7_WIDTH_UM := 0.416
+override hist_engine_PDN_M7_CORRIDOR_UM := 40 85 115 140
+override hist_engine_PDN_M7_CORRIDOR_WIDTH_UM := 0.288
 override hist_engine_PDN_M8_PITCH_UM := 2.7
 override hist_engine_PDN_M8_WIDTH_UM := 0.85
 
@@ -112,8 +114,10 @@ override hist_partition_REPAIR_HOLD_MARGIN_PS := 10
 # An endpoint over 30 um from its net's driver that meets hold gets no hold
 # buffer: beside the register after the register port's input wires a BUFx2
 # took 169 ps at SS (top run 20), and beside the driver the rerouted wire
-# went round the partitions (top runs 23 and 27).
+# went round the partitions (top runs 23 and 27). An endpoint that meets hold
+# with less than 40 ps of setup slack gets none either (top run 29).
 override hist_engine_ECO_HOLD_LONG_WIRE_UM := 30
+override hist_engine_ECO_HOLD_SETUP_GUARD_PS := 40
 
 # ROUTING
 # The partition's merge pins lie on the south edge under lane 4's SRAM
@@ -133,6 +137,9 @@ override hist_partition_CTS_EARLY_BUFFER_ON_STRAP := 1
 # (top run 24) hung 106 of them on one leaf (239 ps of edge at SS).
 override hist_engine_CTS_STRAY_LEAF_MAX := 24
 override hist_engine_CTS_STRAY_BUFFER := BUFx8_ASAP7_75t_R
+# A stray moves at most one cluster diameter to a leaf (top run 29: moves of
+# up to 24 um left a leaf at 62.4 ps of edge at TT).
+override hist_engine_CTS_STRAY_REACH_UM := 16
 
 # OWN CHECKS
 # The grade's ceiling on utilisation in the partition and the band east of

@@ -236,6 +236,10 @@ proc leaf_registers {net} {
   return $count
 }
 set far [expr {round(2 * $::env(CTS_CLUSTER_DIAMETER_UM) * $dbu)}]
+# A level may also bound how far a stray moves to a leaf (CTS_STRAY_REACH_UM).
+# In top run 29 ten block_count registers moved 19 to 24 um to one leaf,
+# whose 25 registers then spread over 27 x 20 um at 62.4 ps of edge at TT.
+set reach [expr {[info exists ::env(CTS_STRAY_REACH_UM)] ? round($::env(CTS_STRAY_REACH_UM) * $dbu) : $far}]
 set moved 0
 set stray_leaves 0
 foreach root $roots {
@@ -281,7 +285,7 @@ foreach root $roots {
         set best_distance $candidate
       }
     }
-    if {$best ne "" && $best_distance < $current && (!$leaf_max || $best_distance <= $far)} {
+    if {$best ne "" && $best_distance < $current && (!$leaf_max || $best_distance <= $reach)} {
       $iterm connect $best
       incr moved
       puts "[$inst getName] moved from [$net getName] to [$best getName], [expr {$best_distance / $dbu}] um from its buffer"
