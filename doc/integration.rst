@@ -624,8 +624,9 @@ Scan
 
 There are eleven chains, each within one level and one clock domain. Each
 flop of a chain inverts, so a chain of odd length inverts its data. The
-lengths come from the stitched chain order of the build and from a trace of
-the final netlists (top run 07, partition run 07).
+lengths and inversions come from the stitched chain order and from a trace
+of the final netlists of release 1.1.1, whose chains are release 1.1's (top
+run 28).
 
 .. list-table::
    :header-rows: 1
@@ -649,8 +650,8 @@ the final netlists (top run 07, partition run 07).
    * - 8, 9
      - top level, core domain
      - ``core_clk``
-     - 1,046
-     - no
+     - 1,055
+     - yes
    * - 10
      - top level, sensor domain
      - ``sensor_clk``
@@ -666,7 +667,7 @@ netlists:
   the same edges.
 - Change ``scan_in`` away from the rising edge (the simulation used the falling edge) and
   read ``scan_out`` before the next rising edge.
-- A load or unload takes 1,046 shift cycles, 5.2 us. Shorter chains take
+- A load or unload takes 1,055 shift cycles, 5.3 us. Shorter chains take
   leading fill bits.
 
 In shift the sensor macro's clock is stopped and ``sensor_alarm`` is held low.
