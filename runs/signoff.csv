@@ -67,7 +67,7 @@ hist_engine_reading,exceptions,18
 hist_engine_reading,hold_slack_ns,0.009914
 hist_engine_reading,max_delays_ns,6
 hist_engine_reading,period_ns,1
-hist_engine_reading,power_mw,31.0727
+hist_engine_reading,power_mw,264.926
 hist_engine_reading,setup_slack_ns,0.050152
 hist_engine_reading,synth_cells,13369
 hist_engine_reading,timed_endpoints,10432
