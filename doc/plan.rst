@@ -1368,7 +1368,10 @@ period:
   step, which moves a register whose leaf buffer stands over 32 um away to
   the nearest leaf, finds most of the box's registers. In the grade it
   gives a leaf at most 24 strays, and the rest get leaves of their own: one
-  leaf had taken 106 of them, with a 239 ps edge (top run 24).
+  leaf had taken 106 of them, with a 239 ps edge (top run 24). A stray moves
+  to a leaf whose buffer stands at most one cluster diameter (16 um) away:
+  with moves of up to 24 um one leaf's 25 registers spread over 27 x 20 um,
+  at 62.4 ps of edge at TT (top run 29).
 
 Building and checking the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1425,7 +1428,15 @@ shortens every pin's wire to the 64 um crossing over P0 and P1. The ECO leaves
 an endpoint over 30 um from its net's driver that meets hold as routed, and
 gives one that misses a BUFx4 beside it: a BUFx2 beside the register took
 169 ps at SS (top run 20), and buffers beside the drivers had the rerouted
-wires go round the partitions (top runs 23 and 27).
+wires go round the partitions (top runs 23 and 27). It also leaves as routed
+an endpoint that meets hold with less than 40 ps of setup slack, about one
+buffer's delay at SS: a BUFx2 beside ``address_q[4]``, which met hold at FF
+by 11.3 ps with 27.6 ps to spare in setup, left it at -20.6 ps at sign-off
+(top run 29).
+
+The 59 wires from the pins down to the band use M7 over P0 and P1, where
+8 um of M7 holds about as many free tracks as they need. The top's M7 pairs
+keep 0.288 um straps in x 40 to 85 um for them (Power grids).
 
 Power grids
 ~~~~~~~~~~~
@@ -1463,19 +1474,27 @@ command's power corner (TT). The partition fits with little margin and the top d
   partitions counted at their recorded 70.1 mW (top run 26), 1.2 times the
   analysis on VSS, so VSS missed its 1.25%. (Top run 20 had read 0.86% and
   0.87% with the partitions at no power.)
-- The grade's top grid therefore puts the M7 pairs every 2.7 um at 0.416 um in
+- The grade's top grid therefore puts the M7 pairs every 2.7 um at 0.416 um
+  (0.288 um in two corridors, below) in
   place of every 5.4 um at 0.544 um, and the M8 pairs every 2.7 um at 0.85 um
   (the deck's spacing for that width is 0.5 um) in place of every 5.4 um at
   1.2 um. M9 stays at 21.6 um and 1.6 um. Between the two widths analysed,
   0.416 um, the kit's next M7 width, gives about 0.96% on VSS by the
   analysis and 1.15% at the sign-off ratio (est., by linear interpolation in
   width).
-- Tracks. M2 to M6 are unchanged. M8 and M9 carry no signals. On M7, where
-  the merge buses and the north pins' wires cross the partitions, a 0.416 um
-  strap blocks about 8 tracks of 64 nm against 11 for a 0.544 um strap, so
-  the pairs block about 1,300 of the 3,403 tracks across the die against
-  about 970 in release 1.0, and global routing of the grade shows whether the
-  merge buses still fit over P0's and P3's pins.
+- Tracks. M2 to M6 are unchanged. M8 and M9 carry no signals. On M7 a
+  0.416 um strap blocks about 8 tracks of 64 nm against 6 for a 0.288 um
+  one. Where wires cross the partitions in a narrow column, that was too
+  many: with 0.416 um straps everywhere global routing read -61.5 ps at SS
+  on the register port's inputs (``reg_addr[7]`` went 135 um along M4 and
+  down the west edge), and the merge buses of P0 and P3, which cross P1 and
+  P2 at the partitions' merge pins (x 122.6 to 130.9 um), detoured 100 to
+  150 um on M4 and M6 (top run 29). The pairs in x 40 to 85 um (the
+  register port) and x 115 to 140 um (the merge pins) therefore keep
+  0.288 um straps at the same places (``PDN_M7_CORRIDOR_UM``), and global
+  routing with the first corridor read -13.6 ps.
+- Measured by the sign-off command with the first corridor: VDD 0.80% and
+  VSS 0.85% at the top with the partitions at 70.1 mW (top run 29).
 - Measured by the sign-off command: the partition 1.02% (VDD) and 0.97%
   (VSS) (partition run 09).
 

@@ -40,3 +40,6 @@ hist_partition,13,cbfd3df,signoff,6.4,0,8.9,0,0,6260.8,release run 26's grade pa
 hist_engine,25,cbfd3df,eco,-16.3,-20.1,8.5,,,33634,1200 MHz grade dev top with the stray-leaf bound on run 24's placed top: global route +3.7 ps SS hold +15.7/+6.7; before the ECO -16.3; ECO crashed (freed paths) then stopped on DRT-1231; both fixed; stopped for run 27
 hist_engine,26,cbfd3df,signoff,-215.3,-585.4,14.5,,,33634,second release run: releases 1.0/1.1 netlists and DEF equal runs 16/18; grade partition SIGNOFF PASS; grade top +3.9 ps SS before its ECO, -215 ps after (ECO BUFx2 beside the register port's input drivers); VSS drop 1.267%; SIGNOFF FAIL hist_engine_1200
 hist_engine,27,e0c0a88,eco,-151.5,-393.5,14.4,,,33634,1200 MHz grade dev: run 26's pre-ECO top with BUFx4 beside the long-wire drivers: -152 ps and a 438 ps edge after the reroute; rule withdrawn in 17caf3a; no sign-off
+hist_partition,14,a1a9ed1,signoff,6.4,0.0,8.9,,,6260.8,1200 MHz grade partition built again on a new machine in the development folder: SIGNOFF PASS --release; every figure equal to partition run 13's
+hist_engine,28,a1a9ed1,signoff,50.2,0.0,9.9,,0,33634,release 1.1.1 development: releases 1.0 and 1.1 built again in an empty folder; the mend's ECO on release 1.1's top (2 NOR2s to INVx1s; 18 nets rerouted; 0 DRC); sign-off failed levels (partition not yet judged) goals (18 of 16 nets) and record (no rows) before the fixes
+hist_engine,29,a1a9ed1,signoff,-20.6,-39.3,1.0,214,,33634,1200 MHz grade dev top with the mend: M7 0.416 um straps gave GR -61.5 (register port wires detoured); 0.288 um corridor at x 40-85 gave GR -13.6; ECO hold buffer beside address_q[4] -20.6 at sign-off; merge slew 422 ps; leaf edge 62.4 ps TT; drop 0.80%/0.85%
