@@ -74,7 +74,12 @@ changed nets, two more than the first bound allowed, and the plan's bound is
 now 20. The record rows were written with ``--record`` from the same
 database; the first power row was taken before the partition's sign-off and
 counted the partitions at no power (31.1 mW), and was recorded again at
-264.9 mW.
+264.9 mW. The second full run on the same database passed:
+
+.. code-block:: text
+
+   PASS  frozen (6 of 6), goals (9 of 9), levels, record (20 of 20), drc (3 of 3), mutants, gatesim (24 of 24), equiv, rtl
+   SIGNOFF PASS hist_engine_reading: 32 passed; not applicable: antenna, faults
 
 .. list-table::
    :header-rows: 1
