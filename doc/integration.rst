@@ -10,15 +10,16 @@ the register port, both clocks, both resets, the sensor alarm and scan sit on
 the north edge. The interface note specifies the ports and registers cycle by
 cycle, and the plan gives the floorplan and clocking behind them.
 
-These notes go with release 1.1, commit 1d199b4, built and signed off by
-one clean ``make signoff`` from a fresh clone (top run 18) and handed over by
-``make handoff`` (see the release notes). Release 1.1 is release 1.0 with the
-register ``SYMBOLS`` added by an ECO on the routed top, which kept every pin,
-the outline and every placed cell of release 1.0, and with an early timing
-model beside each late one. Figures below name the run that made them: the
-boundary timing, the drop, the power and the view check come from the
-release 1.1 run, and the pin positions from top run 07, which both releases
-repeat exactly. Clock arrivals name top run 07.
+These notes go with release 1.1.1, commit 809a536, built and signed off by
+one clean ``make signoff`` from a fresh clone (top run 30) and handed over by
+``make handoff`` (see the release notes). Release 1.1.1 is release 1.1 with
+``SENSOR_READING`` mended by an ECO on its routed top, which replaced two
+cells and kept every pin, the outline and every other placed cell. Release
+1.1 is release 1.0 with the register ``SYMBOLS`` added the same way and with
+an early timing model beside each late one. Figures below name the run that
+made them: the boundary timing, the drop, the power and the view check come
+from the release 1.1.1 run, and the pin positions from top run 07, which
+every release repeats exactly. Clock arrivals name top run 07.
 
 Hand-off views
 --------------
@@ -186,7 +187,7 @@ to the partition's worst point bounds the drop at a partition cell.
    * - Top, against its 1.5% share
      - 1.35%
      - 1.09%
-     - top run 18
+     - top run 30
    * - Partition, against its 1.0% share
      - 0.962%
      - 0.881%
@@ -202,11 +203,11 @@ to the partition's worst point bounds the drop at a partition cell.
    * - Sensor supply pins, against 1.5%
      - 0.04% (0.26 mV)
      - 0.04% (0.31 mV)
-     - top run 18
+     - top run 30
 
 If the specification's 2.5% counts from the chip's bumps, the chip's grid may
 drop no more than 1.3 mV on VDD up to the block's straps. The block draws
-264.9 mW in the workload run (top run 18), about 380 mA at 0.7 V. That figure
+264.9 mW in the workload run (top run 30), about 380 mA at 0.7 V. That figure
 adds 1.2 mW per lane SRAM to the power that its Liberty already gives, so it
 is high.
 
@@ -248,7 +249,7 @@ the partitions' registers 346 ps and 198 ps. The chip's tree should treat the
 pin as a sink with that much insertion delay, so that the chip's registers
 beside the block are clocked together with the block's. The worst clock edge
 at a register pin of the top is 40.9 ps at TT in the sign-off run of top
-run 18 (46.4 ps at SS in its flat timing), against the kit's 60 ps.
+run 30 (46.4 ps at SS in its flat timing), against the kit's 60 ps.
 
 Budgets at the boundary
 -----------------------
@@ -404,8 +405,8 @@ timing by up to 16.7 ps at SS at ``scan_in[3]`` (top run 11).
 
 Flat timing of both netlists gives these figures at the pins, with an ideal
 edge at ``core_clk`` and at each input, 5 fF on each output, and neither
-derate nor uncertainty (top run 18, the release 1.1 run, from the view check's
-flat sessions,
+derate nor uncertainty (top run 30, the release 1.1.1 run, from the view
+check's flat sessions,
 written by ``make handoff-boundary-table``). Setup and hold are the time that
 data must arrive before and stay after the clock edge at the ``core_clk``
 pin. A negative setup time means that data may arrive after that edge.
@@ -423,33 +424,33 @@ pin. A negative setup time means that data may arrive after that edge.
      - Hold, FF
    * - ``lit_in_valid``, ``lit_in_data``
      - 31.6 ps
-     - 232.1 ps
-     - 1.6 ps
-     - 143.7 ps
+     - 232.2 ps
+     - 1.5 ps
+     - 143.8 ps
    * - ``lit_out_ready``
      - 78.4 ps
-     - 187.2 ps
-     - 45.5 ps
+     - 187.3 ps
+     - 45.4 ps
      - 114.3 ps
    * - ``hist_ready``
-     - 35.2 ps
-     - 230.7 ps
-     - 3.3 ps
-     - 138.5 ps
+     - 35.1 ps
+     - 230.8 ps
+     - 3.2 ps
+     - 138.6 ps
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata[15:0]``
      - -78.5 ps
      - 241.6 ps
      - -31.7 ps
      - 146.2 ps
    * - ``scan_in[9:0]``
-     - -53.6 ps
-     - 231.7 ps
-     - -45.4 ps
-     - 132.2 ps
+     - -53.7 ps
+     - 231.9 ps
+     - -45.5 ps
+     - 132.3 ps
    * - ``scan_in[10]`` (``sensor_clk``)
      - 29.4 ps
      - 5.2 ps
-     - 6.7 ps
+     - 6.6 ps
      - 15.0 ps
 
 .. list-table::
@@ -467,34 +468,34 @@ pin. A negative setup time means that data may arrive after that edge.
      - 432.4 ps
      - 314.4 ps
    * - ``lit_out_valid``, ``lit_out_data``
-     - 626.1 ps
-     - 514.5 ps
+     - 626.2 ps
+     - 514.6 ps
      - 349.3 ps
      - 275.4 ps
    * - ``hist_valid``, ``hist_data``
-     - 566.6 ps
+     - 566.7 ps
      - 491.0 ps
-     - 299.9 ps
+     - 300.0 ps
      - 260.3 ps
    * - ``reg_ack``, ``reg_rdata``
      - 699.2 ps
      - 457.7 ps
      - 436.1 ps
-     - 250.7 ps
+     - 250.8 ps
    * - ``scan_out[9:0]``
-     - 670.3 ps
-     - 532.7 ps
-     - 366.4 ps
-     - 284.2 ps
+     - 670.4 ps
+     - 532.8 ps
+     - 366.5 ps
+     - 284.3 ps
    * - ``scan_out[10]`` (``sensor_clk``)
-     - 374.9 ps
-     - 348.7 ps
+     - 375.0 ps
+     - 348.8 ps
      - 197.0 ps
-     - 187.9 ps
+     - 188.0 ps
    * - ``sensor_alarm`` (``sensor_clk``)
-     - 410.1 ps
-     - 366.6 ps
-     - 212.8 ps
+     - 410.2 ps
+     - 366.4 ps
+     - 212.9 ps
      - 190.7 ps
 
 ``reg_wdata[31:16]`` is not read. The resets need no timing from the chip,
@@ -696,7 +697,7 @@ and are estimates:
 
 - the slack of paths through the SRAMs inside the block, which are the
   partition's critical paths,
-- the power (264.9 mW, top run 18) and the current drawn,
+- the power (264.9 mW, top run 30) and the current drawn,
 - every static drop figure above, the sensor's pins included,
 - the timing of the sensor interface, whose views carry the same figures at
   every corner.
@@ -706,7 +707,7 @@ The timing at the block's pins does not pass through an SRAM.
 Speed grade 1.2
 ---------------
 
-Release 1.2 is a second speed grade of release 1.1 for a core clock of
+Release 1.2 is a second speed grade of release 1.1.1 for a core clock of
 833 ps (1.2 GHz) at SS, in the same slot. ``make handoff`` puts its views in
 ``grade_1200/`` of the hand-off folder, with the same names and a manifest of
 their own. What the chip sees change between the grades:
@@ -716,12 +717,12 @@ their own. What the chip sees change between the grades:
    :widths: 24 38 38
 
    * - Item
-     - Release 1.1
+     - Release 1.1.1
      - Release 1.2 grade
    * - Outline, pins, pin order and layers
      - 217.782 x 154.44 um
      - the same; the abstract's M7 and M8 obstructions follow the grade's
-       denser supply straps
+       denser and wider supply straps
    * - Core clock
      - 1.0 ns at SS
      - 0.833 ns at SS; ``sensor_clk``, shift and every port budget in ps
@@ -743,19 +744,19 @@ their own. What the chip sees change between the grades:
        corner as before
    * - Partition power, workload run
      - 58.5 mW
-     - 70.1 mW (partition run 09; estimates, typical-only SRAM views)
+     - 70.1 mW (top run 30; estimates, typical-only SRAM views)
    * - Partition drop
      - 0.962% VDD, 0.88% VSS of its 1.0%
-     - 1.02% VDD, 0.97% VSS of its 1.25% (partition run 09)
+     - 1.02% VDD, 0.97% VSS of its 1.25% (top run 30)
    * - Top drop
      - 1.35% VDD, 1.09% VSS of its 1.5%
-     - 1.12% VDD, 1.27% VSS of its 1.25% (top run 26), with M7 and M8 supply
-       pairs every 2.7 um; VSS is over its share (top run 20's 0.86% and
-       0.87% left the partitions' power out)
+     - 1.07% VDD, 1.18% VSS of its 1.25% (top run 30), with M7 and M8 supply
+       pairs every 2.7 um
 
-The grade is not signed off: in its release run (top run 26) the partition
-passed sign-off, and the top missed setup on the register port's inputs
-after its ECO, one edge there and the VSS drop (see the plan, Release 1.2,
+The grade is not signed off: in the release 1.1.1 run (top run 30) its
+partition passed sign-off, and its top missed setup by 80.9 ps at SS and the
+slew limit on the merge outputs of P0 and P3, and its models of
+``reg_rdata[14]`` read 13.3 ps off flat timing (see the plan, Release 1.2,
 and ``signoff/pending``). ``make handoff`` writes the grade's views from
 that top into ``build/handoff/grade_1200`` for early integration only; they
 are not release 1.2.
@@ -763,19 +764,19 @@ are not release 1.2.
 Open items
 ----------
 
-Release 1.1 (commit 1d199b4, top run 18) passed every sign-off check with
-``--release`` at the partition, at release 1.0's top and at the ECO, and every
-own check, so nothing below misses a bar. These items stand with their
-figures:
+Release 1.1.1 (commit 809a536, top run 30) passed every sign-off check with
+``--release`` at the partition, at release 1.0's top, at release 1.1's ECO and
+at the mend, and every own check, so nothing below misses a bar. These items
+stand with their figures:
 
 - Thin margins: the partition's drop is 0.962% of its 1.0% share (partition
   run 07), and a partition cell's worst drop, top and partition added, 2.31%
-  of 2.5% on VDD. Flat hold at FF is +6.0 ps (top run 18), at a scan input
+  of 2.5% on VDD. Flat hold at FF is +5.9 ps (top run 30), at a scan input
   inside a partition; the partition's own setup is +15.3 ps at SS. The view check's
   largest errors, 4.8 ps in the late model and 4.9 ps in the early model,
   both at ``reg_rdata[11]`` at FF, are close to its 5 ps tolerance.
 - Release 1.0's hand-off folder holds the late models only; release 1.1's
-  holds both. The early models that top run 18 handed over hold the late
+  and 1.1.1's hold both. The early models that top run 18 handed over hold the late
   model's output transitions, and the script now writes the early ones from
   flat timing (release notes, Hand-off correction). The late models'
   transitions are the output buffers' own. At the 25 register port outputs
@@ -784,7 +785,7 @@ figures:
 - The partition's own models hold the latest clock-to-output only, so the
   top's constraints derate them early by 0.89 (see Clocks and modes).
 - The sensor's clock pin sees a 76.7 ps edge at SS in flat timing of the
-  release 1.1 run (47.7 ps at TT, within the kit's 60 ps there, and within
+  release 1.1 and 1.1.1 runs (47.7 ps at TT, within the kit's 60 ps there, and within
   its 320 ps slew limit at every corner). Release 1.0 gave 75.2 and 46.8 ps.
   The ECO did not change that net's wires, but its new nets cross and run
   under them and add 0.10 fF (1.732 to 1.831 fF) to the output of the

@@ -13,6 +13,12 @@ records only, until the next release.
      - Commit
      - Clean run
      - Content
+   * - 1.1.1
+     - 809a536
+     - top run 30
+     - ``SENSOR_READING`` reads 0 after a core reset until a new reading, and
+       one sensor transfer follows the reset, as an ECO on release 1.1's
+       routed top
    * - 1.1
      - 1d199b4
      - top run 18
@@ -23,14 +29,21 @@ records only, until the next release.
      - top run 16
      - the block as specified
 
-Release 1.2, the 1,200 MHz grade, is not released. Its second release run
-(top run 26, cbfd3df, ``runs/hist_engine_26_release_run.rst``) rebuilt
-releases 1.0 and 1.1 with the netlists and DEF of runs 16 and 18 and gave
-SIGNOFF PASS with ``--release`` at the grade's partition; the grade's top
-missed setup after its ECO, one edge and the VSS drop (``signoff/pending``).
-Its build and checks are in the plan's section Release 1.2 and in the
-README; a release section follows once one clean run signs off all five
-configurations.
+Release 1.2, the 1,200 MHz grade of release 1.1.1, is not released. In the
+release 1.1.1 run (top run 30, ``runs/hist_engine_30_release_run.rst``) its
+partition gave SIGNOFF PASS with ``--release`` and its top met the drop and
+the clock edge but missed setup by 80.9 ps at SS and the slew limit on the
+merge outputs of P0 and P3, whose wires go round the partitions where the
+M7 tracks over the merge pins are at capacity (``signoff/pending``). Its
+build and checks are in the plan's section Release 1.2 and in the README;
+a release section follows once one clean run signs off every configuration.
+
+Releases 1.0 and 1.1 carry a fault that release 1.1.1 mends: after a core
+reset that follows an odd number of sensor readings, ``SENSOR_READING``
+shows the last reading from before the reset with bit 31 set, and with the
+sensor disabled it stays so until the sensor is enabled and reads again.
+Each core reset with the sensor domain up also runs a second, redundant
+transfer of the reset values.
 
 Building a release again
 ------------------------
@@ -43,14 +56,168 @@ repeat exactly at a fixed count:
 
    git clone REPOSITORY hist_engine
    cd hist_engine
-   git checkout 1d199b4          # release 1.1; 569425c for release 1.0
+   git checkout 809a536          # release 1.1.1; 1d199b4 for 1.1, 569425c for 1.0
    make signoff THREADS=6
    make handoff
 
 At 569425c, ``make signoff`` builds and signs off both levels of release
 1.0 and ``make handoff`` delivers its views. At 1d199b4 it does the same for
 release 1.0's levels, then applies the ECO, signs it off, runs the own checks
-on its database and delivers release 1.1's views.
+on its database and delivers release 1.1's views. At 809a536 it then applies
+the mend's ECO to release 1.1's top, signs it off and runs the own checks on
+its database, builds the grade beside them, and ``make handoff`` delivers
+release 1.1.1's views and the grade's.
+
+Release 1.1.1
+-------------
+
+Release 1.1.1 of ``hist_engine`` is commit 809a536. It was built and signed
+off by one clean run, top run 30, and its hand-off views come from the same
+run.
+
+What changed from release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``SENSOR_READING`` reads 0 after a core reset until the sensor delivers a
+  new reading, as the interface note specifies, and one transfer of the
+  reset values follows a core reset with the sensor domain up. The core
+  side's copies of the reading toggle and of the up flag now follow the
+  synchronised signals in core reset too (plan, Release 1.1.1).
+- The change is an ECO on release 1.1's routed top: ``eco/reading.patch``
+  holds the RTL change and the new steps of the ``core_reset`` test, and a
+  scripted stage, ``eco/reading_eco.tcl``, replaces the two registers' NOR2s
+  by inverters at their places, moves no other cell and routes 18 nets
+  again. ``rtl/``, ``eco/symbols.patch``, the release benches and release
+  1.1's flow are unchanged, and the run rebuilt releases 1.0 and 1.1 with
+  their sign-off figures.
+- The interface and integration notes gained the bounds and cycles that
+  verification needs (cycle R, the bank-free cycle, the block-end bound
+  with the east side stalled, the transfer bound, the init time, the
+  stopped sensor clock), and the integration notes' scan table gives
+  release 1.1's 1,055-flop top chains, which invert.
+
+The run
+~~~~~~~
+
+A fresh clone at 809a536, with ``build/`` empty and an empty ``HOME``, ran:
+
+.. code-block:: text
+
+   make signoff THREADS=6     44 steps, 41 passed, 3 failed (the grade's top), 6,462 s (1 h 48 min)
+   make handoff THREADS=6     31 files in build/handoff with MANIFEST.txt, 31 in build/handoff/grade_1200
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 30 20
+
+   * - Step
+     - Result
+     - Time
+   * - Partition, RTL to GDS and views; sign-off, chains, shift
+     - SIGNOFF PASS, 29 checks
+     - 892 s, 230 s
+   * - Release 1.0's top, RTL to GDS; sign-off; own checks
+     - SIGNOFF PASS, 31 checks
+     - 1,759 s, 726 s, 170 s
+   * - Release 1.1's ECO; sign-off; own checks
+     - SIGNOFF PASS, 32 checks
+     - 896 s, 644 s, 154 s
+   * - Release 1.1.1's ECO; sign-off; chains, shift, own checks, four-state
+     - SIGNOFF PASS, 32 checks
+     - 754 s, 650 s, 275 s
+   * - Release 1.1.1's hand-off views, view check
+     - pass, 82 of 82 items
+     - 222 s
+   * - Four-state on RTL, formal
+     - pass
+     - 84 s
+   * - The grade (beside the rest; top run 30's record)
+     - partition SIGNOFF PASS; top SIGNOFF FAIL, own checks and view check fail
+     - 965 s to 1,953 s a build
+
+.. code-block:: text
+
+   SIGNOFF PASS hist_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS hist_engine: 31 passed; not applicable: frozen, antenna, faults
+   SIGNOFF PASS hist_engine_eco: 32 passed; not applicable: antenna, faults
+   SIGNOFF PASS hist_engine_reading: 32 passed; not applicable: antenna, faults
+
+The record check compared the partition and release 1.0's top with top run
+16's figures, release 1.1's ECO with top run 17's and release 1.1.1's ECO
+with top run 28's, the development run of the same commit's scripts, whose
+netlists and DEF the release run repeated exactly.
+
+Figures against the targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Figures are from top run 30 and equal release 1.1's (top run 18) except
+where stated; the README's table gives every target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 28 48
+
+   * - Target
+     - Specification
+     - Release 1.1.1
+   * - Core clock, top
+     - 1.0 GHz at SS, every mode and corner
+     - setup +50.2 ps at SS, hold +9.9 ps at FF (sign-off)
+   * - Flat timing, both levels
+     - every target, sensor interface included
+     - func setup +35.2 ps at SS, hold +5.9 ps at FF (+35.9, +6.0 in 1.1);
+       shift met; every sensor path met
+   * - ``SENSOR_READING`` after a core reset
+     - reset value 0 until a reading
+     - 0 in every read from cycle R and one transfer, in both ``core_reset``
+       runs on RTL and on both netlists; coverage 100%; mutants 29 of 30 and
+       18 of 20
+   * - ECO
+     - the plan's goals
+     - 2 cells added (at most 2), 2 removed (at most 2), 0 moved, 18 nets
+       rerouted (at most 20); equivalence with the patched RTL's synthesis
+       proved
+   * - Top size
+     - about 15,000 cells, 9 macros
+     - 13,369 cells at synthesis of the patched RTL, 16,414 in the final
+       layout
+   * - Hand-off views
+     - model within the notes' 5 ps of flat timing
+     - early and late model at each corner; 82 of 82 items, worst error
+       4.9 ps (``reg_rdata[11]`` at FF)
+   * - Sign-off
+     - SIGNOFF PASS at every level
+     - SIGNOFF PASS with ``--release`` at ``hist_partition``,
+       ``hist_engine``, ``hist_engine_eco`` and ``hist_engine_reading``
+
+What was run and what was not
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run: every check of the sign-off command at the partition, at release 1.0's
+top, at release 1.1's ECO and at the mend (function on the mend's sources,
+equivalence with their synthesis, ``frozen`` against release 1.1's final
+database and the goals among them); every own check on each release's
+database; the view check on release 1.1.1's views; four-state on RTL and the
+lane forwarding proof.
+
+Not run, or run in part:
+
+- DRC ran on 71 of the die's 352 windows at each top, as before.
+- The four-state run and the lane forwarding proof ran on release 1.0's RTL;
+  the four-state run on release 1.1.1's netlist passed.
+- The mend's stage was written for the two cells that it replaces and
+  checks that each is a NOR2 of the synchroniser's QN (through buffers) and
+  the reset; the equivalence and RTL checks prove the result with
+  ``scan_en`` at 0.
+
+Open items
+~~~~~~~~~~
+
+Release 1.1's items stand, none of which misses a bar (the thin margins,
+now with flat hold +5.9 ps at FF; the sensor's clock edge at SS, 76.7 ps in
+flat timing; the sampled DRC; the estimates; the late models' output
+transitions).
+
 
 Release 1.1
 -----------
