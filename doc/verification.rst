@@ -621,9 +621,12 @@ mended sources). With only one of the two registers mended, only the other
 fault's check fails. On the patched design (``signoff run
 signoff/hist_engine_reading.toml --only lock,design,bench,coverage,mutants``)
 all twelve runs pass, line and branch coverage pass and the mutants reach 29
-of 30 and 18 of 20, with release 1.0's three survivors. The grade's bench,
-with the same patch, passes too (``signoff run signoff/hist_engine_1200.toml
---only bench``).
+of 30 and 18 of 20, with release 1.0's three survivors. The standard draw
+put no mutant on the two changed registers, so six more draws (``--seed`` 2
+to 7, mutants only) were run: their mutants in the sensor interface's core
+side, ``up_delay_q`` inverted and ``~up_delay_q`` stuck at 1 among them,
+were all caught. The grade's bench, with the same patch, passes too
+(``signoff run signoff/hist_engine_1200.toml --only bench``).
 
 Not covered
 -----------
