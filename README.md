@@ -85,7 +85,8 @@ layout and function check, but missed setup by 80.9 ps at SS and the slew
 limit (416 ps of 320) on the merge outputs of P0 and P3, which cross P1 and
 P2 on M7 where the tracks over the merge pins are at capacity, and some of
 which went round the partitions. The models of `reg_rdata[14]` also read
-13.3 ps off flat timing. The misses stand in `signoff/pending` with their
+13.3 ps off flat timing, and the record check still holds top run 20's
+figures. The misses stand in `signoff/pending` with their
 causes (records of top runs 29 and 30), and the grade's hand-off views come
 from run 30's top, for early integration only.
 
