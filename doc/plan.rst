@@ -1492,9 +1492,16 @@ command's power corner (TT). The partition fits with little margin and the top d
   150 um on M4 and M6 (top run 29). The pairs in x 40 to 85 um (the
   register port) and x 115 to 140 um (the merge pins) therefore keep
   0.288 um straps at the same places (``PDN_M7_CORRIDOR_UM``), and global
-  routing with the first corridor read -13.6 ps.
-- Measured by the sign-off command with the first corridor: VDD 0.80% and
-  VSS 0.85% at the top with the partitions at 70.1 mW (top run 29).
+  routing with the first corridor read -13.6 ps. Even so the M7 tracks
+  right over both pin columns stayed at capacity, and which wires fitted
+  changed from run to run (-281.8 ps at global route in top run 30). The
+  columns themselves (x 53 to 62.5 um and 121.5 to 132 um) therefore carry
+  no M7 straps, which frees about 36 tracks in each, and the partitions'
+  M6 pins there reach the straps on either side, at most 5 um away.
+- Measured by the sign-off command at the top, with the partitions at
+  70.1 mW: VDD 0.80% and VSS 0.85% with the first corridor (top run 29),
+  1.07% and 1.18% with both (top run 30), and 1.15% and 1.22% with no
+  straps over the pin columns (top run 31), 0.03 points inside the share.
 - Measured by the sign-off command: the partition 1.02% (VDD) and 0.97%
   (VSS) (partition run 09).
 

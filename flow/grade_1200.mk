@@ -67,12 +67,13 @@ override hist_partition_FLOORPLAN_TILE_UM := 26.298
 # POWER GRID
 # The partitions' current reaches their M6 pins through the top's M7 and M8
 # pairs. Pairs every 2.7 um halve the runs along the pins, and M7 straps of
-# 0.416 um give VSS its margin at the partitions' full power (plan, Release 1.2,
-# Power grids).
+# 0.416 um give VSS its margin at the partitions' full power. Corridors keep
+# 0.288 um straps, and none right over the register port's and the merge
+# pins' columns, for the wires that cross the partitions there (plan,
+# Release 1.2, Power grids). Each corridor is west edge, east edge, width.
 override hist_engine_PDN_M7_PITCH_UM := 2.7
 override hist_engine_PDN_M7_WIDTH_UM := 0.416
-override hist_engine_PDN_M7_CORRIDOR_UM := 40 85 115 140
-override hist_engine_PDN_M7_CORRIDOR_WIDTH_UM := 0.288
+override hist_engine_PDN_M7_CORRIDOR_UM := 40 53 0.288 53 62.5 0 62.5 85 0.288 115 121.5 0.288 121.5 132 0 132 140 0.288
 override hist_engine_PDN_M8_PITCH_UM := 2.7
 override hist_engine_PDN_M8_WIDTH_UM := 0.85
 

@@ -45,3 +45,4 @@ hist_engine,28,a1a9ed1,signoff,50.2,0.0,9.9,,0,33634,release 1.1.1 development: 
 hist_engine,29,a1a9ed1,signoff,-20.6,-39.3,1.0,214,,33634,1200 MHz grade dev top with the mend: M7 0.416 um straps gave GR -61.5 (register port wires detoured); 0.288 um corridor at x 40-85 gave GR -13.6; ECO hold buffer beside address_q[4] -20.6 at sign-off; merge slew 422 ps; leaf edge 62.4 ps TT; drop 0.80%/0.85%
 hist_partition,15,809a536,signoff,6.4,0.0,8.9,,,6260.8,1200 MHz grade partition in release run 30: equal to partition runs 13 and 14 byte for byte; SIGNOFF PASS --release
 hist_engine,30,809a536,signoff,50.2,0.0,9.9,,0,33634,third release run: releases 1.0 1.1 and 1.1.1 SIGNOFF PASS --release with every own check (netlists and DEF equal run 28's); grade top SIGNOFF FAIL -80.9 ps on P0's merge outputs (GR -281.8 ps with register port detours) slew 416 ps record; drop 1.07%/1.18%; clocks pass; 41 of 44 steps 1 h 48 min
+hist_engine,31,e5e033a,signoff,-2.1,-2.1,9.0,64,35,33634,1200 MHz grade dev top with no M7 straps over the register port's and merge pins' columns: GR -74.3 overflow 64; no merge detour; before ECO -11.3; after ECO flow +6.9 but sign-off -2.1 ps at reg_wdata[4]; ECO router left 35 rail-to-clock spacing violations; drop 1.15%/1.22%; slew and clocks pass

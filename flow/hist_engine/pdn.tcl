@@ -90,18 +90,22 @@ if {![info exists ::env(PDN_M7_CORRIDOR_UM)]} {
     -offset [expr {$m7_pitch / 4}]
 } else {
   # The register port's wires run down from its north pins to the band on M7 over P0 and P1, and the merge buses
-  # run up and down to it over P1 and P2. Pairs in those corridors keep narrower straps at the same places, so
-  # that the wires keep their tracks. Each corridor is given by its west and east edge.
-  set corridor_width $::env(PDN_M7_CORRIDOR_WIDTH_UM)
+  # run up and down to it over P1 and P2. Pairs in those corridors keep narrower straps at the same places, or
+  # none, so that the wires keep their tracks. Each corridor is given by its west and east edge and the width of
+  # its straps, 0 for none.
   set next 0
-  foreach {corridor_west corridor_east} $::env(PDN_M7_CORRIDOR_UM) {
+  foreach {corridor_west corridor_east corridor_width} $::env(PDN_M7_CORRIDOR_UM) {
     set first [expr {int(ceil(($corridor_west - $m7_pitch / 4) / $m7_pitch))}]
     set last [expr {int(ceil(($corridor_east - $m7_pitch / 4) / $m7_pitch))}]
-    add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch $m7_pitch -spacing [expr {$m7_pitch / 2 - $m7_width}] \
-      -offset [expr {$m7_pitch / 4 + $next * $m7_pitch}] -number_of_straps [expr {$first - $next}]
-    add_pdn_stripe -grid top -layer M7 -width $corridor_width -pitch $m7_pitch \
-      -spacing [expr {$m7_pitch / 2 - $corridor_width}] -offset [expr {$m7_pitch / 4 + $first * $m7_pitch}] \
-      -number_of_straps [expr {$last - $first}]
+    if {$first > $next} {
+      add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch $m7_pitch -spacing [expr {$m7_pitch / 2 - $m7_width}] \
+        -offset [expr {$m7_pitch / 4 + $next * $m7_pitch}] -number_of_straps [expr {$first - $next}]
+    }
+    if {$corridor_width > 0} {
+      add_pdn_stripe -grid top -layer M7 -width $corridor_width -pitch $m7_pitch \
+        -spacing [expr {$m7_pitch / 2 - $corridor_width}] -offset [expr {$m7_pitch / 4 + $first * $m7_pitch}] \
+        -number_of_straps [expr {$last - $first}]
+    }
     set next $last
   }
   add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch $m7_pitch -spacing [expr {$m7_pitch / 2 - $m7_width}] \
