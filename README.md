@@ -86,8 +86,10 @@ limit (416 ps of 320) on the merge outputs of P0 and P3, which cross P1 and
 P2 on M7 where the tracks over the merge pins are at capacity, and some of
 which went round the partitions. The models of `reg_rdata[14]` also read
 13.3 ps off flat timing, and the record check still holds top run 20's
-figures. The misses stand in `signoff/pending` with their
-causes (records of top runs 29 and 30), and the grade's hand-off views come
+figures. A development run with no M7 straps right over those two pin
+columns (top run 31) came to -2.1 ps at SS with the slew limit met and the
+drop at 1.15% and 1.22%. The misses stand in `signoff/pending` with their
+causes (records of top runs 29 to 31), and the grade's hand-off views come
 from run 30's top, for early integration only.
 
 Open items of release 1.1.1, none of which misses a bar (details in
